@@ -1,0 +1,143 @@
+========================
+Shiraz-WDB design review
+========================
+
+The plan of Shiraz-WDB was reviewed against its requirements before design work began, by working concrete cases
+through it and recomputing its budgets. Each fault found is listed below with the case that shows it, its severity,
+the fix now in *Shiraz-WDB specification* and *Shiraz-WDB interface* (or the reason for none), and what covers it.
+R16 to R18 come from a second review of the fixed plan. Bench runs are named by their plusargs (``test=collisions``
+and so on), and they run under ``make bench`` and in sign-off's bench check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Clients 0 and 1 write alternate sectors of one line, beats interleaved. The third beat's mask read and the
+       second beat's mask write are latched on one edge on the same row, so the third beat merges with an unknown
+       word and writes it back into the mask.
+     - serious
+     - The full row written by the later of the two operations ahead that committed on the same line replaces the
+       stored row, and the SRAM word is not used then.
+     - ``test=collisions`` (interleaved sectors of one line from two clients), ``test=random``
+   * - R2
+     - A slot is freed, version 2 to 3, after a new beat for version 3 has read its mask but before its write
+       stage. The beat merges with the old line's full mask and marks the sector full over 24 stale bytes.
+     - serious
+     - The mask is qualified in the write stage by the valid flags of that cycle, and an opening merge starts from
+       an empty row.
+     - ``test=collisions`` (merge whose mask read precedes the free and whose write follows it)
+   * - R3
+     - The six registers of the plan put the first lane data at n+6, and a read address taken straight from the
+       lookup is latched on the edge of a write that still saw the slot open.
+     - serious
+     - A read address register at the bank is the seventh stage. The first read is latched two edges after the
+       last write that saw the slot open, and the slot is freed on the edge of the last read.
+     - Latency of exactly 7 checked on every release in every run, ``test=workload`` (latency figure),
+       ``test=collisions`` (merge in the lookup cycle and in the free cycle)
+   * - R4
+     - At full rate with 16-byte beats a pseudo-channel has four flag changes and a free in four cycles, but its
+       status port carries one word per cycle. Words are lost, and lines are never filled or released.
+     - serious
+     - A free sends no status word. Only commits that change a flag send one, at most one per cycle.
+     - ``test=workload`` with 16-byte beats, every status word checked against the reference model
+   * - R5
+     - A stale beat for a slot is in the write stage one cycle ahead of a fill of the same sector. Its strobe is
+       forwarded into the fill's mask, so the fill skips those bytes and the sector is marked full with old data.
+     - serious
+     - Only committed operations are forwarded, and the stored row counts only for sectors that are valid in the
+       write cycle.
+     - ``test=collisions`` (stale beat one cycle ahead of a fill)
+   * - R6
+     - ``core_rst_n`` falls in mid-cycle with a client's valid and ready high. The client counts the beat, the same
+       edge clears the FIFO, and the beat is never answered.
+     - serious
+     - Ready is ANDed with the synchronized reset register, so no port accepts a transfer while the logic behind it
+       is in reset. Minimum reset lengths are stated, and clients drop outstanding responses at a core reset.
+     - ``test=resets`` (each reset alone in mid-traffic with valid high, and an access in the first cycle after)
+   * - R7
+     - The block shows 1.8% drop at its M7 pins and the top adds 0.5% in M8 and M9, so the cells see 2.3%.
+     - serious
+     - None to the limit. The 2% is the block's own share, measured from its supply pins. The integration notes
+       give the measured drop so that the top budgets its part.
+     - Sign-off checks ``ir`` and ``power``, integration notes
+   * - R8
+     - Under strict fill priority, back-to-back fills to one pseudo-channel hold a client head long enough for its
+       slot to be reused eight times, and the waiting beat commits into a later line.
+     - minor
+     - Round robin over the fill and the four client heads. The longest wait from acceptance to the write stage
+       (24 cycles at depth 4) is stated against the shortest time for eight frees of one slot (56 cycles).
+     - ``test=backpressure`` (fill burst against a waiting client beat), response bound checked in every run
+   * - R9
+     - An AHB read of OCCUPANCY just after a core reset alone returns the count from before the reset for one
+       snapshot round trip.
+     - minor
+     - The lag is stated (planned at 16 ``hclk`` cycles).
+     - ``test=resets`` (counter reads in the first cycles after a core reset), ``test=registers``
+   * - R10
+     - The lane budget charged OCV on one branch only, so a lane with 26 ps of mismatch fits the plan and fails
+       sign-off.
+     - minor
+     - Each side of the ±40 ps window is 8 ps uncertainty, about 14 ps OCV on both branches and about 18 ps
+       mismatch. The ``wdclk`` stage is matched to clock-to-output plus the port buffer.
+     - Per-lane skew table at SS and FF, sign-off check ``slack`` on the lane ports
+   * - R11
+     - Ten upright SRAMs with 5 µm channels need 133.6 µm of a 134.55 µm long leg, with no room for halos or hold
+       buffers.
+     - serious
+     - The mask SRAMs stand in the top bar above their banks, and the data SRAMs in facing pairs take about 99 µm.
+       If the leg is too narrow, each bank becomes two rows of two.
+     - Floorplan check in CI, global-route overflow, placed layout picture
+   * - R12
+     - A rectangular die with the notch blocked on M1 to M7 gives an abstract that covers the notch, so the top can
+       place and route nothing there.
+     - serious
+     - The die itself is the L polygon, with nothing in the notch.
+     - Floorplan check in CI (no row, cell, wire or pin in the notch), hand-off LEF
+   * - R13
+     - With ungated clocks the SRAM model charges about 6.5 mW per SRAM, about 65 mW for the ten, against a grid
+       sized for 30 mW.
+     - serious
+     - Each wrapper gates its read and write clocks with the enables. Each SRAM counts with at least 3 mW in power
+       and IR.
+     - Sign-off checks ``power`` and ``ir`` on the activity of ``test=workload``
+   * - R14
+     - With ``scan_en`` held at 0 in the flow's SDC, every lane clock gate has a constant enable, the flow's timer
+       passes no edge, and the 256 launch flops and the lane ports are unclocked.
+     - serious
+     - The flow's SDC leaves ``scan_en`` free. Only the sign-off modes hold it by case analysis.
+     - CI placement run, which fails on an unconstrained endpoint, sign-off check ``constrained``
+   * - R15
+     - The 80 ps skew budget lets the port registers at the notch lag the FIFOs at the north edge by more than the
+       30 ps window for port registers.
+     - minor
+     - The clock budget holds the port registers within 30 ps of their mean at SS and FF.
+     - Clock-tree figures script, sign-off check ``clocks``
+   * - R16
+     - A release is made for a line whose last status word showed sector 1 not valid. A merge to sector 1 is in the
+       write stage in the lookup cycle, sees the slot open, commits and is streamed. The PHY then writes a sector
+       that the scheduler never filled, with old bytes around the new ones.
+     - serious
+     - A release is legal only with both sectors full, so a racing merge can only change bytes of full sectors,
+       which are streamed. Any other release is an error and streams zeros.
+     - ``test=collisions`` (merge in the lookup cycle), ``test=errors`` (release of a line that is not full)
+   * - R17
+     - An AHB write whose data phase falls in an ``hclk`` reset is answered OKAY and discarded, and a read there
+       returns a false 0.
+     - minor
+     - The address phase is captured in every cycle. A captured data phase is held with ``ahb_hreadyout`` low
+       until the registers leave reset, and then completed.
+     - ``test=resets`` (AHB accesses across an ``hclk`` reset and in the first cycle after), ``test=registers``
+   * - R18
+     - With asynchronous assertion, the reset register rises anywhere in a cycle. Ready falls through an untimed
+       path, and the synchronous resets reach some flops at one edge and others at the next, leaving for example a
+       FIFO's pointers cleared and its valid flags set.
+     - serious
+     - Both edges of each reset pass through the two-flop synchronizer of its clock, so the reset register changes
+       just after a clock edge and every path from it is timed.
+     - ``test=resets``, four-state reset simulation, sign-off checks ``slack`` and ``crossings``

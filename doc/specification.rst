@@ -1,0 +1,783 @@
+=========================
+Shiraz-WDB specification
+=========================
+
+Design
+======
+
+Shiraz-WDB is the write-data buffer of one HBM3 channel, built in ASAP7 and closed at 1.2 GHz. Four clients
+write byte-masked beats into 64-byte lines, one line per slot. The channel's scheduler completes partial sectors
+through a fill port and then releases each full line, which the block streams to the PHY over four
+source-synchronous lanes at 32 bytes per cycle. An AHB-Lite slave on the fabric clock holds the port enables and
+shows occupancy, stale and error counts.
+
+The buffer holds 128 slots. Bit 0 of the slot handle selects one of two pseudo-channels, each of which has its own
+bank of SRAMs, slot table, commit pipeline, release pipeline and pair of lanes. Consecutive slots therefore
+alternate between the two banks, in the way the Cortex-M7 banks its data TCM on an address bit so that two
+accesses can proceed at once (*ARM Cortex-M7 microarchitecture*, SemiAccurate, section on the TCM memory system).
+Each beat is merged into its line as it arrives, with its byte mask kept beside the data, which is the
+merge-on-arrival pattern of the Cortex-M7 store buffer (same article, section on the AXI memory system).
+A line is never assembled outside the banks, and every write after the ingress FIFOs takes a fixed number of
+cycles.
+
+Every slot carries a 3-bit version. A beat or fill names the slot and the version it expects, and commits only if
+the slot is open at that version. Otherwise it writes nothing and is answered stale. A release frees the slot and
+increments its version, so that late beats for the old line cannot reach the new one.
+
+The ports, the registers and the cycle relations seen at them are specified in *Shiraz-WDB interface*.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Module
+     - Instances
+     - Function
+   * - ``shiraz_wdb``
+     - 1
+     - Top level and sign-off level. Parameter ``INGRESS_DEPTH`` (2 to 4, planned 3).
+   * - ``wdb_ingress``
+     - 4
+     - FIFO of ``INGRESS_DEPTH`` beats, registered ready, strobe check against the offset
+   * - ``wdb_fill``
+     - 1
+     - Two-entry fill buffer with registered ready
+   * - ``wdb_channel``
+     - 2
+     - One pseudo-channel (parameter ``CHANNEL``): steering, commit, slot table, release and SRAM wrappers
+   * - ``wdb_steer``
+     - 2
+     - Round robin over the heads that address the channel, shift to the 4-byte offset
+   * - ``wdb_commit``
+     - 2
+     - Mask forming, commit decision, SRAM writes, responses and sector status
+   * - ``wdb_slot_table``
+     - 2
+     - 64 entries of state, version and sector flags, in flops
+   * - ``wdb_release``
+     - 2
+     - Release lookup, four reads of a line, read register, lane select, free
+   * - ``wdb_sram_data``, ``wdb_sram_mask``
+     - 8, 2
+     - Wrappers of ``fakeregfile_128x64`` and ``fakeregfile_64x64`` with gated read and write clocks
+   * - ``wdb_lane``
+     - 4
+     - Lane clock gate, 64 launch flops and the ``wdclk`` stage
+   * - ``wdb_clock_gate``, ``wdb_clock_invert``
+     - 24, 4
+     - Wrappers of the ASAP7 ICG cell and of the ``wdclk`` inverter
+   * - ``wdb_counters``
+     - 1
+     - Stale and error counts, sticky causes and occupancy on ``core_clk``
+   * - ``wdb_ahb_regs``
+     - 1
+     - AHB-Lite slave on ``hclk``
+   * - ``wdb_cdc``, ``wdb_sync``, ``wdb_reset_sync``
+     - 1, 3, 2
+     - Enable synchronizers, counter snapshot, two-flop synchronizers and reset synchronizers
+
+Clocks and modes
+================
+
+All functional logic runs on ``core_clk`` except the AHB register block and the ``hclk`` side of the crossings.
+Every output except ``wdclk`` comes from a flop through at most one gate. The ready outputs are ANDed with the
+reset register, and each client's response is the OR of the two pseudo-channels' registered responses, which never
+answer one client in the same cycle.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - Source
+     - Functional mode ``func``
+     - Scan shift mode ``shift``
+   * - ``core_clk``
+     - Input port, the stack's CK from the HBM clock generator
+     - 833.3 ps (1.2 GHz), setup uncertainty 25 ps, hold 8 ps
+     - 10 ns
+   * - ``hclk``
+     - Input port, fabric clock, asynchronous to ``core_clk``
+     - 2.0 ns (500 MHz), setup uncertainty 60 ps, hold 8 ps
+     - 10 ns
+   * - ``wdclk[3:0]``
+     - Generated on the output ports, ``core_clk`` inverted after each lane's clock gate
+     - Uncertainty 8 ps both ways
+     - Held high, not a clock
+
+In scan shift ``scan_en`` is 1, which disables the four lane clock gates, so the lanes and ``wdclk`` are held.
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and nets. The SRAMs have a
+typical view only and carry a 10% derate, so every figure below that depends on them is an estimate.
+
+Address map
+===========
+
+.. list-table:: Slot handle and SRAM placement
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Field
+     - Meaning
+   * - Slot bit 0 (``p``)
+     - Pseudo-channel. Selects the bank, the status port ``statusP`` and the lanes 2p and 2p+1.
+   * - Slot bits 6:1 (``line``)
+     - Line 0 to 63 of that bank
+   * - Sector ``s``
+     - Line bytes 32s to 32s+31
+   * - Data SRAM ``k`` (0 to 3) of bank ``p``
+     - Row 2·line + s holds sector bytes 8k to 8k+7. Sector byte 8k+j is in bits 8j+7:8j of the word.
+   * - Mask SRAM of bank ``p``
+     - Row ``line``. Bit 32s+j is set when sector byte j of sector s holds written data. The row is not cleared
+       when the slot is freed, so the bits of a sector count only while its valid flag is set.
+
+Line byte ``i`` of slot ``(line, p)`` is therefore in data SRAM (i mod 32) div 8 of bank p, at row
+2·line + i div 32, in byte i mod 8 of the word. The macros are found in the hierarchy as
+``u_channelP/u_dataK/u_sram`` and ``u_channelP/u_mask/u_sram``.
+
+Commit pipeline
+===============
+
+Each pseudo-channel has its own commit pipeline, and the two run independently. The requesters of channel ``p`` are
+the FIFO heads of clients 0 to 3 whose slot bit 0 equals ``p`` and the fill head whose slot bit 0 equals ``p``. Only
+heads compete, so a head that waits blocks the beats behind it in its FIFO. The arbiter grants exactly one
+requester in every cycle in which any is valid, in round-robin order client 0, client 1, client 2, client 3, fill,
+and then moves its pointer to the requester after the one granted. The pointer's position after reset is not
+specified. A port whose enable bit is clear keeps draining the beats it has already accepted.
+
+.. list-table:: Commit pipeline of an operation granted in cycle a
+   :header-rows: 1
+   :widths: 12 8 80
+
+   * - Cycle
+     - Stage
+     - Action
+   * - a
+     - A
+     - Grant. The FIFO or fill head is popped at the end of the cycle.
+   * - a+1
+     - S
+     - Data and strobe of a merge are shifted to the 4-byte offset. Fill data passes unchanged.
+   * - a+2
+     - L
+     - Mask SRAM read address (the line) is presented and latched at the end of the cycle.
+   * - a+3
+     - M
+     - Mask SRAM data appears 218 ps after the edge (estimate) and is registered at the end of the cycle.
+   * - a+4
+     - W
+     - Slot lookup in the current table, commit decision, mask forming. The data and mask SRAM writes are presented
+       and latched at the end of the cycle, and the slot table is updated on the same edge.
+   * - a+5
+     -
+     - Response and status word at the ports, registered at the end of a+4.
+
+Commit decision
+---------------
+
+The decision is made in W from the slot entry as it stands in that cycle. The rules apply in this order:
+
+#. A malformed merge is stale and counts as an error.
+#. A merge whose version equals the entry's, to a free slot, opens the slot and commits.
+#. A merge or fill whose version equals the entry's, to an open slot, commits.
+#. Everything else is stale: a wrong version, a releasing slot, or a fill to a free slot.
+
+A stale operation writes nothing, changes no flag, and sends no status word.
+
+Mask forming and forwarding
+---------------------------
+
+The base row of an operation is formed in W, by the first rule that applies:
+
+#. An opening merge starts from an all-zero row.
+#. If one of the two operations that were in W in the two previous cycles committed on the same line, the whole
+   64-bit row written by the later of them is the base row. Stale operations are never forwarded.
+#. Otherwise the base row is the stored row from the mask SRAM, in which the 32 bits of a sector whose valid flag
+   is clear in this cycle read as zero.
+
+Forwarding is needed because the operation in W two cycles earlier writes the mask row on the same edge that
+latches this operation's read, and the SRAM then returns an unknown word. The operation one cycle earlier writes
+after the read. A merge's new row is the base row ORed with its shifted strobe in its sector half. A fill's new
+row is the base row with its sector half all ones. Each committed operation writes the whole 64-bit row.
+
+Data writes
+-----------
+
+A committed operation writes data SRAM row {line, sector} of its bank, with sector bytes 8k to 8k+7 going to SRAM
+``k``. A merge writes the bytes selected by its shifted strobe. A fill writes the bytes whose base mask bits are
+clear, so a client byte committed before the fill is never overwritten, and a client byte committed after the fill
+overwrites the fill's byte.
+
+After a commit, the sector's valid flag is 1 and its full flag is 1 if the new row's sector half is all ones. If
+the commit changed a valid or full flag of the slot, a status word goes out in cycle a+5 with the slot handle, the
+slot's version and both sectors' valid and full flags after the commit. Each channel sends at most one word per
+cycle, because it commits at most one operation per cycle.
+
+Fill rules
+==========
+
+A fill carries one whole 32-byte sector. It commits only to a slot that is open at the fill's version, so a fill
+never opens a slot. It writes the bytes of the sector that no client has written and leaves the others, then marks
+the sector valid and full.
+
+* A fill to a sector whose valid flag is clear writes all 32 bytes, because that sector's stored mask reads as zero.
+* A fill to a full sector commits and writes nothing. It changes no flag and sends no status word.
+* The scheduler must fill every sector that is not full before it releases the line, including sectors that no
+  client has written, because a release needs both sectors full.
+
+Fills compete for the commit pipeline as the fifth requester of the channel named by ``fill_slot[0]``. Only one fill
+head is granted per cycle, so fill responses come back in fill order, at most one per cycle.
+
+Slot state machine
+==================
+
+Each pseudo-channel has a table of 64 entries in flops. An entry holds a state (free, open or releasing), a version
+(3 bits), and valid and full flags for each sector (2 bits each). At reset every entry is free at version 0 with
+clear flags. The table has one update from W, one release lookup and one free per cycle.
+
+.. list-table:: Slot events
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - State
+     - Event
+     - Outcome
+   * - free
+     - Well-formed merge in W with the entry's version
+     - Open. Commit. Valid of the sector set, full set if the strobe covers the sector. Status word. Occupancy +1.
+   * - free
+     - Fill in W, any version
+     - Stale
+   * - open
+     - Merge or fill in W with the entry's version
+     - Commit. Flags updated. Status word if a flag changed.
+   * - releasing
+     - Merge or fill in W
+     - Stale
+   * - any
+     - Merge or fill in W with another version
+     - Stale
+   * - any
+     - Malformed merge in W
+     - Stale and error (cause bit 0). No change.
+   * - open
+     - Release lookup, not busy, version matches, both sectors full
+     - Releasing from the end of the lookup cycle
+   * - open
+     - Release lookup, not busy, version matches, a sector not full
+     - No change. Error, cause bit 2. Zeros are streamed.
+   * - any
+     - Release lookup, not busy, slot free, releasing, or at another version
+     - No change. Error, cause bit 1. Zeros are streamed.
+   * - any
+     - Release request while busy
+     - No change. Error, cause bit 3. The request is dropped.
+   * - releasing
+     - Free, on the edge of the last read of the line
+     - Free. Version incremented modulo 8. Flags cleared. Occupancy -1. No status word.
+   * - any
+     - Core reset
+     - Free, version 0, flags clear
+
+Two events on one line in one cycle resolve as follows. A W update and a legal release lookup leave the slot
+releasing, with the flags from W. A free and an operation in W never change the entry together, because the
+operation sees the slot releasing and is stale. The occupancy counter of a channel counts entries that are not
+free, and rises by one on an opening commit and falls by one on a free.
+
+Release pipeline
+================
+
+Each channel takes the release request whose ``release_slot[0]`` equals its number. With ``release_valid`` high in
+cycle ``n``, the registers load at the end of these cycles:
+
+.. list-table:: Release of a line requested in cycle n
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Register
+   * - n
+     - Request register (valid, slot, version) at the notch pins
+   * - n+1
+     - Lookup. A legal release sets the slot releasing on this edge.
+   * - n+2
+     - Read address register at the bank: row 2·line, SRAMs 0 and 1
+   * - n+3
+     - SRAMs latch read 0. Read address register: row 2·line, SRAMs 2 and 3.
+   * - n+4
+     - Read register (128 bits) takes read 0. SRAMs latch read 1. Address: row 2·line+1, SRAMs 0 and 1.
+   * - n+5
+     - Lane select register takes beat 0. SRAMs latch read 2. Address: row 2·line+1, SRAMs 2 and 3.
+   * - n+6
+     - Launch flops take beat 0. SRAMs latch read 3, the last. The slot is freed on this edge.
+   * - n+7 to n+10
+     - Beats 0 to 3 are at the lane pins, beat b in cycle n+7+b.
+
+A lookup is legal when the entry is open, its version matches, both full flags are set, and the channel is not
+busy. The channel is busy when it made a lookup, legal or not, in one of the three previous cycles, so the lookups
+of one channel are at least four cycles apart. A busy request is dropped without a lookup, so it does not extend
+the busy window. Busy takes precedence over the other causes, and a slot that is not open at the request's version
+takes precedence over a sector that is not full. An illegal lookup reads nothing and frees nothing, so the lanes
+carry zero in cycles n+7 to n+10.
+
+A write decided in W in cycle n+1 still sees the slot open and lands on the edge at the end of n+1, two edges before
+the first read, so its bytes are streamed. From n+2 to n+6, W sees the slot releasing. From n+7 the slot is free
+at the next version. No write to a line being read is therefore latched on the same edge as its read. The data
+SRAMs are two-port, so writes of other lines and the reads of a release proceed on the same edges without
+interference.
+
+.. list-table:: Lane byte mapping for pseudo-channel p
+   :header-rows: 1
+   :widths: 8 12 16 12 16 18 18
+
+   * - Beat
+     - Pins in cycle
+     - SRAM row
+     - SRAMs
+     - Line bytes
+     - Lane 2p
+     - Lane 2p+1
+   * - 0
+     - n+7
+     - 2·line
+     - 0, 1
+     - 0 to 15
+     - 0 to 7 (SRAM 0)
+     - 8 to 15 (SRAM 1)
+   * - 1
+     - n+8
+     - 2·line
+     - 2, 3
+     - 16 to 31
+     - 16 to 23 (SRAM 2)
+     - 24 to 31 (SRAM 3)
+   * - 2
+     - n+9
+     - 2·line+1
+     - 0, 1
+     - 32 to 47
+     - 32 to 39 (SRAM 0)
+     - 40 to 47 (SRAM 1)
+   * - 3
+     - n+10
+     - 2·line+1
+     - 2, 3
+     - 48 to 63
+     - 48 to 55 (SRAM 2)
+     - 56 to 63 (SRAM 3)
+
+Within a lane the lowest byte of its range is in ``laneN_data[7:0]`` and the highest in ``laneN_data[63:56]``.
+Lanes 0 and 1 carry pseudo-channel 0, and lanes 2 and 3 pseudo-channel 1. A lane carries zero in every cycle that
+carries no beat.
+
+Each lane has one clock gate (``wdb_clock_gate`` around the ASAP7 ICG cell, enable ``NOT scan_en``, test enable 0).
+It clocks the lane's 64 launch flops, which have no reset and are not scan flops, and it drives ``wdclk[N]``
+through an inverting stage (``wdb_clock_invert``). ``wdclk`` therefore falls with the ``core_clk`` edge that
+launches the data, and the PHY samples at the ``wdclk`` rising edge half a period later.
+
+Resets
+======
+
+``core_rst_n`` and ``hrst_n`` each pass through a two-flop synchronizer of their own clock, with no asynchronous
+clear, so both assertion and release are synchronous. The second flop is the internal active-high reset register
+(``core_reset`` or ``ahb_reset``), which changes 2 to 3 cycles after its pin. Every other flop that has a reset
+takes it synchronously from that register. Datapath flops may have none. Both clocks must run while a reset is
+asserted.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Pin
+     - Low for at least
+     - Reason
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - ``core_reset`` is then high for at least 7 cycles, whatever the synchronizer's first sample. That is enough
+       to clear every flop with a reset and to flush the read register, lane select and launch flops, which have
+       none, with zeros.
+   * - ``hrst_n``
+     - 8 ``hclk`` cycles
+     - ``ahb_reset`` is then high for at least 7 cycles. The rule is kept the same for both clocks.
+
+A core reset alone does the following, while ``hclk`` and the AHB block go on working:
+
+* The ingress FIFOs, the fill buffer, both commit pipelines and both release pipelines are emptied. Responses,
+  status words and lane beats in flight are lost.
+* Every slot becomes free at version 0 with clear flags, and occupancy is 0.
+* STALE_COUNT, ERROR_COUNT and ERROR_CAUSE are cleared on the core side. The RO registers read the new values
+  within the snapshot bound after the reset ends.
+* The lanes carry zero by the end of the reset.
+* ``clientN_ready`` and ``fill_ready`` are low in every cycle in which ``core_reset`` is high, so no beat or fill is
+  accepted while the logic behind the port is in reset. Releases presented in those cycles are ignored.
+* The enables the core sees keep following CONTROL through their synchronizers, which have no reset.
+
+An ``hclk`` reset alone does the following, while the core keeps running its traffic:
+
+* CONTROL returns to 0x1F. The core sees the restored enables 2 to 3 ``core_clk`` cycles later.
+* The ``hclk`` copy of the snapshot is cleared, so the RO registers read 0 until the first full refresh after the
+  reset.
+* The AHB address phase is captured in every cycle, in reset or not. A data phase whose transfer was captured is
+  held with ``ahb_hreadyout`` low while ``ahb_reset`` is high and completes normally in the first cycle after it.
+  No write is lost. With no transfer pending, ``ahb_hreadyout`` is high and ``ahb_hrdata`` is 0.
+* No beat, fill, release, response or count of the core domain is affected.
+
+Crossings
+=========
+
+Only the port enables and the counter snapshot cross between the two clocks. Every crossing path is bounded to one
+``core_clk`` period (0.833 ns), the specification's limit for crossings, with no hold check.
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - CONTROL[4:0]
+     - ``hclk`` to ``core_clk``
+     - Two-flop synchronizer per bit. The bits are independent and quasi-static, so bits written together may take
+       effect one cycle apart.
+   * - Snapshot request
+     - ``hclk`` to ``core_clk``
+     - Toggle through a two-flop synchronizer
+   * - Snapshot acknowledge
+     - ``core_clk`` to ``hclk``
+     - Toggle through a two-flop synchronizer
+   * - Snapshot data (90 bits)
+     - ``core_clk`` to ``hclk``
+     - Held data. The core side copies its occupancy, counts and causes when it sees a new request and returns the
+       toggle as acknowledge. The ``hclk`` side loads the copy when the acknowledge equals its request, then flips
+       the request. The copy is loaded on the edge that sends the acknowledge and is then stable until the next
+       request arrives.
+   * - ``core_rst_n``, ``hrst_n``
+     - Pin to own clock
+     - Two-flop reset synchronizer, both edges
+
+The snapshot refreshes continuously, so an AHB read never waits on the core domain. The core-side copy and its
+acknowledge flop have no reset, so a core reset never changes the copy while ``hclk`` may sample it. The first
+round after an ``hclk`` reset only primes the handshake, because its copy may predate the reset. A value read is
+at most 16 ``hclk`` cycles old. This bound is planned and will be confirmed by simulation of the crossing.
+
+Scan
+====
+
+Scan uses ``SDFH*`` flops in nine chains, eight on ``core_clk`` (``scan_in[7:0]``, ``scan_out[7:0]``) and one on
+``hclk`` (``scan_in[8]``, ``scan_out[8]``). The chains are stitched by location after placement. In the RTL,
+``scan_in`` is unread and ``scan_out`` is tied to 0. Shift runs at 100 MHz on both clock pins with ``scan_en`` at 1,
+which holds the lanes.
+
+These stay out of the chains:
+
+* the flops of every synchronizer, including the reset synchronizers, the enable synchronizers and the snapshot
+  request and acknowledge synchronizers
+* the 256 lane launch flops
+* the SRAMs and the clock gates
+
+The chain lengths follow from the flop count of the synthesized netlist. Scan shift corrupts the slot tables and
+the SRAM contents, so you must apply a core reset after shift before functional use. The functional SDC of the
+flow leaves ``scan_en`` free, because a lane clock gate whose enable is held at 1 passes no clock edge in the
+flow's timer. Only the sign-off modes hold ``scan_en`` by case analysis.
+
+Floorplan
+=========
+
+The outline is an L inside a bounding box of 2:1 (width to height). The southeast notch, 35% of the width by 45% of
+the height, is left for the channel's scheduler, which meets the PHY's command slice there. The die itself is the L
+polygon, so the notch has no rows, grid, blockage or obstruction, and the abstract leaves it free. The block uses
+M1 to M7. M8 and M9 carry the top's power.
+
+::
+
+         client 0         client 1         client 2         client 3
+     +--------------------------------------------------------------------+
+     |  ingress 0        ingress 1        ingress 2        ingress 3      |
+   W |                    steering 1      steering 0                      |
+   e |  AHB,   [mask 1] commit 1,    [mask 0] commit 0,                   |
+   s |  sync            slot table 1          slot table 0    fill reg    |
+   t |                                            +------ fill pins ------+
+     |  [D D]  [D D]       [D D]  [D D]     status|
+     |  bank 1              bank 0         release|        notch
+     |  read register, select, launch             |     (scheduler)
+     +--------------------------------------------+
+         lane 3    lane 2      lane 1    lane 0
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Edge
+     - Pins
+     - Content
+   * - North, full width
+     - 1,224
+     - Clients 0 to 3, client 0 at the west
+   * - South of the long leg
+     - 260
+     - Lanes 0 to 3 in the PHY's order, lane 0 at the east. Each lane takes about 30 µm, with ``wdclk[N]`` beside
+       its own data pins.
+   * - West of the notch
+     - 41
+     - Release request and both status ports
+   * - North of the notch
+     - 271
+     - Fill port
+   * - West, full height
+     - 109
+     - AHB, clocks, resets and scan
+   * - East of the top bar
+     - 0
+     -
+
+Each bank sits directly above its own lanes, pseudo-channel 1 in the west half of the long leg and pseudo-channel 0
+in the east half beside the notch, so read data never runs the length of the leg. The eight data SRAMs stand
+upright in one row. Their pins lie on one long edge, which faces east or west in every legal orientation, so they
+are placed in pairs whose pin edges face a shared channel of about 8 µm, wide enough for pin access and the hold
+buffers of their inputs. A strip of about 13 µm between the SRAMs and the south edge holds the read registers, lane
+select and launch flops. Each mask SRAM stands in the top bar directly above its bank, beside the commit pipeline
+that reads and writes it. The ingress FIFOs sit under their client pins, the two steering crossbars in the middle of
+the top bar, and each commit pipeline and slot table above its bank. The fill register is at the notch's north
+edge, the release and status registers at its west edge, and the AHB registers and synchronizers at the west edge.
+If the first synthesis leaves the leg too narrow for the SRAM row, each bank becomes two rows of two, the upper one
+in the top bar, and utilization stays at 48%.
+
+Each lane's clock gate is placed at the middle of the lane's edge. If the gate needs a buffer after it, ``wdclk``
+is taken after that same buffer, so that the path common to data and ``wdclk`` ends at one pin.
+
+The power grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps as the block's supply pins, onto which the
+top's M8 lands.
+
+Sizes and margins
+=================
+
+Outline
+-------
+
+The outline follows from 48% utilization of the L's own area. The cell area is the plan's estimate and will be
+replaced by the first synthesis. The SRAM sizes come from their abstracts.
+
+.. list-table:: Outline at 48% utilization (estimate)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Quantity
+     - Value
+     - Basis
+   * - Standard cells
+     - about 6,000 µm²
+     - About 50,000 cells, estimate
+   * - Data SRAMs
+     - 2,247 µm²
+     - 8 × 8.36 µm × 33.6 µm
+   * - Mask SRAMs
+     - 468 µm²
+     - 2 × 8.36 µm × 28.0 µm
+   * - Area of the L
+     - about 18,160 µm²
+     - (6,000 + 2,715) / 0.48
+   * - Share of the box that the L covers
+     - 0.8425
+     - 1 − 0.35 × 0.45
+   * - Bounding box
+     - about 207 µm × 104 µm
+     - W = 2H and 0.8425 · W · H = 18,160 µm²
+   * - Notch
+     - about 72 µm × 47 µm
+     - 35% of the width, 45% of the height
+   * - Long leg
+     - about 135 µm × 47 µm
+     - 65% of the width, 45% of the height
+   * - Top bar
+     - about 207 µm × 57 µm
+     - Full width, 55% of the height
+
+The north edge carries the 1,224 client pins at an average of about 0.17 µm each, and the notch's north edge the 271
+fill pins at about 0.27 µm each.
+
+SRAM row against the leg
+------------------------
+
+A pair of facing data SRAMs takes 2 × 8.36 µm plus an 8 µm channel, or 24.7 µm, and the four pairs take 98.9 µm of
+the 135 µm leg. About 36 µm is left for the gaps between pairs and at the ends of the leg. Each bank's two pairs
+(49.4 µm) fit under the half of the leg that holds their two lanes (60 µm of lane edge). Vertically, the 33.6 µm
+SRAMs leave about 13 µm of the 47 µm leg for the read and launch registers. Putting the mask SRAMs in the leg as
+well would need ten SRAMs in the row and leave no room for the channels, which is why they stand in the top bar.
+These lengths rest on the SRAM abstracts and are estimates.
+
+Lane skew
+---------
+
+Each lane's data must stay within ±40 ps of its ``wdclk`` at the pins, at SS and at FF. The check compares late data
+with an early ``wdclk`` and the reverse, on the same launching edge, so OCV is charged on both branches behind the
+lane's clock gate.
+
+.. list-table:: Lane window, per side
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - Budget
+     - Basis
+   * - Window
+     - 40 ps
+     - Requirement
+   * - Clock uncertainty
+     - 8 ps
+     - ``wdclk`` uncertainty
+   * - OCV
+     - about 14 ps
+     - 5% of two branches of about 140 ps each, estimate
+   * - Cell and wire mismatch
+     - about 18 ps
+     - The rest. The ``wdclk`` stage is matched to clock-to-output plus the port buffer.
+
+The PHY samples at the ``wdclk`` rising edge, half a period (416.7 ps) after the launching edge. With the data
+within 40 ps of ``wdclk``, the PHY's 110 ps setup leaves 266.7 ps and its 90 ps hold leaves 286.7 ps for duty-cycle
+error and the top's wiring.
+
+Clock tree
+----------
+
+.. list-table:: Clock-tree budget for ``core_clk``
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Budget
+     - Reason
+   * - Insertion delay
+     - at most 350 ps
+     - Requirement. The port budgets count from the mean clock arrival at the port registers, so the insertion
+       delay shifts the block's interface timing by this much against the chip clock.
+   * - Skew, SRAM clock pins included
+     - at most 80 ps
+     - Leaves 833 − 25 − 80 = 728 ps for any register-to-register path
+   * - Port registers
+     - within 30 ps of their mean, at SS and FF
+     - Sign-off's window for registers on port paths
+   * - Clock-pin slew at typical
+     - at most 60 ps
+     - Sign-off's limit for ASAP7
+
+The SRAM clock pins sit behind their wrappers' clock gates and count in the skew. The read of an SRAM to the read
+register takes 218 ps plus the 10% derate, about 240 ps, and about 350 ps with the pair select and the wire
+(estimate), which leaves about 380 ps of the 728 ps for the register's setup and margin. The SRAMs need 50 ps
+setup and hold (estimate). Their clock arrives late behind the gate, so their inputs get hold buffers in the
+channels between the pairs.
+
+Port budgets
+------------
+
+The outside delay and the setup uncertainty come off the period, and what is left is the block's part. The minimum
+input and output delays are 0, so every interface keeps a full hold check.
+
+.. list-table:: Port budgets in functional mode
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Interface
+     - Outside delay
+     - Block's part in
+     - Block's part out
+   * - Clients
+     - 375 ps
+     - 433 ps
+     - 433 ps
+   * - Release and status
+     - 330 ps
+     - 478 ps
+     - 478 ps
+   * - Fill
+     - 415 ps in, 330 ps out
+     - 393 ps
+     - 478 ps
+   * - AHB (``hclk``)
+     - 1.0 ns
+     - 940 ps
+     - 940 ps
+
+Resets and scan ports take 30% of their clock's period outside, in both modes.
+
+The client input budget of 433 ps covers the strobe check against the offset and the fan-out of ``valid`` AND the
+ready register to the write enables of every FIFO entry (303 bits per entry, with the malformed flag), and ends at
+the FIFO storage. The check is done before storage, so the A stage starts at a register.
+
+Release latency
+---------------
+
+The scheduler's write timing fixes the release latency at 7 cycles from request to first lane data, and the
+pipeline has exactly seven registers: request, lookup, read address, SRAM, read register, lane select and launch.
+The read address register is needed so that the first read is latched two edges after the last write that saw the
+slot open, and it also carries the address along the bank. The bank-to-lane path has no spare stage, and every
+legal release shows its first beat in cycle n+7.
+
+Throughput
+----------
+
+A release streams 64 bytes in four cycles, 16 bytes per cycle per pseudo-channel, and the scheduler may release to
+each channel every four cycles. Both channels together give 32 bytes per cycle, or 38.4 GB/s at 1.2 GHz. To sustain
+this, each channel must commit a line every four cycles, so with one commit per cycle a line may take at most four
+operations, fills included. Beats must therefore average 16 bytes or more. A line then produces at most four status
+words (valid and full of two sectors) in four cycles, within the port's one word per cycle. With 64 slots per
+channel and one line every four cycles, a slot can stay open for 256 cycles on average.
+
+Wait to the write stage and version wrap
+-----------------------------------------
+
+A beat accepted at the end of cycle c has at most ``INGRESS_DEPTH``-1 beats ahead of it in its FIFO. A head is
+granted within five cycles of becoming the head, because at most the four other requesters of its channel are
+granted before it. The beat is therefore granted by cycle c + 5·``INGRESS_DEPTH`` and reaches W by
+c + 5·``INGRESS_DEPTH`` + 4, which is 19 cycles at depth 3 and 24 at depth 4. A fill waits at most 14 cycles from
+acceptance to W.
+
+After a release requested in cycle n frees its slot at the end of n+6, the slot must be reopened by a merge in W
+(n+7 at the earliest), completed in its other sector by a second operation (n+8), and looked up again (n+9), so the
+next free comes at the end of n+14 at the earliest. Frees of one slot are therefore at least 8 cycles apart. For a
+waiting beat to match a wrapped version, its slot would have to be freed eight times, which takes at least 56
+cycles from the first free. That is more than twice the longest wait of 24 cycles, so a 3-bit version cannot wrap
+while a beat waits.
+
+IR drop
+-------
+
+The static drop on each supply net is at most 2% of the supply (14 mV at the kit's nominal 0.7 V), measured from the
+block's own M7 supply pins at the workload's power. Each SRAM counts with at least 3 mW, so the ten SRAMs contribute
+at least 30 mW (estimate). Without clock gating the SRAM's typical Liberty would charge 1.345 pJ on every edge of
+both clocks, about 6.5 mW per SRAM (estimate), which is why each wrapper gates its read and write clocks with the
+enables. Cell power comes from the sustained workload's activity. The drop in the top's M8 and M9 is the top's share
+and is not part of this budget. The integration notes give the block's measured drop so that the top can budget its
+own.
+
+Planned figures
+===============
+
+These figures are planned or estimated and will be replaced by measured values from the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Planned value
+     - Comes from
+   * - Cell count
+     - about 50,000 (ceiling 100,000)
+     - First synthesis
+   * - Cell area, bounding box, notch and leg
+     - about 6,000 µm², 207 µm × 104 µm
+     - First synthesis, then the floorplan
+   * - ``INGRESS_DEPTH``
+     - 3
+     - Trial synthesis (2 to 4 accepted)
+   * - Age of a value read from an RO register
+     - at most 16 ``hclk`` cycles
+     - Simulation of the crossing
+   * - Scan chain lengths
+     - set by the flop count
+     - Synthesized netlist
+   * - SRAM read path, SRAM power, IR drop
+     - about 350 ps, at least 3 mW, at most 2%
+     - SRAM abstract and typical model (estimates), then sign-off
+   * - Lane OCV branch and mismatch
+     - about 140 ps and 18 ps
+     - Per-lane skew table at SS and FF

@@ -1,0 +1,99 @@
+# Shiraz-WDB sign-off configuration
+
+include = "signoff/shiraz_wdb.limits.toml"
+design = "design.json"
+
+# Flow results
+[files]
+synth = "build/flow/results/asap7/shiraz_wdb/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/shiraz_wdb/base/6_final.odb"
+gds = "build/flow/results/asap7/shiraz_wdb/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/shiraz_wdb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shiraz_wdb_shift.sdc"]
+
+# SRAMs, with the project's own models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+# Crossings from hclk to core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.control"]
+reason = "CONTROL port enables, static between writes, each bit through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request"]
+reason = "snapshot request toggle, through a two-flop synchronizer"
+
+# Crossings from core_clk to hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.acknowledge"]
+reason = "snapshot acknowledge toggle, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.snapshot"]
+reason = "snapshot register, held from the acknowledge until the next request, loaded on hclk only when the synchronized acknowledge matches the request"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hrst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each through a two-flop synchronizer of its own clock with no asynchronous clear"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hrst_n"]
+modes = ["shift"]
+reason = "the reset synchronizers are left out of the scan chains, so shift keeps the functional two-flop structure"
+
+# Scan, stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the nine chains stitched by location after placement"
+
+# Ports that the function ties or leaves unread
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the AHB-Lite slave never signals an error, so HRESP is always OKAY"
+
+[[allow]]
+what = "constant_output"
+names = ["status0_slot[0]", "status1_slot[0]"]
+reason = "bit 0 of a slot handle is the pseudo-channel, which each status port carries by construction"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]",
+    "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]",
+    "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]",
+    "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+    "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
+]
+reason = "word accesses only (HSIZE and HADDR[1:0] ignored), HTRANS[1] alone tells an active transfer, and CONTROL has 5 bits"
+
+[power]
+# First value, until the workload's power run: the whole 3 mW of an SRAM, as if its Liberty gave nothing. It is then
+# set for each macro to 3 mW less the lowest macro power of its instances in power/instances.tsv, and to 0 where
+# every instance already has 3 mW or more.
+macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeregfile_64x64 = 3.0

@@ -57,7 +57,7 @@ for run in "${runs[@]}"; do
   # shellcheck disable=SC2086
   timeout 120 "$build/obj/Vshiraz_wdb_tb" $run +period_ns=0.8333 > "$log" 2>&1
   status=$?
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  seconds=$(awk -v start="$start" -v now="$(date +%s.%N)" 'BEGIN { print now - start }')
   last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
     verdict=pass
@@ -70,5 +70,6 @@ for run in "${runs[@]}"; do
     grep -m 10 -e 'BENCH FAIL' -e '%Error' -e 'Assertion' "$log" | sed 's/^/    /'
   fi
 done
-printf 'run.sh: %d runs, %d failed, %.1f s of runs\n' "${#runs[@]}" "$failed" "$(echo "$(date +%s.%N) - $total_start" | bc)"
+printf 'run.sh: %.1f s of runs\n' "$(awk -v start="$total_start" -v now="$(date +%s.%N)" 'BEGIN { print now - start }')"
+printf 'bench: %d passed, %d failed\n' "$(( ${#runs[@]} - failed ))" "$failed"
 [ $failed -eq 0 ]

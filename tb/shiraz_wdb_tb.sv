@@ -363,6 +363,8 @@ module shiraz_wdb_tb;
     foreach (release_plan[c])
       if (c >= cycle)
         return 1'b0;
+    if (release_driven.size() != 0)
+      return 1'b0;
     if (model.lane_beat[0].size() != 0 || model.lane_beat[1].size() != 0)
       return 1'b0;
     if (model.free_cycle[0].size() != 0 || model.free_cycle[1].size() != 0)
@@ -834,6 +836,10 @@ module shiraz_wdb_tb;
     window_start = now - SNAPSHOT_BOUND_HCLK * HCLK_PERIOD;
     if (window_start < core_reset_end_time && core_reset_assert_time < window_start)
       window_start = core_reset_assert_time;
+
+    // After an hclk reset only a refresh requested after it may show a value other than 0
+    if (window_start < hclk_reset_end_time - HCLK_PERIOD)
+      window_start = hclk_reset_end_time - HCLK_PERIOD;
     found = 1'b0;
     age = 1.0e12;
     for (int i = 0; i < history_time.size(); i++) begin
@@ -856,8 +862,8 @@ module shiraz_wdb_tb;
       found = 1'b1;
     counter_reads++;
     if (!found)
-      fail($sformatf("AHB read of %03h returned %08h, current value %08h, no value of the last %0d hclk cycles",
-                     addr, value, counter_field(model.counters(), addr), SNAPSHOT_BOUND_HCLK));
+      fail($sformatf("AHB read of %03h returned %08h, current value %08h, no value of the last %0.1f hclk cycles",
+                     addr, value, counter_field(model.counters(), addr), (now - window_start) / HCLK_PERIOD));
   endfunction
 
   function automatic void ahb_complete(ahb_item_t item, bit [31:0] rdata);
@@ -1352,6 +1358,7 @@ module shiraz_wdb_tb;
     longint fall;
     int     held_read;
     int     next_read;
+    int     last_read;
     bit [31:0] data;
     bit        polling;
     polling = ahb_poll_enable;
@@ -1369,9 +1376,26 @@ module shiraz_wdb_tb;
     void'(ahb_post(1'b1, ADDR_CONTROL, {27'd0, value_in_reset}, 3'd2, 1'b1, 2'b10, fall + 5));
     held_read = ahb_post(1'b0, ADDR_CONTROL, 32'd0, 3'd2, 1'b1, 2'b10, fall + 5);
     next_read = ahb_post(1'b0, ADDR_ERROR_COUNT, 32'd0, 3'd0, 1'b1, 2'b11, fall + 5);
+
+    // Read the counters back to back while the first refresh after the reset is under way
+    for (int i = 0; i < 8; i++)
+      last_read = ahb_post(1'b0, 12'(4 + 4 * (i % 4)), 32'd0, 3'd2, 1'b1, 2'b10, fall + 5);
+
+    // Count an illegal release on each channel while the AHB side is in reset
+    wait_hcycle(fall + 3);
+    for (int p = 0; p < 2; p++) begin
+      longint   request_cycle;
+      bit [6:0] slot;
+      request_cycle = cycle + 2 + p;
+      while (release_plan.exists(request_cycle))
+        request_cycle++;
+      slot = {6'($urandom_range(63)), 1'(p)};
+      release_at(request_cycle, slot, slot_version(slot) + 3'd4);
+    end
     ahb_wait(next_read);
     if (ahb_result[held_read] != {27'd0, value_in_reset})
       fail($sformatf("CONTROL written in hclk reset reads %08h", ahb_result[held_read]));
+    ahb_wait(last_read);
     ahb_read(ADDR_CONTROL, data);
     ahb_write(ADDR_CONTROL, {27'd0, CONTROL_RESET});
     $display("progress: hclk reset in hclk cycles %0d..%0d, %0d held data-phase cycles so far", fall, fall + length,
@@ -1414,6 +1438,50 @@ module shiraz_wdb_tb;
     wait_quiet();
     release_now(base_slot);
     $display("progress: client beats waiting behind a fill burst committed within %0d cycles", HEAD_RESPONSE_MAX);
+  endtask
+
+  // Draw a well-formed strobe that stays inside the sector
+  function automatic bit [31:0] sector_strobe(bit [2:0] offset);
+    bit [31:0] strb;
+    strb = $urandom & ((offset == 3'd0) ? 32'hffff_ffff : ((32'd1 << (32 - 4 * int'(offset))) - 32'd1));
+    if (strb == 32'd0)
+      strb = 32'd1;
+    return strb;
+  endfunction
+
+  // Release every line of both channels against a merge in each write stage from n+1 to n+7.
+  // Sector 1 commits three cycles after sector 0, past forwarding, so its flags come from the slot table. Each
+  // line is reopened at n+7, so the releases after it meet open lines of their channel.
+  task automatic release_sweep_case();
+    longint start;
+    start = cycle + 10;
+    for (int line = 0; line < 64; line++) begin
+      for (int p = 0; p < 2; p++) begin
+        bit [6:0] slot;
+        bit [2:0] version;
+        longint   w;
+        longint   n;
+        slot = {6'(line), 1'(p)};
+        version = slot_version(slot);
+        w = start + 13 * line + 6 * p;
+        n = w + 5;
+
+        // Open the line and fill both sectors
+        void'(beat_in_w(2 * p, slot, version, 1'b0, 3'd0, 32'hffff_ffff, w, 1));
+        void'(beat_in_w(2 * p + 1, slot, version, 1'b1, 3'd0, 32'hffff_ffff, w + 3, 1));
+        release_expect(n, slot, version, RELEASE_LEGAL);
+
+        // Merge in every write stage of the release, then reopen at the next version
+        for (int d = 1; d <= 7; d++) begin
+          bit [2:0] offset;
+          offset = 3'($urandom);
+          void'(beat_in_w(2 * p + d % 2, slot, (d == 7) ? version + 3'd1 : version, 1'($urandom), offset,
+                          sector_strobe(offset), n + d, (d == 1 || d == 7) ? 1 : 0));
+        end
+      end
+    end
+    wait_quiet();
+    $display("progress: released all 128 lines against merges in cycles n+1..n+7, each reopened at the next version");
   endtask
 
   // Tests
@@ -1657,6 +1725,8 @@ module shiraz_wdb_tb;
       release_expect(n + 1, 7'd101, slot_version(7'd101), RELEASE_LEGAL);
       wait_quiet();
     end
+
+    release_sweep_case();
 
     check_counters_settled();
 
@@ -1993,7 +2063,9 @@ module shiraz_wdb_tb;
     hclk_reset_case(9, 1'b0, 5'h05, 5'h1e);
     wait_cycles(100);
     hclk_reset_case(8, 1'b1, 5'h1f, 5'h1f, ADDR_ERROR_COUNT);
-    wait_cycles(500);
+    wait_cycles(100);
+    hclk_reset_case(24, 1'b1, 5'h1f, 5'h1f, ADDR_STALE_COUNT);
+    wait_cycles(400);
 
     // A second core reset while the AHB is busy
     random_release_pause = 1'b1;

@@ -1,0 +1,42 @@
+# Shiraz-WDB build
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+BUILD ?= build
+SIGNOFF_CONFIG := signoff/shiraz_wdb.toml
+RTL := $(filter-out rtl/shiraz_wdb.sv,$(wildcard rtl/*.sv)) rtl/shiraz_wdb.sv
+CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+
+.PHONY: all lint bench model signoff-ci signoff-early ci clean
+
+all: bench
+
+# Lint the RTL with the macro models
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module shiraz_wdb \
+	  sim/fakeregfile_128x64.sv sim/fakeregfile_64x64.sv $(RTL) $(CELL_MODELS)
+
+# Run every testbench run
+bench:
+	bash tb/run.sh
+
+# Model-check the slot protocol (outside CI)
+model:
+	bash model/run.sh
+
+include flow/flow.mk
+
+# Sign-off groups that CI runs on every landing
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
+
+ci: lint signoff-ci place check-floorplan signoff-early
+
+clean:
+	rm -rf $(BUILD)/*

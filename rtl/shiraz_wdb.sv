@@ -1,7 +1,7 @@
 // Shiraz-WDB write-data buffer
 
 module shiraz_wdb #(
-  parameter int INGRESS_DEPTH = 3
+  parameter int INGRESS_DEPTH = 4
 ) (
   input  logic         core_clk,
   input  logic         hclk,

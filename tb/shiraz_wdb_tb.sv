@@ -3,8 +3,8 @@
 module shiraz_wdb_tb;
   import wdb_ref_model_pkg::*;
 
-  // Bounds from the specification (INGRESS_DEPTH at its default of 3)
-  localparam int  INGRESS_DEPTH = 3;
+  // Bounds from the specification (INGRESS_DEPTH at its default of 4)
+  localparam int  INGRESS_DEPTH = 4;
   localparam int  RESPONSE_MIN = 6;
   localparam int  RESPONSE_MAX = INGRESS_DEPTH * 5 + 5;
   localparam int  HEAD_RESPONSE_MAX = 10;

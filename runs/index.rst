@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is one flow run, with the commit whose files it used. Timing is the flow's own report at the slow corner
+(SS, 0.63 V, 100 C) in the flow mode (``scan_en`` free), with 5% OCV, 10% on the SRAMs and the specification's
+uncertainty. Before the clock tree the clocks are ideal, so the lane outputs are compared with a ``wdclk`` edge that
+leaves out the lane's clock gate, inverter and port buffer (see the record of run 1). Area is the placed standard-cell
+area and utilization is over the L's own core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS, FF (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - 2b5d502 (``INGRESS_DEPTH`` 3)
+     - detailed placement, trial global route
+     - -72.6 (lanes); +51.5 without lanes
+     - -14,966
+     - -16.1 (not yet repaired)
+     - 0 (trial)
+     - not routed
+     - 9,376 (51.5%)
+     - :doc:`01_first_placement`
+   * - 2
+     - 2b5d502 with soft blockages over the SRAM channels
+     - detailed placement
+     - -87.1 (lanes); +43.7 without lanes
+     - not kept
+     - not measured
+     - not measured
+     - not routed
+     - not kept
+     - :doc:`02_channel_blockages`
+   * - 3
+     - 20caa52 (``INGRESS_DEPTH`` 4)
+     - detailed placement
+     - -75.0 (lanes); +53.1 without lanes
+     - -15,034
+     - -16.1 (not yet repaired)
+     - not measured
+     - not routed
+     - 10,207 (51.7%)
+     - :doc:`03_depth4_placement`
+
+.. toctree::
+   :hidden:
+
+   01_first_placement
+   02_channel_blockages
+   03_depth4_placement

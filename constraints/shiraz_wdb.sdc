@@ -71,6 +71,7 @@ set_output_delay {*}$core_port -min 0 $fill_outputs
 # core_clk: lanes
 # The data must lie within 40 ps of the falling wdclk edge at its lane's pins. That edge comes from the same
 # core_clk edge that launched the data, so setup is checked on it (multicycle 0) and hold on it too (-1).
+# Every testbench run checks that lane data changes only with its own falling wdclk edge.
 # With ideal clocks wdclk leaves out its gate and inverter, so the lanes read short until the tree is built.
 set_multicycle_path 0 -setup -to [get_ports lane*_data*]
 set_multicycle_path -1 -hold -to [get_ports lane*_data*]

@@ -757,6 +757,23 @@ module shiraz_wdb_tb;
       fail($sformatf("wdclk is %04b while core_clk is low", wdclk));
   end
 
+  // Lane data changes only with the falling wdclk edge that launches it. The lane SDC compares each data bit with
+  // that same edge (multicycle 0 for setup, -1 for hold), so this is the check that the exception is true.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_edge
+    logic [63:0] launched;
+
+    always @(negedge wdclk[lane]) begin
+      #(core_period / 8.0);
+      launched = lane_data[lane];
+    end
+
+    always @(posedge wdclk[lane]) begin
+      #(core_period / 8.0);
+      if (armed && !scan_en && lane_data[lane] !== launched)
+        fail($sformatf("lane%0d_data changed between the falling and the rising edge of its wdclk", lane));
+    end
+  end
+
   // AHB master on hclk; every read is checked when it completes
 
   typedef struct {

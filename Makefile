@@ -8,7 +8,7 @@ export PDK_ROOT ?= /opt/pdk
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/shiraz_wdb.toml
 RTL := $(filter-out rtl/shiraz_wdb.sv,$(wildcard rtl/*.sv)) rtl/shiraz_wdb.sv
-CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 
 .PHONY: all lint bench model signoff-ci signoff-early ci clean
 
@@ -16,7 +16,7 @@ all: bench
 
 # Lint the RTL with the macro models
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module shiraz_wdb \
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ps/1ps --top-module shiraz_wdb scripts/lint.vlt \
 	  sim/fakeregfile_128x64.sv sim/fakeregfile_64x64.sv $(RTL) $(CELL_MODELS)
 
 # Run every testbench run
@@ -31,10 +31,10 @@ include flow/flow.mk
 
 # Sign-off groups that CI runs on every landing
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
 signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j 8
 
 ci: lint signoff-ci place check-floorplan signoff-early
 

@@ -63,8 +63,9 @@ and so on), and they run under ``make bench`` and in sign-off's bench check.
    * - R7
      - The block shows 1.8% drop at its M7 pins and the top adds 0.5% in M8 and M9, so the cells see 2.3%.
      - serious
-     - None to the limit. The 2% is the block's own share, measured from its supply pins. The integration notes
-       give the measured drop so that the top budgets its part.
+     - None to the limit. The 2% is the block's own share, measured from its supply pins. *Shiraz-WDB integration
+       notes* give the split, and will give the block's measured drop from the sign-off run, so that the top budgets
+       its part.
      - Sign-off checks ``ir`` and ``power``, integration notes
    * - R8
      - Under strict fill priority, back-to-back fills to one pseudo-channel hold a client head long enough for its
@@ -77,7 +78,7 @@ and so on), and they run under ``make bench`` and in sign-off's bench check.
      - An AHB read of OCCUPANCY just after a core reset alone returns the count from before the reset for one
        snapshot round trip.
      - minor
-     - The lag is stated (planned at 16 ``hclk`` cycles).
+     - The lag is stated in the *Snapshot bounds* table of *Shiraz-WDB interface*.
      - ``test=resets`` (counter reads in the first cycles after a core reset), ``test=registers``
    * - R10
      - The lane budget charged OCV on one branch only, so a lane with 26 ps of mismatch fits the plan and fails
@@ -98,7 +99,8 @@ and so on), and they run under ``make bench`` and in sign-off's bench check.
        place and route nothing there.
      - serious
      - The die itself is the L polygon, with nothing in the notch.
-     - Floorplan check in CI (no row, cell, wire or pin in the notch), hand-off LEF
+     - Floorplan check in CI (no row, cell, wire or pin in the notch), hand-off LEF checked for obstructions in the
+       notch
    * - R13
      - With ungated clocks the SRAM model charges about 6.5 mW per SRAM, about 65 mW for the ten, against a grid
        sized for 30 mW.
@@ -131,7 +133,8 @@ and so on), and they run under ``make bench`` and in sign-off's bench check.
        returns a false 0.
      - minor
      - The address phase is captured in every cycle. A captured data phase is held with ``ahb_hreadyout`` low
-       until the registers leave reset, and then completed.
+       until the registers leave reset, and then completed. The capture has no reset, which adds a rule for the
+       fabric's ``ahb_hready`` at power-up (*Shiraz-WDB interface*, *Rules for clients and the scheduler*).
      - ``test=resets`` (AHB accesses across an ``hclk`` reset and in the first cycle after), ``test=registers``
    * - R18
      - With asynchronous assertion, the reset register rises anywhere in a cycle. Ready falls through an untimed

@@ -8,9 +8,8 @@ register and the cycle relations that you can check at the pins. The internal pi
 the byte placement in the SRAMs are in *Shiraz-WDB specification*.
 
 All signals are active high unless the name ends in ``_n``. A cycle is one period of the port's clock, and a
-transfer happens on a rising edge at which ``valid`` and ``ready`` are both high. Every output except ``wdclk``
-comes from a flop through at most one gate. The top parameter ``INGRESS_DEPTH`` (2 to 4, default 3) sets the depth
-of each client FIFO.
+transfer happens on a rising edge at which ``valid`` and ``ready`` are both high. The top parameter
+``INGRESS_DEPTH`` (2 to 4, default 4) sets the depth of each client FIFO.
 
 Ports
 =====
@@ -302,10 +301,11 @@ clear, and in every cycle in which the core logic is in reset. A port whose enab
 beats it has accepted.
 
 Each accepted beat gets exactly one response. A beat accepted at the end of cycle c is answered at the earliest in
-cycle c+6 and at the latest in cycle c + 5·``INGRESS_DEPTH`` + 5 (c+20 at depth 3). The response comes exactly 5
-cycles after the beat is granted to its pseudo-channel's pipeline, and the beat took effect in the cycle before its
-response. Responses of one client come back in the order of its beats, at most one per cycle. A beat commits when
-its slot is open at its version, or when the slot is free at its version, in which case the beat opens the slot.
+cycle c+6 and at the latest in cycle c + 5·``INGRESS_DEPTH`` + 5 (c+25 at the default depth of 4). The response
+comes exactly 5 cycles after the beat is granted to its pseudo-channel's pipeline, and the beat took effect in the
+cycle before its response. Responses of one client come back in the order of its beats, at most one per cycle. A
+beat commits when its slot is open at its version, or when the slot is free at its version, in which case the beat
+opens the slot.
 
 Fills
 =====
@@ -327,6 +327,10 @@ version, and the valid and full flags of both sectors after the commit. Each sta
 per cycle. Stale and malformed operations send no word, a fill or merge that changes no flag sends none, and
 freeing a slot sends none.
 
+``statusP_slot``, ``statusP_version``, ``statusP_sector_valid`` and ``statusP_sector_full`` are meaningful only
+while ``statusP_valid`` is high, and they may change in other cycles. They reset to 0, except ``statusP_slot[0]``,
+which always equals P.
+
 Release and lane stream
 =======================
 
@@ -334,24 +338,25 @@ With ``release_valid`` high in cycle n, the block looks the slot up in cycle n+1
 is open at ``release_version``, both sectors are full, and no request to the same pseudo-channel in cycles n-3 to
 n-1 made a lookup. A legal release puts beat b (b = 0 to 3) of the line on the two lanes of its pseudo-channel in
 cycle n+7+b, and frees the slot at the end of cycle n+6 with its version incremented modulo 8. The byte carried on
-each lane is given in *Shiraz-WDB specification*, section *Release pipeline*. An illegal release counts in
+each lane is given in *Shiraz-WDB specification*, section *Release pipeline*. An illegal release counts once in
 ERROR_COUNT and sets one ERROR_CAUSE bit:
 
 .. list-table::
    :header-rows: 1
    :widths: 36 10 54
 
-   * - Case, in order of precedence
+   * - Case
      - Cause bit
      - Outcome
    * - Busy: a request to the same pseudo-channel in cycle n-3, n-2 or n-1 made a lookup
      - 3
-     - Dropped. The earlier stream goes on, nothing else is streamed, nothing is freed. A dropped request makes no
-       lookup.
-   * - Slot free, releasing, or at another version
+     - Dropped without a lookup, so it does not extend the busy window. The earlier stream goes on, nothing else is
+       streamed, and nothing is freed.
+   * - Not busy, and the slot is not open at ``release_version`` (free, releasing, or at another version), even when
+       a sector is also not full
      - 1
      - The lanes carry zero in n+7 to n+10. Nothing is freed.
-   * - A sector not full
+   * - Not busy, the slot open at ``release_version``, and a sector not full
      - 2
      - The lanes carry zero in n+7 to n+10. The slot stays open.
 
@@ -490,11 +495,35 @@ it. A read whose data phase follows a write to CONTROL returns the written value
      - 0
      - Reserved
 
-The cause bits are sticky and only a core reset clears them. The four read-only registers are counted on
-``core_clk`` and read through a snapshot that refreshes continuously, so a read never waits. The values of one
-refresh are taken in one ``core_clk`` cycle, but two reads can come from different refreshes. A value read was
-current at most 16 ``hclk`` cycles before the read's data phase. That bound is planned and will be confirmed by
-simulation of the crossing.
+The cause bits are sticky and only a core reset clears them.
+
+The four read-only registers are counted on ``core_clk`` and read through an ``hclk`` copy that is reloaded
+continuously, so a read never waits. The values of one reload are taken in one ``core_clk`` cycle, but two reads can
+come from different reloads. The copy gives the bounds below, with Tc = 0.833 ns and Th = 2 ns, and with one extra
+edge of metastability allowed in each synchronizer. *Shiraz-WDB specification*, section *Crossings*, derives them.
+
+.. list-table:: Snapshot bounds
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - Bound
+   * - Age of a value read
+     - A read whose address phase ends at ``hclk`` edge A returns the counters as they stood at some instant between 3
+       and 9 ``hclk`` cycles before A (between 3 and 7 without metastability). The testbench measured at most 7.3
+       ``hclk`` cycles over all its runs.
+   * - Event to read
+     - The counters trail the channels' events by 2 ``core_clk`` cycles. The event of a stale or malformed operation
+       is its response, and that of an illegal release requested in cycle n is cycle n+2. An event is included in
+       every read whose address phase ends 9·Th + 2·Tc (19.7 ns) or more after the edge that starts its cycle.
+   * - Core reset
+     - Reads whose address phase ends at least 9 ``hclk`` + 5 ``core_clk`` cycles (22.2 ns) after ``core_rst_n``
+       falls return no value from before the reset. With the minimum reset of 8 ``core_clk`` cycles, that is within
+       8 ``hclk`` cycles after ``core_rst_n`` rises.
+   * - ``hclk`` reset
+     - CONTROL reads 0x1F from the first cycle after the reset. The four RO registers read 0 until the first reload
+       and are correct again from the 7th ``hclk`` edge after ``ahb_reset`` falls, at most 10 ``hclk`` cycles after
+       ``hrst_n`` rises.
 
 Cycle relations
 ===============
@@ -515,12 +544,10 @@ Cycle relations
      - Lane beat b in cycle n+7+b. Slot releasing from n+2, free at the next version from n+7.
    * - Lookups of one pseudo-channel
      - At least 4 cycles apart, or the later one is busy
-   * - CONTROL write
-     - The core sees the new enables 2 to 3 ``core_clk`` cycles after the register changes. The cycle in which
-       ``clientN_ready`` or ``fill_ready`` follows is not defined more closely, because the crossing is
-       asynchronous.
+   * - CONTROL write, completed at an ``hclk`` edge
+     - ``clientN_ready`` and ``fill_ready`` follow on the 3rd or 4th ``core_clk`` edge after it
    * - Counter change on ``core_clk``
-     - Seen in the RO registers within 16 ``hclk`` cycles (planned)
+     - As given in the *Snapshot bounds* table
    * - ``core_rst_n`` or ``hrst_n`` changes
      - Internal reset follows 2 to 3 cycles of its own clock later
 
@@ -656,13 +683,13 @@ Register accesses
    * - Case
      - Outcome
    * - AHB read while counters change
-     - Returns a snapshot at most 16 ``hclk`` cycles old (planned). Every event is counted, at most 2 stale and 3
-       errors per ``core_clk`` cycle.
+     - Returns a snapshot within the bounds of the *Snapshot bounds* table. Every event is counted, at most 2 stale
+       and 3 errors per ``core_clk`` cycle.
    * - Reads of two RO registers in a row
-     - May come from different refreshes, so they need not agree with each other
+     - May come from different reloads, so they need not agree with each other
    * - CONTROL write while beats are offered
-     - Beats already accepted are answered. The enables change 2 to 3 ``core_clk`` cycles after the register, and
-       enable bits written together may change one ``core_clk`` cycle apart.
+     - Beats already accepted are answered. The ready outputs follow as given in *Cycle relations*, and enable bits
+       written together may take effect one ``core_clk`` cycle apart.
    * - Read of CONTROL right after a write to it
      - Returns the written value
 
@@ -678,12 +705,11 @@ Resets
    * - Core reset alone
      - ``clientN_ready`` and ``fill_ready`` are low in every cycle of the internal reset. Beats and fills not yet
        answered, status words and lane beats in flight are lost, and releases during the reset are ignored. Every
-       slot is free at version 0. The counts and causes are cleared, and the RO registers show this within 16
-       ``hclk`` cycles (planned) after the reset ends. CONTROL and the AHB port are not affected.
+       slot is free at version 0. The counts and causes are cleared, and the RO registers show this as given in the
+       *Snapshot bounds* table. CONTROL and the AHB port are not affected.
    * - ``hclk`` reset alone
-     - CONTROL returns to 0x1F, and the core sees it 2 to 3 ``core_clk`` cycles later. The RO registers read 0 from
-       the reset until the first full refresh after it ends, within 16 ``hclk`` cycles (planned). Core traffic goes
-       on unaffected.
+     - CONTROL returns to 0x1F, and the ready outputs follow as after a CONTROL write. The RO registers read 0 until
+       the first reload after the reset, as given in the *Snapshot bounds* table. Core traffic goes on unaffected.
    * - AHB transfer whose data phase falls in an ``hclk`` reset
      - Held with ``ahb_hreadyout`` low until the reset ends, then completed in the next cycle. A write lands on top
        of the reset value. A read returns the values after the reset (CONTROL 0x1F, the RO registers 0).
@@ -712,3 +738,6 @@ given for each.
   ``core_rst_n`` fell, and the scheduler drops every status word, fill response and lane beat that it still
   expects. All slots are free at version 0 after the reset, so the scheduler makes no release before it has seen a
   status word from after the reset.
+* The AHB fabric shows ``ahb_hready`` high in at least one ``hclk`` cycle while ``hrst_n`` is asserted, which any
+  ordinary fabric does. The address phase is captured in every cycle, in reset or not, so without such a cycle a
+  random power-up state could complete a phantom data phase after the reset.

@@ -35,7 +35,7 @@ The ports, the registers and the cycle relations seen at them are specified in *
      - Function
    * - ``shiraz_wdb``
      - 1
-     - Top level and sign-off level. Parameter ``INGRESS_DEPTH`` (2 to 4, planned 3).
+     - Top level and sign-off level. Parameter ``INGRESS_DEPTH`` (2 to 4, default 4).
    * - ``wdb_ingress``
      - 4
      - FIFO of ``INGRESS_DEPTH`` beats, registered ready, strobe check against the offset
@@ -80,9 +80,11 @@ Clocks and modes
 ================
 
 All functional logic runs on ``core_clk`` except the AHB register block and the ``hclk`` side of the crossings.
-Every output except ``wdclk`` comes from a flop through at most one gate. The ready outputs are ANDed with the
-reset register, and each client's response is the OR of the two pseudo-channels' registered responses, which never
-answer one client in the same cycle.
+Every output comes from a flop through at most one gate. The gates are the OR of the two pseudo-channels'
+registered responses for each client and for the fill port, which never answer one port in the same cycle, the AND
+of each ready register with the inverted reset register, and the gate that forms ``ahb_hreadyout`` from the pending
+data phase and ``ahb_reset``. ``wdclk[N]`` comes from its lane's clock gate through one inverter cell. ``ahb_hresp``
+and ``statusP_slot[0]`` are constants.
 
 .. list-table:: Clocks
    :header-rows: 1
@@ -314,10 +316,9 @@ cycle ``n``, the registers load at the end of these cycles:
 
 A lookup is legal when the entry is open, its version matches, both full flags are set, and the channel is not
 busy. The channel is busy when it made a lookup, legal or not, in one of the three previous cycles, so the lookups
-of one channel are at least four cycles apart. A busy request is dropped without a lookup, so it does not extend
-the busy window. Busy takes precedence over the other causes, and a slot that is not open at the request's version
-takes precedence over a sector that is not full. An illegal lookup reads nothing and frees nothing, so the lanes
-carry zero in cycles n+7 to n+10.
+of one channel are at least four cycles apart. A busy request is dropped without a lookup. An illegal lookup reads
+nothing and frees nothing, so the lanes carry zero in cycles n+7 to n+10. The ERROR_CAUSE bit that each illegal
+release sets is given in *Shiraz-WDB interface*, section *Release and lane stream*.
 
 A write decided in W in cycle n+1 still sees the slot open and lands on the edge at the end of n+1, two edges before
 the first read, so its bytes are streamed. From n+2 to n+6, W sees the slot releasing. From n+7 the slot is free
@@ -405,7 +406,7 @@ A core reset alone does the following, while ``hclk`` and the AHB block go on wo
   status words and lane beats in flight are lost.
 * Every slot becomes free at version 0 with clear flags, and occupancy is 0.
 * STALE_COUNT, ERROR_COUNT and ERROR_CAUSE are cleared on the core side. The RO registers read the new values
-  within the snapshot bound after the reset ends.
+  within the bounds of the *Snapshot bounds* table in *Shiraz-WDB interface*.
 * The lanes carry zero by the end of the reset.
 * ``clientN_ready`` and ``fill_ready`` are low in every cycle in which ``core_reset`` is high, so no beat or fill is
   accepted while the logic behind the port is in reset. Releases presented in those cycles are ignored.
@@ -414,8 +415,7 @@ A core reset alone does the following, while ``hclk`` and the AHB block go on wo
 An ``hclk`` reset alone does the following, while the core keeps running its traffic:
 
 * CONTROL returns to 0x1F. The core sees the restored enables 2 to 3 ``core_clk`` cycles later.
-* The ``hclk`` copy of the snapshot is cleared, so the RO registers read 0 until the first full refresh after the
-  reset.
+* The ``hclk`` copy of the snapshot is cleared, so the RO registers read 0 until the first reload after the reset.
 * The AHB address phase is captured in every cycle, in reset or not. A data phase whose transfer was captured is
   held with ``ahb_hreadyout`` low while ``ahb_reset`` is high and completes normally in the first cycle after it.
   No write is lost. With no transfer pending, ``ahb_hreadyout`` is high and ``ahb_hrdata`` is 0.
@@ -454,10 +454,17 @@ Only the port enables and the counter snapshot cross between the two clocks. Eve
      - Pin to own clock
      - Two-flop reset synchronizer, both edges
 
-The snapshot refreshes continuously, so an AHB read never waits on the core domain. The core-side copy and its
-acknowledge flop have no reset, so a core reset never changes the copy while ``hclk`` may sample it. The first
-round after an ``hclk`` reset only primes the handshake, because its copy may predate the reset. A value read is
-at most 16 ``hclk`` cycles old. This bound is planned and will be confirmed by simulation of the crossing.
+The snapshot refreshes continuously, so an AHB read never waits on the core domain. Each synchronizer has two flops.
+With Tc = 0.833 ns and Th = 2 ns, and with one extra edge allowed for metastability in each synchronizer, the
+``hclk`` copy reloads every 3 to 5 ``hclk`` cycles (3 to 4 without metastability), and each reload carries values
+that the core side took 2 to 4 ``hclk`` cycles earlier (2 to 3 without). A read returns the copy of the last reload
+before its address phase ends. The counters add one register for the summed increments and one for the count. The
+bounds that follow at the AHB port are listed in *Shiraz-WDB interface*, section *Registers*.
+
+The core side of the crossing, the copy and its acknowledge flop, has no reset, because clearing it at an arbitrary
+moment could tear a value that ``hclk`` is sampling. A core reset zeroes the counters instead, and the next
+handshake carries the zeros. After an ``hclk`` reset the first handshake round loads nothing, because its copy may
+predate the reset.
 
 Scan
 ====
@@ -474,10 +481,11 @@ These stay out of the chains:
 * the 256 lane launch flops
 * the SRAMs and the clock gates
 
-The chain lengths follow from the flop count of the synthesized netlist. Scan shift corrupts the slot tables and
-the SRAM contents, so you must apply a core reset after shift before functional use. The functional SDC of the
-flow leaves ``scan_en`` free, because a lane clock gate whose enable is held at 1 passes no clock edge in the
-flow's timer. Only the sign-off modes hold ``scan_en`` by case analysis.
+The chain lengths follow from the flop count of the synthesized netlist. Scan shift corrupts the slot tables and the
+SRAM contents, and the ``hclk`` chain runs through CONTROL and the ``hclk`` copy of the snapshot, so you must apply
+both resets after shift before functional use. The functional SDC of the flow leaves ``scan_en`` free, because a
+lane clock gate whose enable is held at 1 passes no clock edge in the flow's timer. Only the sign-off modes hold
+``scan_en`` by case analysis.
 
 Floorplan
 =========
@@ -514,8 +522,8 @@ M1 to M7. M8 and M9 carry the top's power.
      - Clients 0 to 3, client 0 at the west
    * - South of the long leg
      - 260
-     - Lanes 0 to 3 in the PHY's order, lane 0 at the east. Each lane takes about 30 µm, with ``wdclk[N]`` beside
-       its own data pins.
+     - Lanes 0 to 3 in the PHY's order, lane 0 at the east. Each lane takes 30 µm, with ``wdclk[N]`` in the middle
+       of its own data pins.
    * - West of the notch
      - 41
      - Release request and both status ports
@@ -530,16 +538,14 @@ M1 to M7. M8 and M9 carry the top's power.
      -
 
 Each bank sits directly above its own lanes, pseudo-channel 1 in the west half of the long leg and pseudo-channel 0
-in the east half beside the notch, so read data never runs the length of the leg. The eight data SRAMs stand
-upright in one row. Their pins lie on one long edge, which faces east or west in every legal orientation, so they
-are placed in pairs whose pin edges face a shared channel of about 8 µm, wide enough for pin access and the hold
-buffers of their inputs. A strip of about 13 µm between the SRAMs and the south edge holds the read registers, lane
-select and launch flops. Each mask SRAM stands in the top bar directly above its bank, beside the commit pipeline
-that reads and writes it. The ingress FIFOs sit under their client pins, the two steering crossbars in the middle of
-the top bar, and each commit pipeline and slot table above its bank. The fill register is at the notch's north
-edge, the release and status registers at its west edge, and the AHB registers and synchronizers at the west edge.
-If the first synthesis leaves the leg too narrow for the SRAM row, each bank becomes two rows of two, the upper one
-in the top bar, and utilization stays at 48%.
+in the east half beside the notch, so read data never runs the length of the leg. The eight data SRAMs stand upright
+in one row. Their pins lie on one long edge, which faces east or west in every legal orientation, so they are placed
+in pairs whose pin edges face a shared channel of 8 µm, wide enough for pin access and the hold buffers of their
+inputs. A strip of 14 µm between the SRAMs and the south edge holds the read registers, lane select and launch
+flops. Each mask SRAM stands in the top bar directly above its bank, beside the commit pipeline that reads and
+writes it. The ingress FIFOs sit under their client pins, the two steering crossbars in the middle of the top bar,
+and each commit pipeline and slot table above its bank. The fill register is at the notch's north edge, the release
+and status registers at its west edge, and the AHB registers and synchronizers at the west edge.
 
 Each lane's clock gate is placed at the middle of the lane's edge. If the gate needs a buffer after it, ``wdclk``
 is taken after that same buffer, so that the path common to data and ``wdclk`` ends at one pin.
@@ -553,56 +559,68 @@ Sizes and margins
 Outline
 -------
 
-The outline follows from 48% utilization of the L's own area. The cell area is the plan's estimate and will be
-replaced by the first synthesis. The SRAM sizes come from their abstracts.
+The outline follows from 48% utilization of the L's own core area, with the cell area of the synthesized netlist
+and the SRAM sizes of their abstracts. The floorplan script keeps the box at 2:1 and grows its height in steps of
+2.16 µm, a multiple of the row height and of the M4 and M5 pitches, until the L's core, 1.08 µm inside the die,
+holds the target area. The notch width is rounded to 0.432 µm and its height to 0.27 µm.
 
-.. list-table:: Outline at 48% utilization (estimate)
+.. list-table:: Outline at 48% utilization (run 3)
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 26 40
 
    * - Quantity
      - Value
      - Basis
    * - Standard cells
-     - about 6,000 µm²
-     - About 50,000 cells, estimate
+     - 6,594.7 µm²
+     - 48,325 cells at ``INGRESS_DEPTH`` 4, synthesized
    * - Data SRAMs
      - 2,247 µm²
      - 8 × 8.36 µm × 33.6 µm
    * - Mask SRAMs
      - 468 µm²
      - 2 × 8.36 µm × 28.0 µm
-   * - Area of the L
-     - about 18,160 µm²
-     - (6,000 + 2,715) / 0.48
-   * - Share of the box that the L covers
-     - 0.8425
-     - 1 − 0.35 × 0.45
+   * - Target core area
+     - 19,396 µm²
+     - (6,594.7 + 2,715.3) / 0.48
    * - Bounding box
-     - about 207 µm × 104 µm
-     - W = 2H and 0.8425 · W · H = 18,160 µm²
+     - 220.32 µm × 110.16 µm
+     - W = 2H, the first height step whose L core holds the target
    * - Notch
-     - about 72 µm × 47 µm
-     - 35% of the width, 45% of the height
+     - 76.896 µm × 49.68 µm
+     - 35% of the width, 45% of the height, rounded
    * - Long leg
-     - about 135 µm × 47 µm
-     - 65% of the width, 45% of the height
+     - 143.424 µm × 49.68 µm
+     - The rest of the width, 45% of the height
    * - Top bar
-     - about 207 µm × 57 µm
+     - 220.32 µm × 60.48 µm
      - Full width, 55% of the height
+   * - Core of the L
+     - 19,741.1 µm²
+     - (220.32 − 2.16) · (110.16 − 2.16) − 76.896 · 49.68
+   * - Utilization over the core
+     - 47.2% synthesized, 51.7% placed
+     - 9,310 µm² at synthesis, 10,207 µm² placed with scan flops, taps and buffers
 
-The north edge carries the 1,224 client pins at an average of about 0.17 µm each, and the notch's north edge the 271
-fill pins at about 0.27 µm each.
+``INGRESS_DEPTH`` was set by the first syntheses. Depth 3 gave 44,152 cells (run 1), and depth 4 gave 48,325 cells
+(run 3), the nearest to the planned 50,000, so 4 is the top's default. After placement, SLVT cells are 28.8% of the
+cells (run 3), within the limit of 35%.
+
+The north edge carries the 1,224 client pins at an average of 0.178 µm each, and the notch's north edge the 271
+fill pins at 0.269 µm each.
 
 SRAM row against the leg
 ------------------------
 
 A pair of facing data SRAMs takes 2 × 8.36 µm plus an 8 µm channel, or 24.7 µm, and the four pairs take 98.9 µm of
-the 135 µm leg. About 36 µm is left for the gaps between pairs and at the ends of the leg. Each bank's two pairs
-(49.4 µm) fit under the half of the leg that holds their two lanes (60 µm of lane edge). Vertically, the 33.6 µm
-SRAMs leave about 13 µm of the 47 µm leg for the read and launch registers. Putting the mask SRAMs in the leg as
-well would need ten SRAMs in the row and leave no room for the channels, which is why they stand in the top bar.
-These lengths rest on the SRAM abstracts and are estimates.
+the leg's 141.3 µm of core width. About 42 µm is left for the gaps between pairs and at the ends of the leg. Each
+bank's two pairs (49.4 µm) fit under the half of the leg that holds their two lanes (70.6 µm, of which the lane pins
+take 60 µm). Vertically, the row starts at the first 2.16 µm step above a 13 µm strip, 14.04 µm above the core's
+south edge, and its 33.6 µm SRAMs end at 48.72 µm, inside the 49.68 µm leg. The strip holds the read and launch
+registers. Putting the mask SRAMs in the leg as well would need ten SRAMs in the row and leave no room for the
+channels, which is why they stand in the top bar. The leg of run 3 holds the single row, so the fallback of two rows
+of two per bank, the upper one in the top bar, is not needed. The SRAM sizes come from their abstracts, so these
+lengths are estimates.
 
 Lane skew
 ---------
@@ -630,6 +648,10 @@ lane's clock gate.
    * - Cell and wire mismatch
      - about 18 ps
      - The rest. The ``wdclk`` stage is matched to clock-to-output plus the port buffer.
+
+The lane constraints compare each data bit with the falling ``wdclk`` edge that the same ``core_clk`` edge
+produces, with a multicycle of 0 for setup and -1 for hold. That exception holds because lane data changes only
+with its own ``wdclk`` falling edge, which every testbench run checks.
 
 The PHY samples at the ``wdclk`` rising edge, half a period (416.7 ps) after the launching edge. With the data
 within 40 ps of ``wdclk``, the PHY's 110 ps setup leaves 266.7 ps and its 90 ps hold leaves 286.7 ps for duty-cycle
@@ -727,8 +749,8 @@ Wait to the write stage and version wrap
 A beat accepted at the end of cycle c has at most ``INGRESS_DEPTH``-1 beats ahead of it in its FIFO. A head is
 granted within five cycles of becoming the head, because at most the four other requesters of its channel are
 granted before it. The beat is therefore granted by cycle c + 5·``INGRESS_DEPTH`` and reaches W by
-c + 5·``INGRESS_DEPTH`` + 4, which is 19 cycles at depth 3 and 24 at depth 4. A fill waits at most 14 cycles from
-acceptance to W.
+c + 5·``INGRESS_DEPTH`` + 4, which is c+24 at the default depth of 4. A fill waits at most 14 cycles from acceptance
+to W.
 
 After a release requested in cycle n frees its slot at the end of n+6, the slot must be reopened by a merge in W
 (n+7 at the earliest), completed in its other sector by a second operation (n+8), and looked up again (n+9), so the
@@ -745,13 +767,14 @@ block's own M7 supply pins at the workload's power. Each SRAM counts with at lea
 at least 30 mW (estimate). Without clock gating the SRAM's typical Liberty would charge 1.345 pJ on every edge of
 both clocks, about 6.5 mW per SRAM (estimate), which is why each wrapper gates its read and write clocks with the
 enables. Cell power comes from the sustained workload's activity. The drop in the top's M8 and M9 is the top's share
-and is not part of this budget. The integration notes give the block's measured drop so that the top can budget its
-own.
+and is not part of this budget. The block's measured drop will come from the sign-off run, and *Shiraz-WDB
+integration notes* give the split with the top.
 
 Planned figures
 ===============
 
-These figures are planned or estimated and will be replaced by measured values from the runs named.
+Figures that the runs have measured stand where they are derived, with the run named. These are still planned or
+estimated and will be replaced by measured values from the sources named.
 
 .. list-table::
    :header-rows: 1
@@ -760,18 +783,6 @@ These figures are planned or estimated and will be replaced by measured values f
    * - Figure
      - Planned value
      - Comes from
-   * - Cell count
-     - about 50,000 (ceiling 100,000)
-     - First synthesis
-   * - Cell area, bounding box, notch and leg
-     - about 6,000 µm², 207 µm × 104 µm
-     - First synthesis, then the floorplan
-   * - ``INGRESS_DEPTH``
-     - 3
-     - Trial synthesis (2 to 4 accepted)
-   * - Age of a value read from an RO register
-     - at most 16 ``hclk`` cycles
-     - Simulation of the crossing
    * - Scan chain lengths
      - set by the flop count
      - Synthesized netlist

@@ -8,7 +8,8 @@ With a fourth entry in each ingress FIFO, synthesis gave 48,325 cells, 6,594.7 u
     Outline: box 220.320 x 110.160 um, notch 76.896 x 49.680 um, core of the L 19741.1 um2
     Synthesized area: cells 6594.7 um2, macros 2715.3 um2, utilization over the L 47.2%
 
-Placement reached 10,207 um2, which is 51.7% of the L's core. Register paths kept their margin, the worst being
+Placement reached 10,207 um2 of cells, taps and SRAMs, which is 51.7% of the L's core. SLVT cells were 13,956 of
+the 48,530 placed standard cells (28.8%), counted on the placed database without taps. Register paths kept their margin, the worst being
 the client 1 valid input into its FIFO at +53.2 ps and ``scan_en`` into the counters at +53.1 ps. The lane outputs
 read -75.0 ps against ideal clocks, for the reason given in run 1::
 

@@ -4,8 +4,8 @@ Runs
 Each row is one flow run, with the commit whose files it used. Timing is the flow's own report at the slow corner
 (SS, 0.63 V, 100 C) in the flow mode (``scan_en`` free), with 5% OCV, 10% on the SRAMs and the specification's
 uncertainty. Before the clock tree the clocks are ideal, so the lane outputs are compared with a ``wdclk`` edge that
-leaves out the lane's clock gate, inverter and port buffer (see the record of run 1). Area is the placed standard-cell
-area and utilization is over the L's own core area.
+leaves out the lane's clock gate, inverter and port buffer (see the record of run 1). Area is the placed area of
+standard cells, taps and SRAMs, and utilization is that area over the L's own core area.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ area and utilization is over the L's own core area.
      - 0 (trial)
      - not routed
      - 9,376 (51.5%)
-     - :doc:`01_first_placement`
+     - ``01_first_placement.rst``
    * - 2
      - 2b5d502 with soft blockages over the SRAM channels
      - detailed placement
@@ -39,7 +39,7 @@ area and utilization is over the L's own core area.
      - not measured
      - not routed
      - not kept
-     - :doc:`02_channel_blockages`
+     - ``02_channel_blockages.rst``
    * - 3
      - 20caa52 (``INGRESS_DEPTH`` 4)
      - detailed placement
@@ -49,11 +49,4 @@ area and utilization is over the L's own core area.
      - not measured
      - not routed
      - 10,207 (51.7%)
-     - :doc:`03_depth4_placement`
-
-.. toctree::
-   :hidden:
-
-   01_first_placement
-   02_channel_blockages
-   03_depth4_placement
+     - ``03_depth4_placement.rst``

@@ -12,7 +12,7 @@ module shiraz_wdb_tb;
   localparam int  RELEASE_LATENCY = 7;
   localparam real HCLK_PERIOD = 2.0;
   localparam real HCLK_PHASE = 0.3711;
-  localparam int  SNAPSHOT_BOUND_HCLK = 24;
+  localparam int  SNAPSHOT_BOUND_HCLK = 10;
   localparam int  ENABLE_DELAY_CYCLES = 8;
   localparam int  ERROR_PRINT_LIMIT = 40;
 

@@ -47,7 +47,7 @@ the constraints on it. Open: everything after placement, listed above.
 | `flow/` | OpenROAD-flow-scripts settings and the project's hook scripts |
 | `scripts/` | the project's own checks (floorplan, reset, scan, clocks, lanes) |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of flow runs and a record of each that decided something |
 
 ## Tools

@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/shiraz_wdb.toml
 RTL := $(filter-out rtl/shiraz_wdb.sv,$(wildcard rtl/*.sv)) rtl/shiraz_wdb.sv
 CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 
-.PHONY: all lint bench model signoff-ci signoff-early ci clean
+.PHONY: all lint bench model signoff-ci signoff-early signoff ci clean
 
 all: bench
 
@@ -28,6 +28,7 @@ model:
 	bash model/run.sh
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # Sign-off groups that CI runs on every landing
 signoff-ci:
@@ -37,6 +38,12 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j 8
 
 ci: lint signoff-ci place check-floorplan signoff-early
+
+# Every level from a clean checkout to GDS, the whole sign-off, then the project's own checks
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $${status:-0}
 
 clean:
 	rm -rf $(BUILD)/*

@@ -3,11 +3,17 @@
 include = "signoff/shiraz_wdb.limits.toml"
 design = "design.json"
 
-# Flow results
+# The block has about 50,000 cells, so every tool gets three times its default time
+patience = 3
+
+# Flow results, or a copy of them named with -D results=FOLDER
+[vars]
+results = "build/flow/results/asap7/shiraz_wdb/base"
+
 [files]
-synth = "build/flow/results/asap7/shiraz_wdb/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/shiraz_wdb/base/6_final.odb"
-gds = "build/flow/results/asap7/shiraz_wdb/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # Modes
 [[mode]]

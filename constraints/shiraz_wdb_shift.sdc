@@ -44,6 +44,7 @@ set core_port [at_mean_arrival core_clk]
 set host_port [at_mean_arrival hclk]
 
 # core_clk: clients, release, status, fill, reset and scan chains 0 to 7
+# The tester holds both reset pins steady through the shift, so they are timed here as ordinary inputs.
 set core_inputs [get_ports {client* release_* fill_* core_rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]} -filter "direction == input"]
 set core_outputs [get_ports {client* status* fill_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]} -filter "direction == output"]
 set_input_delay {*}$core_port -max 3000 $core_inputs
@@ -71,9 +72,3 @@ set_max_delay 833 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
-# Resets
-# Both reset pins are asynchronous and enter two-flop synchronizers of their own clock, which sample assertion too.
-# Their input delays above only keep the first stage from reading as unconstrained. The path is bounded to
-# one functional core_clk period instead, and has no hold check.
-set_max_delay 833 -ignore_clock_latency -from [get_ports {core_rst_n hrst_n}]
-set_false_path -hold -from [get_ports {core_rst_n hrst_n}]

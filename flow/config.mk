@@ -49,14 +49,39 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/parasitics.tcl
 
 # Placement
+# The chains are stitched by location once global placement has spread the flops, and every
+# cell is tied to the supplies again after repair has added its buffers.
 export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/supplies.tcl
+
+# Clock tree
+# Timing repair runs in the post-tree hook, after the constraints are read again with the
+# built tree, so the stock repair in the tree step is skipped. The flow clears SDC_FILE
+# before that step, so the hook reads the path from TIMING_SDC.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export PRE_CTS_TCL = $(DESIGN_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/clock_tree_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC := $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_outline.tcl
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_timing.tcl
 
 # Rerun a stage when its hook scripts change
 HOOK_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(HOOK_RESULTS)/2_1_floorplan.odb: $(addprefix $(DESIGN_DIR)/,floorplan.tcl pins.tcl outline.tcl hierarchy.tcl scan_swap.tcl)
 $(HOOK_RESULTS)/2_2_floorplan_macro.odb: $(addprefix $(DESIGN_DIR)/,macros.tcl outline.tcl)
 $(HOOK_RESULTS)/2_4_floorplan_pdn.odb: $(DESIGN_DIR)/pdn.tcl
+$(HOOK_RESULTS)/3_3_place_gp.odb: $(addprefix $(DESIGN_DIR)/,scan_stitch.tcl scan_trace.tcl)
+$(HOOK_RESULTS)/3_5_place_dp.odb: $(DESIGN_DIR)/supplies.tcl
+$(HOOK_RESULTS)/4_1_cts.odb: $(addprefix $(DESIGN_DIR)/,clock_tree.tcl clock_tree_repair.tcl clock_gates.tcl clock_roots.tcl lanes.tcl clock_report.tcl supplies.tcl)
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(addprefix $(DESIGN_DIR)/,final_outline.tcl final_timing.tcl lanes.tcl clock_report.tcl)

@@ -24,8 +24,11 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/shiraz_wdb/$(FLOW_VARIANT)
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
 FLOW_IMAGE = $(FLOW_BUILD)/shiraz_wdb_place.png
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_IMAGE = $(FLOW_BUILD)/shiraz_wdb_final.png
 
 .PHONY: synth floorplan place check-floorplan place-image flow-clean-floorplan flow-clean-place
+.PHONY: cts route final lane-report final-image
 
 synth:
 	$(FLOW_MAKE) synth
@@ -41,6 +44,27 @@ check-floorplan: place
 
 place-image: place
 	$(PYTHON_EXE) flow/layout_image.py $(PLACED_ODB) $(FLOW_IMAGE)
+
+# Clock tree, routing and the final GDS
+# Each target rebuilds only the stages whose inputs or hook scripts changed.
+cts: place
+	$(FLOW_MAKE) cts
+
+route: cts
+	$(FLOW_MAKE) route
+
+final: route
+	$(FLOW_MAKE) finish
+
+# Read the lanes at SS and at FF, one corner a session
+lane-report: final
+	for corner in slow fast; do \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/lane_report.tcl RUN_LOG_NAME_STEM=lanes_$$corner \
+	    LANE_CORNER=$$corner LANE_DB=$(FINAL_ODB) LANE_SPEF=$(FLOW_RESULTS)/6_final.spef || exit 1; \
+	done
+
+final-image: final
+	$(PYTHON_EXE) flow/layout_image.py $(FINAL_ODB) $(FINAL_IMAGE)
 
 # Restart from a stage whose scripts changed
 flow-clean-floorplan:

@@ -5,6 +5,7 @@
 set project [file normalize [file join [file dirname [info script]] ..]]
 source $project/flow/outline.tcl
 source $project/flow/hierarchy.tcl
+source $project/flow/scan_trace.tcl
 if { [info exists ::env(CHECK_DB)] && $::env(CHECK_DB) != "" } {
   set database $::env(CHECK_DB)
 } else {
@@ -408,6 +409,115 @@ report [expr { [dict get $counts scan] > 0 && [dict get $counts plain] == 0 && [
 report [expr { [dict get $counts scan_in_excluded] == 0 && [dict get $counts kept] >= 256 }] \
   "[dict get $counts kept] synchronizer and lane flops kept plain, [dict get $counts scan_in_excluded] of them swapped"
 report [expr { [string first "DFFHQx4" $::env(DONT_USE_CELLS)] >= 0 }] "DFFHQx4 barred in DONT_USE_CELLS"
+
+# Scan chains
+# Chains 0 to 7 shift on core_clk with lengths within one flop of each other, and chain 8
+# on hclk. Each runs from scan_in[k] to scan_out[k] and holds every scan flop once.
+set on_chain [dict create]
+set core_lengths {}
+for { set index 0 } { $index < 9 } { incr index } {
+  set chain [trace_chain $index]
+  set flops [dict get $chain flops]
+  set clock [expr { $index < 8 ? "core_clk" : "hclk" }]
+  set foreign 0
+  set repeated 0
+  foreach flop $flops {
+    if { [clock_port [$flop findITerm CLK]] != $clock } {
+      incr foreign
+    }
+    if { [dict exists $on_chain [$flop getName]] } {
+      incr repeated
+    }
+    dict set on_chain [$flop getName] $index
+  }
+  if { $index < 8 } {
+    lappend core_lengths [llength $flops]
+  }
+  set last [expr { [llength $flops] > 0 ? [[lindex $flops end] getName] : "" }]
+  set last_plain 1
+  foreach path $synchronizers {
+    if { [string first "$path/" $last] == 0 } {
+      set last_plain 0
+    }
+  }
+  set parity [expr { [dict get $chain inversions] % 2 ? "inverting" : "non-inverting" }]
+  report [expr { [dict get $chain error] == "" && [dict get $chain end] == "scan_out\[$index\]"
+                 && [llength $flops] > 0 && $foreign == 0 && $repeated == 0 && $last_plain }] \
+    [format "scan chain %d: %d flops on %s from scan_in\[%d\] to %s, %s%s" $index [llength $flops] $clock \
+      $index [expr { [dict get $chain end] == "" ? "no port" : [dict get $chain end] }] $parity \
+      [expr { [dict get $chain error] == "" ? "" : " ([dict get $chain error])" }]]
+  if { $foreign > 0 || $repeated > 0 } {
+    puts "  $foreign flops of another clock, $repeated flops already on a chain"
+  }
+}
+report [expr { [llength $core_lengths] == 8 && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1 }] \
+  "core_clk chain lengths balanced within one flop ([lsort -unique -integer $core_lengths])"
+set unchained 0
+foreach inst [$block getInsts] {
+  if { [string match "SDFH*" [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]] } {
+    incr unchained
+  }
+}
+report [expr { $unchained == 0 && [dict size $on_chain] == [dict get $counts scan] }] \
+  "every scan flop on exactly one chain ([dict size $on_chain] chained, $unchained left out)"
+
+# Supply pins
+# Cells that repair or the tree add, and dont_touch cells, must reach VDD and VSS too.
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if { $type != "POWER" && $type != "GROUND" } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != $type } {
+      if { $unconnected < 10 } {
+        puts "  unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      incr unconnected
+    }
+  }
+}
+report [expr { $unconnected == 0 }] "every supply pin of every instance is connected ($unconnected open)"
+
+# Macro legality
+# Each SRAM lies inside the core of the L, on the manufacturing grid, and overlaps no
+# other SRAM. check_placement then covers cells against macros.
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macros $inst
+  }
+}
+set core_box [box_um [$block getCoreArea]]
+foreach inst $macros {
+  lassign [$inst getLocation] x y
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set overlaps {}
+  foreach other $macros {
+    if { $other != $inst } {
+      lassign [box_um [$other getBBox]] ox0 oy0 ox1 oy1
+      if { $x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1 } {
+        lappend overlaps [$other getName]
+      }
+    }
+  }
+  set inside [expr { $x0 >= [lindex $core_box 0] && $y0 >= [lindex $core_box 1]
+                     && $x1 <= [lindex $core_box 2] && $y1 <= [lindex $core_box 3] && ![in_notch [list $x0 $y0 $x1 $y1]] }]
+  set on_grid [expr { $x % $grid == 0 && $y % $grid == 0 }]
+  set fixed [expr { [$inst getPlacementStatus] in {LOCKED FIRM COVER} }]
+  report [expr { $inside && $on_grid && $fixed && [llength $overlaps] == 0 }] \
+    [format "macro %s at (%.3f, %.3f) %s: inside the core %s, on the %d nm grid %s, fixed %s, overlaps %s" \
+      [$inst getName] $x0 $y0 [$inst getOrient] [expr { $inside ? "yes" : "no" }] $grid \
+      [expr { $on_grid ? "yes" : "no" }] [expr { $fixed ? "yes" : "no" }] \
+      [expr { [llength $overlaps] ? $overlaps : "none" }]]
+}
+# check_placement stops with DPL-0033 on any violation, after listing them.
+set placement_failed [catch { check_placement -verbose } placement_message]
+report [expr { !$placement_failed }] \
+  "check_placement is clean[expr { $placement_failed ? ": $placement_message" : "" }]"
 
 puts "$passed passed, $failed failed"
 if { $failed > 0 } {

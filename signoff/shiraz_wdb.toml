@@ -62,12 +62,6 @@ from = ["core_rst_n", "hrst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each through a two-flop synchronizer of its own clock with no asynchronous clear"
 
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "hrst_n"]
-modes = ["shift"]
-reason = "the reset synchronizers are left out of the scan chains, so shift keeps the functional two-flop structure"
-
 # Scan, stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,134 @@
+# Clock tree plan
+#
+# core_clk enters on the west edge and gets one tree of BUFx12 (SLVT) buffers, with its
+# wires estimated on M5 and its root buffer moved next to the pin. Its sinks are every
+# core_clk register. Targets at SS: insertion at most 350 ps and skew at most 80 ps, SRAM
+# clock pins included. Port registers stay within 30 ps of their mean at SS and FF.
+#
+# Each SRAM wrapper gate (ICGx8DC) stands beside its SRAM's clock pin and drives only that
+# pin. Like the lane gates, it is kept off the tree builder and then hung on the input of
+# the nearest leaf buffer, or of the buffer above it, whichever brings its sink nearer the
+# median register arrival, so that the gate's own delay takes the place of tree buffers.
+#
+# Each lane gate (ICGx8DC) stands at the middle of its lane's 30 um of edge, above its
+# wdclk pin and among its 64 launch flops, with its wdclk inverter beside it. The tree
+# builder leaves the lane clock nets alone, so the gate drives the flops and the inverter
+# itself and the path shared by the lane data and wdclk ends at the gate's output pin.
+# After repair, the inverter and the wdclk port buffer are chosen so that wdclk reaches its
+# pin with the lane data at SS and FF.
+#
+# hclk enters on the west edge and gets its own tree for the AHB registers and the hclk
+# synchronizers, with its root buffer next to the pin too.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Find the lane clock gates and their loads
+set lane_gates {}
+foreach inst [$block getInsts] {
+  if { [string match "u_lane*" [$inst getName]] && [string match "ICG*" [[$inst getMaster] getName]] } {
+    lappend lane_gates $inst
+  }
+}
+if { [llength $lane_gates] != 4 } {
+  utl::error FLW 951 "Found [llength $lane_gates] lane clock gates, not 4."
+}
+
+# Upsize each lane gate and place it at the middle of its lane, above its wdclk pin
+# ICGx8DC (LVT) drives the 64 flops and the inverter with a 70 ps slew at SS, where an
+# ICGx4 gives 160 ps.
+# The gate sits on the row just above the flops' mean, level with the wdclk pin, and the
+# wdclk inverter abuts it on the east. Detailed placement after the tree moves both only
+# to the nearest free site.
+# The gate loses its dont_touch here and its clock input is left open. The tree builder
+# gives gate sinks a tree and a latency of their own, so the gate is hung on the register
+# tree after it is built (clock_gates.tcl), and the post-tree hook keeps every lane cell.
+set gate_master [$db findMaster ICGx8DC_ASAP7_75t_L]
+foreach gate $lane_gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set flop_x {}
+  set flop_y {}
+  set inverters {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match "DFF*" $master] } {
+      set box [$inst getBBox]
+      lappend flop_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      lappend flop_y [$box yMin]
+    } elseif { [string match "INV*" $master] } {
+      lappend inverters $inst
+    }
+  }
+  if { [llength $flop_x] != 64 || [llength $inverters] != 1 } {
+    utl::error FLW 952 "[$gate getName] drives [llength $flop_x] flops and [llength $inverters] inverters."
+  }
+  set inverter [lindex $inverters 0]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  regexp {^u_lane([0-9]+)/} [$gate getName] -> lane
+  set pin_box [[lindex [[$block findBTerm "wdclk\[$lane\]"] getBPins] 0] getBBox]
+  set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 / $site_width * $site_width }]
+  set y [expr { ([tcl::mathop::+ {*}$flop_y] / 64 + $row_height - 1) / $row_height * $row_height }]
+
+  $gate setDoNotTouch 0
+  $gate swapMaster $gate_master
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] disconnect
+  $inverter setLocation [expr { $x + [$gate_master getWidth] }] $y
+  $inverter setPlacementStatus PLACED
+  puts [format "%s: %s at (%.3f, %.3f), flops from %.3f to %.3f um" [$gate getName] \
+    [$gate_master getName] [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] \
+    [expr { [tcl::mathfunc::min {*}$flop_x] / 1000.0 }] [expr { [tcl::mathfunc::max {*}$flop_x] / 1000.0 }]]
+}
+
+# Upsize each SRAM wrapper gate, place it beside its SRAM's clock pin and take it off the root
+# An SRAM clock pin loads 25 fF, which an ICGx1 drives about 100 ps late and an ICGx4 with
+# a 78 ps slew at SS. ICGx8DC (LVT) drives it in 45 ps with a 35 ps slew. The gate stands in
+# the first row outside the macro's halo, level with the pin, and is hung on the register
+# tree after it is built, like the lane gates.
+# The rows stop 1.08 um short of each macro (MACRO_ROWS_HALO_X, a floorplan setting that
+# this stage no longer sees).
+set halo [expr { round(1.08 * [$block getDbUnitsPerMicron]) }]
+set sram_gate_master [$db findMaster ICGx8DC_ASAP7_75t_L]
+foreach gate [$block getInsts] {
+  if { ![string match "ICG*" [[$gate getMaster] getName]] || [lsearch -exact $lane_gates $gate] >= 0 } {
+    continue
+  }
+  set pin "NULL"
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      set pin $iterm
+    }
+  }
+  if { $pin == "NULL" } {
+    continue
+  }
+  set macro_box [[$pin getInst] getBBox]
+  set pin_box [$pin getBBox]
+  if { [$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax] } {
+    set x [expr { [$macro_box xMin] - $halo - [$sram_gate_master getWidth] }]
+  } else {
+    set x [expr { [$macro_box xMax] + $halo }]
+  }
+  set x [expr { $x / $site_width * $site_width }]
+  set y [expr { [$pin_box yMin] / $row_height * $row_height }]
+  $gate swapMaster $sram_gate_master
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] disconnect
+  puts [format "%s: %s at (%.3f, %.3f) for %s/%s" [$gate getName] [$sram_gate_master getName] \
+    [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] [[$pin getInst] getName] [[$pin getMTerm] getName]]
+}
+
+# Build trees on the two root nets only
+# Listing the roots keeps the tree builder off the lane clock nets. The SRAM wrapper gates
+# each drive a single pin, so their nets need no tree either.
+set root_nets {}
+foreach port {core_clk hclk} {
+  lappend root_nets [[[$block findBTerm $port] getNet] getName]
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_BUF_LIST) -clk_nets $root_nets]
+puts "Clock tree arguments: $::env(CTS_ARGS)"

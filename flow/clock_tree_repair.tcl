@@ -1,0 +1,63 @@
+# Timing after the clock tree
+
+# Bring the roots to the pins
+source [file join [file dirname [info script]] clock_roots.tcl]
+
+# Time with the built tree
+# The port budgets count from the mean clock arrival, which the constraints read from the
+# tree once clock_tree_built is set, so they are read again here.
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+estimate_parasitics -placement
+source [file join [file dirname [info script]] lanes.tcl]
+
+# Hang the clock gates on the tree
+source [file join [file dirname [info script]] clock_gates.tcl]
+estimate_parasitics -placement
+
+# Keep the lanes out of repair
+# The wdclk stage is matched to the data after repair, so no cell or net between the lane
+# gate and the pins may change. The launch flops themselves stay free, because hold repair
+# must be able to buffer their inputs, and a kept load stops it (RSZ-3009).
+foreach lane {0 1 2 3} {
+  set kept 0
+  foreach cell [lane_cells $lane] {
+    $cell setDoNotTouch 1
+    incr kept
+  }
+  foreach net [lane_nets $lane] {
+    $net setDoNotTouch 1
+  }
+  puts "Lane $lane: $kept cells kept"
+}
+
+# Repair setup and hold at both corners
+# The wdclk clocks are deleted during repair, which leaves the lane outputs unconstrained.
+# In a multi-corner session their generated clocks show false misses that repair would
+# keep chasing.
+foreach lane {0 1 2 3} {
+  delete_generated_clock [get_clocks wdclk$lane]
+}
+estimate_parasitics -placement
+repair_timing_helper
+source $::env(TIMING_SDC)
+detailed_placement
+
+# Balance each lane's wdclk stage against its data
+# A swapped cell can move when it is legalized, so the choice is made again once on the
+# legal placement.
+foreach rounds {2 1} {
+  estimate_parasitics -placement
+  choose_wdclk_stages $rounds
+  detailed_placement
+}
+check_placement -verbose
+source [file join [file dirname [info script]] supplies.tcl]
+estimate_parasitics -placement
+
+# Report the tree and the lanes
+source [file join [file dirname [info script]] clock_report.tcl]
+report_lanes
+report_tns
+report_wns
+report_worst_slack -min

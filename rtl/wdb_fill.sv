@@ -28,12 +28,13 @@ module wdb_fill (
   } fill_t;
 
   fill_t      incoming;
+  fill_t      entry [2];
   fill_t      head;
-  fill_t      tail;
   logic [1:0] occupied;
   logic [1:0] occupied_next;
-  logic       load_head;
-  logic       load_tail;
+  logic [1:0] write;
+  logic       write_pointer;
+  logic       read_pointer;
   logic       ready_register;
   logic       accept;
 
@@ -42,27 +43,33 @@ module wdb_fill (
   assign incoming.sector = sector;
   assign incoming.data = data;
 
-  // Write the fill behind the last occupied entry
-  assign load_head = valid & (head_pop ? (occupied[0] & ~occupied[1]) : ~occupied[0]);
-  assign load_tail = valid & (head_pop ? occupied[1] : (occupied[0] & ~occupied[1]));
+  // Write an accepted fill into the entry at the write pointer
+  // The write enables depend on valid and registers only. The pop moves just the
+  // read pointer and the occupancy, so the late grant does not fan out to the data bits.
+  assign accept = valid & ready_register;
+  assign write[0] = accept & ~write_pointer;
+  assign write[1] = accept & write_pointer;
 
-  always_ff @(posedge clk) begin
-    if (head_pop & occupied[1]) begin
-      head <= tail;
-    end else if (load_head) begin
-      head <= incoming;
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (write[i]) begin
+        entry[i] <= incoming;
+      end
     end
   end
 
+  // Advance the pointers
   always_ff @(posedge clk) begin
-    if (load_tail) begin
-      tail <= incoming;
+    if (reset) begin
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer ^ accept;
+      read_pointer <= read_pointer ^ head_pop;
     end
   end
 
   // Track occupancy as a thermometer code
-  assign accept = valid & ready_register;
-
   assign occupied_next = (accept == head_pop) ? occupied : (accept ? {occupied[0], 1'b1} : {1'b0, occupied[1]});
 
   always_ff @(posedge clk) begin
@@ -78,7 +85,8 @@ module wdb_fill (
   // Hold ready low in every reset cycle
   assign ready = ready_register & ~reset;
 
-  // Present the head entry
+  // Present the entry at the read pointer
+  assign head = read_pointer ? entry[1] : entry[0];
   assign head_valid = occupied[0];
   assign head_slot = head.slot;
   assign head_version = head.version;

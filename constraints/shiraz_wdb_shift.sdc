@@ -65,10 +65,7 @@ set_output_delay {*}$host_port -max 3000 $host_outputs
 set_output_delay {*}$host_port -min 0 $host_outputs
 
 # Crossings
-# core_clk and hclk are asynchronous, and every path between them ends in a synchronizer or in a register that
-# one qualifies. Each is bounded to one functional core_clk period, and has no hold check.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+# With scan_en held, crossing paths run only from hclk to core_clk, into the enable synchronizers; sign-off found no
+# path the other way in this mode. Each is bounded to one functional core_clk period, and has no hold check.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
-

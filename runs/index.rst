@@ -50,3 +50,13 @@ standard cells, taps and SRAMs, and utilization is that area over the L's own co
      - not routed
      - 10,207 (51.7%)
      - ``03_depth4_placement.rst``
+   * - 4
+     - 446da01 flow scripts before the tree rework, RTL of 20caa52
+     - GDS
+     - -101.5 at sign-off (func, SS)
+     - not kept (675 endpoints)
+     - -3.1 at sign-off (FF); lanes -8.4 at SS
+     - 0 (27.5% usage)
+     - 0 router violations, 0 beyond stock at DRC
+     - 11,089 (47.1% by the flow, 56.2% over the L)
+     - ``04_first_route.rst``, ``signoff_run_1.rst``

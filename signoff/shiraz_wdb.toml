@@ -91,9 +91,6 @@ names = [
 ]
 reason = "word accesses only (HSIZE and HADDR[1:0] ignored), HTRANS[1] alone tells an active transfer, and CONTROL has 5 bits"
 
-[power]
-# First value, until the workload's power run: the whole 3 mW of an SRAM, as if its Liberty gave nothing. It is then
-# set for each macro to 3 mW less the lowest macro power of its instances in power/instances.tsv, and to 0 where
-# every instance already has 3 mW or more.
-macro_mw.fakeregfile_128x64 = 3.0
-macro_mw.fakeregfile_64x64 = 3.0
+# Power
+# In the sustained workload each data SRAM's Liberty gives 3.31 mW and each mask SRAM's 5.2 mW, so every SRAM
+# already counts with at least 3 mW and power.macro_mw adds nothing (sign-off run 1, power/instances.tsv).

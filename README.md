@@ -14,26 +14,35 @@ edge (yellow).*
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench and flow through detailed placement are in place; the clock
-tree, routing, GDS and a full `signoff` run are the next work. The figures below come from commit 20caa52 (flow
-run 3 and the testbench at that commit) unless a row says otherwise.
+The design is **not signed off**. The first routed layout (flow run 4, RTL of commit 20caa52) went through the
+whole `signoff` run in both modes and all three corners: 24 checks passed and four failed (slack, clocks,
+electrical and exceptions), as `runs/signoff_run_1.rst` records and `signoff/pending` lists. Since then the fill
+buffer was changed to remove the worst setup path (commit d6dd8f5), the clock tree was reworked (run 5), and the
+shift SDC was corrected; none of these has been through a routed sign-off run yet. RTL freeze is not declared.
 
 | Target (specification) | Required | Measured | Source |
 |---|---|---|---|
-| Sustained throughput at the lanes | 32 bytes per cycle | 32.000 | `test=workload`, `signoff --only bench` |
+| Sustained throughput at the lanes | 32 bytes per cycle | 32.000 | `test=workload`, sign-off run 1 goals |
 | Release request to first lane data | at most 7 cycles | 7 on every release | every bench run |
-| core_clk at SS, register paths | 833 ps | +53.1 ps worst slack after placement, ideal clocks | run 3 |
-| Lane outputs against their `wdclk` | within ±40 ps | -75.0 ps against an ideal `wdclk`; open until the clock tree | run 3 |
-| core_clk insertion and skew | at most 350 ps and 80 ps | open (no clock tree yet) | |
-| Port registers around their mean | within 30 ps | open | |
-| Starting utilization | 48% | 47.2% synthesized, 51.7% placed, over the L's core | run 3 |
-| SLVT share | at most 35% of cells | 28.8% after placement | run 3 |
-| Cells | about 50,000 (estimate) | 48,325 synthesized, `INGRESS_DEPTH` = 4 | run 3 |
-| Static IR drop | at most 2% per rail | open (no routed database) | |
+| core_clk setup at SS, 5% OCV | no negative slack | -101.5 ps on 675 endpoints | sign-off run 1 |
+| Hold at SS and FF | no negative slack | -3.1 ps on 2 endpoints at FF; lanes -8.4 ps at SS | sign-off run 1 |
+| Lane data against its `wdclk` | within ±40 ps at SS and FF | lanes 1 and 3 inside; lanes 0 and 2 outside on the hold side at SS | `lane_skew`, run 4 layout |
+| core_clk insertion delay | at most 350 ps | 447.3 ps at SS (run 4); 278.5 ps at the clock tree of run 5 | `clock_report`; run 5 estimate |
+| core_clk skew, SRAM clock pins included | at most 80 ps | 135.9 ps at SS (run 4); 61.7 ps at the clock tree of run 5 | `clock_report`; run 5 estimate |
+| Port registers around their mean | within 30 ps | 44.2 ps at SS | `clock_report`, run 4 layout |
+| Starting utilization | 48% | 47.2% synthesized, 56.2% routed, over the L's core | run 3; run 4 |
+| SLVT share | at most 35% of cells | 24.5% | `utilization`, run 4 layout |
+| Static IR drop, per rail | at most 2% | 1.86% on VDD, 1.70% on VSS (estimate: SRAM models) | sign-off run 1 |
+| Cells | about 50,000 (estimate) | 48,315 synthesized, `INGRESS_DEPTH` = 4 | sign-off run 1 |
 
-Closed: the testbench on the RTL (12 runs), line and branch coverage, and mutants (`signoff run --only
-lock,design,bench,coverage,mutants` passes), the floorplan check on the placed database, and the early sign-off of
-the constraints on it. Open: everything after placement, listed above.
+The IR figure was fed over every M7 supply pin and counted 3 mW more in each SRAM than its Liberty gives; the feed
+at an assumed M8 pitch that the plan describes has not been set up yet, so that figure is open. Timing and power
+figures that involve the SRAMs rest on their typical-only abstract views and are estimates.
+
+Closed in sign-off run 1: the bench on RTL and both netlists, coverage, mutants, equivalence, structure, crossings,
+placement, macros, grid, routing, power, IR, DRC and LVS. The project's own reset check in four states and the
+scan flush of all nine chains pass. Flat timing across a hierarchy does not apply, because the block is one flat
+level. The Murphi models are run by `make model` outside CI.
 
 ## Layout of the repository
 
@@ -67,4 +76,7 @@ Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), and for `mak
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make signoff-ci` | `signoff run signoff/shiraz_wdb.toml --only lock,design,bench,coverage,mutants` |
 | `make signoff-early` | `signoff run --early` on the placed database |
+| `make cts`, `make route`, `make final` | the clock tree, routing and GDS in `build/flow` |
+| `make own-checks` | the project's own checks: reset, scan flush, clocks, lanes, utilization |
+| `make signoff` | the flow to GDS, the whole `signoff` run and the project's own checks |
 | `bash .ci/run` | what CI runs on every landing |

@@ -60,3 +60,13 @@ standard cells, taps and SRAMs, and utilization is that area over the L's own co
      - 0 router violations, 0 beyond stock at DRC
      - 11,089 (47.1% by the flow, 56.2% over the L)
      - ``04_first_route.rst``, ``signoff_run_1.rst``
+   * - 5
+     - 446da01 (reworked clock hooks), RTL of 20caa52
+     - clock tree; stopped in global routing
+     - met at the clock tree after repair
+     - not kept
+     - met at the clock tree with a 10 ps margin; lanes +1.0 to +7.9 at SS
+     - not known (extra iterations started)
+     - not routed
+     - not kept
+     - ``05_clock_tree_rework.rst``

@@ -17,8 +17,9 @@ edge (yellow).*
 The design is **not signed off**. The first routed layout (flow run 4, RTL of commit 20caa52) went through the
 whole `signoff` run in both modes and all three corners: 24 checks passed and four failed (slack, clocks,
 electrical and exceptions), as `runs/signoff_run_1.rst` records and `signoff/pending` lists. Since then the fill
-buffer was changed to remove the worst setup path (commit d6dd8f5), the clock tree was reworked (run 5), and the
-shift SDC was corrected; none of these has been through a routed sign-off run yet. RTL freeze is not declared.
+buffer was changed to remove the worst setup path (commit d6dd8f5), the clock tree was reworked (run 5, which met
+the clock targets at the tree but stopped in global routing), and the shift SDC was corrected; none of these has
+been through a routed sign-off run yet. RTL freeze is not declared.
 
 | Target (specification) | Required | Measured | Source |
 |---|---|---|---|

@@ -6,7 +6,9 @@ The plan of Shiraz-WDB was reviewed against its requirements before design work 
 through it and recomputing its budgets. Each fault found is listed below with the case that shows it, its severity,
 the fix now in *Shiraz-WDB specification* and *Shiraz-WDB interface* (or the reason for none), and what covers it.
 R16 to R18 come from a second review of the fixed plan. Bench runs are named by their plusargs (``test=collisions``
-and so on), and they run under ``make bench`` and in sign-off's bench check.
+and so on), and they run under ``make bench`` and in sign-off's bench check. The Murphi models ``slot_protocol`` and
+``commit_pipeline`` run under ``make model`` and are described in *Shiraz-WDB specification*, section *Model
+checking*.
 
 .. list-table::
    :header-rows: 1
@@ -24,14 +26,16 @@ and so on), and they run under ``make bench`` and in sign-off's bench check.
      - serious
      - The full row written by the later of the two operations ahead that committed on the same line replaces the
        stored row, and the SRAM word is not used then.
-     - ``test=collisions`` (interleaved sectors of one line from two clients), ``test=random``
+     - ``test=collisions`` (interleaved sectors of one line from two clients), ``test=random``, model
+       ``commit_pipeline``
    * - R2
      - A slot is freed, version 2 to 3, after a new beat for version 3 has read its mask but before its write
        stage. The beat merges with the old line's full mask and marks the sector full over 24 stale bytes.
      - serious
      - The mask is qualified in the write stage by the valid flags of that cycle, and an opening merge starts from
        an empty row.
-     - ``test=collisions`` (merge whose mask read precedes the free and whose write follows it)
+     - ``test=collisions`` (merge whose mask read precedes the free and whose write follows it), model
+       ``commit_pipeline``
    * - R3
      - The six registers of the plan put the first lane data at n+6, and a read address taken straight from the
        lookup is latched on the edge of a write that still saw the slot open.
@@ -39,7 +43,8 @@ and so on), and they run under ``make bench`` and in sign-off's bench check.
      - A read address register at the bank is the seventh stage. The first read is latched two edges after the
        last write that saw the slot open, and the slot is freed on the edge of the last read.
      - Latency of exactly 7 checked on every release in every run, ``test=workload`` (latency figure),
-       ``test=collisions`` (merge in the lookup cycle and in the free cycle)
+       ``test=collisions`` (merge in the lookup cycle and in the free cycle), model ``commit_pipeline`` (merges
+       racing the release, including the opening merge at the next version)
    * - R4
      - At full rate with 16-byte beats a pseudo-channel has four flag changes and a free in four cycles, but its
        status port carries one word per cycle. Words are lost, and lines are never filled or released.
@@ -52,7 +57,7 @@ and so on), and they run under ``make bench`` and in sign-off's bench check.
      - serious
      - Only committed operations are forwarded, and the stored row counts only for sectors that are valid in the
        write cycle.
-     - ``test=collisions`` (stale beat one cycle ahead of a fill)
+     - ``test=collisions`` (stale beat one cycle ahead of a fill), model ``commit_pipeline``
    * - R6
      - ``core_rst_n`` falls in mid-cycle with a client's valid and ready high. The client counts the beat, the same
        edge clears the FIFO, and the beat is never answered.
@@ -72,8 +77,10 @@ and so on), and they run under ``make bench`` and in sign-off's bench check.
        slot to be reused eight times, and the waiting beat commits into a later line.
      - minor
      - Round robin over the fill and the four client heads. The longest wait from acceptance to the write stage
-       (24 cycles at depth 4) is stated against the shortest time for eight frees of one slot (56 cycles).
-     - ``test=backpressure`` (fill burst against a waiting client beat), response bound checked in every run
+       (24 cycles at depth 4) is stated against the minimum period of a slot (9 cycles), so at most 3 frees fall
+       in one wait.
+     - ``test=backpressure`` (fill burst against a waiting client beat), response bound checked in every run, model
+       ``commit_pipeline`` (version wrap)
    * - R9
      - An AHB read of OCCUPANCY just after a core reset alone returns the count from before the reset for one
        snapshot round trip.
@@ -125,9 +132,11 @@ and so on), and they run under ``make bench`` and in sign-off's bench check.
        write stage in the lookup cycle, sees the slot open, commits and is streamed. The PHY then writes a sector
        that the scheduler never filled, with old bytes around the new ones.
      - serious
-     - A release is legal only with both sectors full, so a racing merge can only change bytes of full sectors,
-       which are streamed. Any other release is an error and streams zeros.
-     - ``test=collisions`` (merge in the lookup cycle), ``test=errors`` (release of a line that is not full)
+     - A release is legal only when both sectors are full at its lookup, so a racing merge can only change bytes of
+       full sectors, which are streamed. A release of a line that is not full at its lookup is an error and streams
+       zeros.
+     - ``test=collisions`` (merge in the lookup cycle), ``test=errors`` (release of a line that is not full),
+       model ``commit_pipeline``
    * - R17
      - An AHB write whose data phase falls in an ``hclk`` reset is answered OKAY and discarded, and a read there
        returns a false 0.

@@ -314,9 +314,9 @@ Fills
 of the core logic. A fill accepted at the end of cycle c is answered at the earliest in cycle c+6 and at the latest
 in cycle c+15. Fill responses come back in the order of the fills, at most one per cycle.
 
-A fill commits only when its slot is open at its version. It writes the bytes of its sector that no client has
-written, so it never overwrites a committed client byte, and it leaves the sector valid and full. A fill to a free
-slot or with another version is stale. A fill to a sector that is already full commits and writes nothing.
+A fill commits only when its slot is open at its version. It never overwrites a committed byte, and it leaves the
+sector valid and full. A fill to a free slot or with another version is stale. A fill to a sector that is already
+full commits and writes nothing.
 
 Sector status
 =============
@@ -723,17 +723,22 @@ Resets
 Rules for clients and the scheduler
 ===================================
 
-You must follow these rules. The block stays consistent when one of the first four is broken, with the outcome
+You must follow these rules. The block stays consistent when one of the first five is broken, with the outcome
 given for each.
 
 * The scheduler releases each pseudo-channel at most once every four cycles. The release port itself carries at
   most one release per cycle. A release that comes too early is busy and dropped.
 * The scheduler releases only a slot whose last status word showed both sectors full, with the version of that
-  word. Any other release is an error and streams zeros.
+  word. It may release in the first cycle in which that word is at the port, and from the release on it expects the
+  slot's next version. Any other release is an error and streams zeros, unless the line was made full in time for
+  the lookup (*Shiraz-WDB specification*, section *Release pipeline*).
 * The scheduler fills every sector that is not full before it releases the line, including sectors whose valid
   flag is clear. Such a fill writes all 32 bytes.
 * Clients send only well-formed beats, with the version of the slot they mean. A malformed beat is an error, and a
   beat with another version is stale.
+* After a release requested in cycle n, a beat that names the slot's next version is stale if it reaches the write
+  stage before cycle n+7, which a beat accepted at the end of cycle n+1 or earlier can do. The allocator must not
+  hand out the next version in time for such a beat, or the client must accept a stale answer.
 * At a core reset, clients drop every response that they still expect, including those of beats accepted after
   ``core_rst_n`` fell, and the scheduler drops every status word, fill response and lane beat that it still
   expects. All slots are free at version 0 after the reset, so the scheduler makes no release before it has seen a

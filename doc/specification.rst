@@ -173,6 +173,10 @@ specified. A port whose enable bit is clear keeps draining the beats it has alre
      -
      - Response and status word at the ports, registered at the end of a+4.
 
+A client's responses keep the order of its beats even when the beats address different pseudo-channels. Only the
+head of its FIFO can be granted, by the one channel it addresses, and both pipelines answer exactly 5 cycles after
+the grant.
+
 Commit decision
 ---------------
 
@@ -191,8 +195,10 @@ Mask forming and forwarding
 The base row of an operation is formed in W, by the first rule that applies:
 
 #. An opening merge starts from an all-zero row.
-#. If one of the two operations that were in W in the two previous cycles committed on the same line, the whole
-   64-bit row written by the later of them is the base row. Stale operations are never forwarded.
+#. If an operation that was in W in one of the two previous cycles committed on the same line, the base row is the
+   whole 64-bit row written by the later of the operations that did so. When the operation one cycle ahead was on
+   another line or stale, the row from two cycles ahead is used. Stale operations, malformed merges included, are
+   never forwarded.
 #. Otherwise the base row is the stored row from the mask SRAM, in which the 32 bits of a sector whose valid flag
    is clear in this cycle read as zero.
 
@@ -200,6 +206,11 @@ Forwarding is needed because the operation in W two cycles earlier writes the ma
 latches this operation's read, and the SRAM then returns an unknown word. The operation one cycle earlier writes
 after the read. A merge's new row is the base row ORed with its shifted strobe in its sector half. A fill's new
 row is the base row with its sector half all ones. Each committed operation writes the whole 64-bit row.
+
+The opening rule and the valid-flag qualification of the stored row are redundant with each other, as the model
+checking found (section *Model checking*). Either alone keeps a new line from inheriting the mask of the slot's
+previous line, because an opening merge writes the whole 64-bit row and forwarding never crosses a free. Both are
+kept in the design. A mutant that removes only one of them changes no port behaviour.
 
 Data writes
 -----------
@@ -218,11 +229,15 @@ Fill rules
 ==========
 
 A fill carries one whole 32-byte sector. It commits only to a slot that is open at the fill's version, so a fill
-never opens a slot. It writes the bytes of the sector that no client has written and leaves the others, then marks
-the sector valid and full.
+never opens a slot. It writes exactly the bytes of the sector that no earlier operation of the line has written,
+earlier fills included, and leaves the others. It then marks the sector valid and full.
 
 * A fill to a sector whose valid flag is clear writes all 32 bytes, because that sector's stored mask reads as zero.
-* A fill to a full sector commits and writes nothing. It changes no flag and sends no status word.
+* A fill to a full sector, such as a second fill to the same sector, commits and writes nothing. It changes no flag
+  and sends no status word.
+* A fill can be answered stale after the scheduler's own release of its line, but never while the scheduler still
+  holds the line. Only a release ends an open line, so the slot stays open at the version of the scheduler's status
+  words until the scheduler releases it.
 * The scheduler must fill every sector that is not full before it releases the line, including sectors that no
   client has written, because a release needs both sectors full.
 
@@ -320,9 +335,18 @@ of one channel are at least four cycles apart. A busy request is dropped without
 nothing and frees nothing, so the lanes carry zero in cycles n+7 to n+10. The ERROR_CAUSE bit that each illegal
 release sets is given in *Shiraz-WDB interface*, section *Release and lane stream*.
 
+The lookup in n+1 reads the state and flags of the entry as they stand at the start of that cycle, before the update
+from the operation in W in the same cycle. It does see a commit made in W in cycle n, whose status word is at the
+port only in n+1. A release sent in cycle n against a status word that shows a sector not full is therefore accepted
+if a commit in W in cycle n made the line full.
+
+At the minimum spacing of four cycles, two releases overlap for one cycle. On the edge at the end of n+6, the read
+address register loads the first address of the release requested in n+4 while the SRAMs latch the last read of the
+release requested in n. The SRAM read port is never used twice on one edge.
+
 A write decided in W in cycle n+1 still sees the slot open and lands on the edge at the end of n+1, two edges before
 the first read, so its bytes are streamed. From n+2 to n+6, W sees the slot releasing. From n+7 the slot is free
-at the next version. No write to a line being read is therefore latched on the same edge as its read. The data
+at the next version. A data SRAM row is therefore never written on the edge on which it is read. The data
 SRAMs are two-port, so writes of other lines and the reads of a release proceed on the same edges without
 interference.
 
@@ -374,6 +398,84 @@ Each lane has one clock gate (``wdb_clock_gate`` around the ASAP7 ICG cell, enab
 It clocks the lane's 64 launch flops, which have no reset and are not scan flops, and it drives ``wdclk[N]``
 through an inverting stage (``wdb_clock_invert``). ``wdclk`` therefore falls with the ``core_clk`` edge that
 launches the data, and the PHY samples at the ``wdclk`` rising edge half a period later.
+
+Model checking
+==============
+
+Two Murphi models, run by ``make model`` with Rumur, check the rules above. ``slot_protocol`` works at the message
+level, with each commit, release lookup and free taken as one step. ``commit_pipeline`` steps the commit and release
+pipelines of one channel cycle by cycle, with the slot table, the mask and data SRAMs, forwarding and the SRAM read
+port. Both have two slots on one pseudo-channel, two clients, 2-bit versions, and two sectors of two bytes, which is
+the smallest size at which requests collide. A message that a state does not expect, such as a status word for a
+line that the scheduler does not hold, is an error in both.
+
+.. list-table:: Properties checked
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Property
+     - Check
+     - Models
+   * - Ownership
+     - Every commit lands in the line that its operation named, and every open line is held by the scheduler
+     - both
+   * - No false stale
+     - An operation of the open line is never answered stale
+     - both
+   * - Data
+     - A release streams exactly the committed bytes of its line, and a fill never overwrites a committed byte
+     - both
+   * - Unexpected messages
+     - Every status word belongs to a line that the scheduler holds and changes a flag, and every release finds its
+       line open
+     - both
+   * - Response order
+     - No response overtakes an earlier beat of its client
+     - both
+   * - Deadlock
+     - Once the clients stop, the scheduler's fills and releases free every slot (drain check)
+     - both
+   * - Mask read
+     - No undefined mask row reaches a commit decision
+     - ``commit_pipeline``
+   * - Release read
+     - No release read returns an undefined value, and no two releases use the read port on one edge
+     - ``commit_pipeline``
+   * - Version wrap
+     - The version of a waiting beat never wraps to that of a later line
+     - ``commit_pipeline``
+   * - Legal release
+     - A release that follows the scheduler's rules is never refused, and a legal release finds both sectors full
+     - ``commit_pipeline``
+
+.. list-table:: Results with 4 threads
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Model
+     - States
+     - Time
+   * - ``slot_protocol``
+     - 4,563,275
+     - 80 s
+   * - ``commit_pipeline``
+     - 4,883,760
+     - about 160 s
+
+Neither model has the second pseudo-channel, clients 2 and 3, resets or the AHB side. In ``slot_protocol`` each
+client has one beat outstanding at most. ``commit_pipeline`` leaves out the following:
+
+* ingress depth, with one beat per client FIFO and one fill in the fill buffer
+* more than three operations in flight, and more than one input event (beat, fill or release) per cycle
+* scheduler errors, because the model's scheduler never breaks its rules, so the release error causes are not
+  modelled
+* the read register, lane select register and launch flops, which are taken as fixed delays after the SRAM read
+* the RTL's own arrangement of the slot lookup, which reads the entry one stage early, in M, with bypasses for the
+  table writes that land before the operation reaches W (the model decides from the entry of W's own cycle)
+
+Each counterexample that the models found with a rule deliberately broken is a directed case of the testbench run
+``test=collisions``. The models also required the decisions on the release lookup, forwarding, fills, release
+overlap and version wrap that are stated in the sections above and in *Shiraz-WDB interface*.
 
 Resets
 ======
@@ -752,12 +854,13 @@ granted before it. The beat is therefore granted by cycle c + 5·``INGRESS_DEPTH
 c + 5·``INGRESS_DEPTH`` + 4, which is c+24 at the default depth of 4. A fill waits at most 14 cycles from acceptance
 to W.
 
-After a release requested in cycle n frees its slot at the end of n+6, the slot must be reopened by a merge in W
-(n+7 at the earliest), completed in its other sector by a second operation (n+8), and looked up again (n+9), so the
-next free comes at the end of n+14 at the earliest. Frees of one slot are therefore at least 8 cycles apart. For a
-waiting beat to match a wrapped version, its slot would have to be freed eight times, which takes at least 56
-cycles from the first free. That is more than twice the longest wait of 24 cycles, so a 3-bit version cannot wrap
-while a beat waits.
+A slot is at its shortest period when a release requested in cycle n frees it at the end of n+6, a merge in W in
+n+7 reopens it and makes one sector full, a second operation completes the other sector in n+8, and the scheduler
+releases in n+9, the cycle in which the status word showing the line full is at the port. The next free then comes
+at the end of n+15, so frees of one slot are at least 9 cycles apart. The longest wait of 24 cycles from acceptance
+to W therefore spans at most 3 frees. A 3-bit version has 8 values, so a beat must be accepted no more than 4 frees
+after its version was current. Its version is then at most 7 frees old when it reaches W and cannot match the slot's
+again.
 
 IR drop
 -------

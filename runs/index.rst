@@ -70,3 +70,13 @@ standard cells, taps and SRAMs, and utilization is that area over the L's own co
      - not routed
      - not kept
      - ``05_clock_tree_rework.rst``
+   * - 6
+     - b7f2011 (fill buffer of d6dd8f5), clean clone under ``.ci/run``
+     - detailed placement
+     - -72.3 (lanes); +17.1 without lanes
+     - -15,108
+     - -11.8 (not yet repaired)
+     - not measured
+     - not routed
+     - 47.4% of the L at synthesis
+     - ``06_fill_fix_placement.rst``

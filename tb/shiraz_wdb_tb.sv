@@ -1294,11 +1294,19 @@ module shiraz_wdb_tb;
       fail($sformatf("slot %0d not full after two whole sectors", slot));
   endtask
 
-  // Send a beat in a cycle that puts its W stage in cycle w
+  // Complement the bytes that the model holds for a sector now
+  function automatic bit [255:0] contrary_bytes(bit [6:0] slot, bit sector);
+    return ~model.line_data[slot[0]][slot[6:1]][256 * int'(sector) +: 256];
+  endfunction
+
+  // Send a beat in a cycle that puts its W stage in cycle w. With contrary set, every byte differs from the byte
+  // the line holds when the beat is made, so a byte written or kept wrongly always shows on the lanes.
   function automatic int beat_in_w(int port, bit [6:0] slot, bit [2:0] version, bit sector, bit [2:0] offset,
-                                   bit [31:0] strb, longint w, int expected);
+                                   bit [31:0] strb, longint w, int expected, bit contrary = 1'b0);
     wdb_op_t op;
     op = make_beat(port, slot, version, sector, offset, strb);
+    if (contrary)
+      op.data = contrary_bytes(slot, sector) >> (32 * int'(offset));
     send(op, w - (RESPONSE_MIN - 1));
     expect_response_cycle[op.id] = w + 1;
     if (expected >= 0)
@@ -1308,9 +1316,12 @@ module shiraz_wdb_tb;
 
   int fill_latency;
 
-  function automatic int fill_in_w(bit [6:0] slot, bit [2:0] version, bit sector, longint w, int expected);
+  function automatic int fill_in_w(bit [6:0] slot, bit [2:0] version, bit sector, longint w, int expected,
+                                   bit contrary = 1'b0);
     wdb_op_t op;
     op = make_fill(slot, version, sector);
+    if (contrary)
+      op.data = contrary_bytes(slot, sector);
     send(op, w - (fill_latency - 1));
     expect_response_cycle[op.id] = w + 1;
     if (expected >= 0)
@@ -1597,7 +1608,9 @@ module shiraz_wdb_tb;
       $display("progress: merge in cycle n+%0d of its release: %s", d, outcome_text(response_stale[id]));
     end
 
-    // Merges with the new version in the free cycle, the cycle after and the one after that
+    // Merges with the new version in the free cycle, the cycle after and the one after that. The pass with d = 6
+    // is the case of merges at n+6 and n+7 of a release, and the opening merge of the pass with d = 7 is the case
+    // of the status word on opening.
     for (int d = 6; d <= 7; d++) begin
       slot = {6'(20 + d), 1'b1};
       make_full_line(slot, 2);
@@ -1616,6 +1629,10 @@ module shiraz_wdb_tb;
       wait_quiet();
       release_now(slot);
       $display("progress: reopened slot %0d after a merge in cycle n+%0d streamed", slot, d);
+      if (d == 6)
+        $display("progress: merges at n+6 and n+7 of a release: stale at n+6, opened at the new version at n+7");
+      else
+        $display("progress: status word on opening: sent by the merge that reopened slot %0d at n+7", slot);
     end
 
     // Fills racing a release: commits at n+1, stale at n+2, stale on the free slot after it
@@ -1646,7 +1663,8 @@ module shiraz_wdb_tb;
         fail("interleaved sectors did not fill slot 71");
       release_now(slot);
 
-      // Forwarding over one cycle and over two, with the other line between
+      // Forwarding over one cycle and over two, with the other line between. The beats at n, n+1 and n+2 are
+      // the case of forwarding from two ahead, and those at n+2, n+3 and n+4 the case of the later row winning.
       slot = 7'd73;
       version = slot_version(slot);
       n = cycle + 10;
@@ -1660,6 +1678,8 @@ module shiraz_wdb_tb;
       wait_quiet();
       release_now(slot);
       $display("progress: interleaved sectors and forwarding cases streamed");
+      $display("progress: forwarding from two ahead: slot 73 in W at n and n+2, slot 75 at n+1, streamed");
+      $display("progress: later row wins: slot 73 in W at n+2, n+3 and n+4, streamed");
     end
 
     // Stale beat one cycle ahead of a fill on the same sector, then a committed one
@@ -1696,7 +1716,8 @@ module shiraz_wdb_tb;
       $display("progress: merge and fill order on one sector streamed");
     end
 
-    // Merge racing the release of a line with an invalid sector
+    // Merge racing the release of a line with an invalid sector. The first round is the case of a release racing
+    // an opening merge, whose merge at n+1 makes the invalid sector valid.
     begin
       slot = 7'd85;
       version = slot_version(slot);
@@ -1716,6 +1737,111 @@ module shiraz_wdb_tb;
         fail("slot 85 not full after the racing merges");
       release_now(slot);
       $display("progress: release racing a merge into an invalid sector streamed zeros, then the line");
+      $display("progress: release racing an opening merge: refused as not full, merge at n+1 committed");
+    end
+
+    // Stale operation forwarded: a previous-version beat in W just ahead of a fill
+    begin
+      bit [7:0] old_byte[2];
+      slot = 7'd111;
+
+      // Release the line once, so that late beats can carry a previous version
+      make_full_line(slot, 2);
+      release_now(slot);
+
+      // Open the line with byte 0 of sector 0
+      version = slot_version(slot);
+      void'(beat_in_w(0, slot, version, 1'b0, 3'd0, 32'h0000_0001, cycle + 10, 1));
+      wait_quiet();
+      old_byte[0] = model.line_data[1][55][15:8];
+      old_byte[1] = model.line_data[1][55][256 + 8 +: 8];
+
+      // Put a stale beat on byte 1 one cycle ahead of the fill of each sector. The fill of the invalid sector
+      // forwards from the first fill, two cycles ahead.
+      n = cycle + 10;
+      void'(beat_in_w(1, slot, version - 3'd1, 1'b0, 3'd0, 32'h0000_0002, n, 0));
+      void'(fill_in_w(slot, version, 1'b0, n + 1, 1, 1'b1));
+      void'(beat_in_w(1, slot, version - 3'd1, 1'b1, 3'd0, 32'h0000_0002, n + 2, 0));
+      void'(fill_in_w(slot, version, 1'b1, n + 3, 1, 1'b1));
+      wait_quiet();
+      if (model.full[1][55] != 2'b11 || model.line_data[1][55][15:8] != ~old_byte[0] ||
+          model.line_data[1][55][256 + 8 +: 8] != ~old_byte[1])
+        fail("fills behind stale beats did not take byte 1 of slot 111");
+      release_now(slot);
+      $display("progress: stale operation forwarded: fills one cycle behind stale beats wrote byte 1, streamed");
+    end
+
+    // No forwarding: beats to one sector in consecutive write stages, on a valid and on an invalid sector
+    begin
+      slot = 7'd112;
+      version = slot_version(slot);
+      void'(beat_in_w(0, slot, version, 1'b0, 3'd0, 32'h0000_000f, cycle + 10, 1));
+      wait_quiet();
+      n = cycle + 10;
+      void'(beat_in_w(0, slot, version, 1'b0, 3'd1, 32'h0000_0fff, n, 1));
+      void'(beat_in_w(1, slot, version, 1'b0, 3'd4, 32'h0000_007f, n + 1, 1));
+      void'(beat_in_w(2, slot, version, 1'b1, 3'd0, 32'h0000_ffff, n + 4, 1));
+      void'(beat_in_w(3, slot, version, 1'b1, 3'd4, 32'h0000_ffff, n + 5, 1));
+      wait_quiet();
+      if (model.valid[0][56] != 2'b11 || model.full[0][56] != 2'b10)
+        fail("consecutive beats to one sector of slot 112 left the wrong flags");
+      void'(fill_in_w(slot, version, 1'b0, cycle + 10, 1, 1'b1));
+      wait_quiet();
+      release_now(slot);
+      $display("progress: no forwarding: consecutive beats to one sector kept each other's bytes, streamed");
+    end
+
+    // Reopen after free: beats complete the line reopened at n+7, and only its own bytes are streamed
+    begin
+      slot = 7'd115;
+      make_full_line(slot, 0);
+      version = slot_version(slot);
+      n = cycle + 10;
+      release_expect(n, slot, version, RELEASE_LEGAL);
+      void'(beat_in_w(1, slot, version + 3'd1, 1'b0, 3'd0, 32'h0000_ffff, n + 7, 1, 1'b1));
+      void'(beat_in_w(2, slot, version + 3'd1, 1'b1, 3'd0, 32'hffff_ffff, n + 8, 1, 1'b1));
+      void'(beat_in_w(3, slot, version + 3'd1, 1'b0, 3'd4, 32'h0000_00ff, n + 9, 1, 1'b1));
+      void'(beat_in_w(0, slot, version + 3'd1, 1'b0, 3'd6, 32'h0000_00ff, n + 11, 1, 1'b1));
+      wait_quiet();
+      if (model.full[1][57] != 2'b11)
+        fail("beats after the reopening of slot 115 did not fill it");
+      release_now(slot);
+      $display("progress: reopen after free: slot 115 reopened at n+7, completed by beats, streamed its own bytes");
+    end
+
+    // Late beat with the previous version: stale at n+8, n+9 and n+12 against the line reopened at n+7
+    begin
+      slot = 7'd116;
+      make_full_line(slot, 1);
+      version = slot_version(slot);
+      n = cycle + 10;
+      release_expect(n, slot, version, RELEASE_LEGAL);
+      void'(beat_in_w(2, slot, version + 3'd1, 1'b0, 3'd0, 32'h0000_ffff, n + 7, 1));
+      void'(beat_in_w(3, slot, version, 1'b0, 3'd4, 32'h0000_ffff, n + 8, 0));
+      void'(beat_in_w(0, slot, version, 1'b1, 3'd0, 32'hffff_ffff, n + 9, 0));
+      void'(beat_in_w(1, slot, version, 1'b0, 3'd4, 32'h0000_00ff, n + 12, 0));
+      wait_quiet();
+      if (slot_state(slot) != SLOT_OPEN || model.valid[0][58] != 2'b01 || model.full[0][58] != 2'b00)
+        fail("late beats changed slot 116");
+      void'(fill_in_w(slot, version + 3'd1, 1'b0, cycle + 10, 1, 1'b1));
+      void'(fill_in_w(slot, version + 3'd1, 1'b1, cycle + 11, 1, 1'b1));
+      wait_quiet();
+      release_now(slot);
+      $display("progress: late beat with the previous version: three stale beats to reopened slot 116, streamed");
+    end
+
+    // Fill after a client byte: client 1 opens the line with byte 1 of sector 1, and the fill keeps it
+    begin
+      slot = 7'd119;
+      version = slot_version(slot);
+      void'(beat_in_w(1, slot, version, 1'b1, 3'd0, 32'h0000_0002, cycle + 10, 1));
+      wait_quiet();
+      void'(fill_in_w(slot, version, 1'b1, cycle + 10, 1, 1'b1));
+      wait_quiet();
+      void'(fill_in_w(slot, version, 1'b0, cycle + 10, 1, 1'b1));
+      wait_quiet();
+      release_now(slot);
+      $display("progress: fill after a client byte: the fill of sector 1 kept byte 1 of client 1, streamed");
     end
 
     fill_burst_case(7'd90);

@@ -25,16 +25,17 @@ been through a routed sign-off run yet. RTL freeze is not declared.
 |---|---|---|---|
 | Sustained throughput at the lanes | 32 bytes per cycle | 32.000 | `test=workload`, sign-off run 1 goals |
 | Release request to first lane data | at most 7 cycles | 7 on every release | every bench run |
-| core_clk setup at SS, 5% OCV | no negative slack | -101.5 ps on 675 endpoints | sign-off run 1 |
+| Placed WNS and TNS at SS, ideal clocks | WNS no worse than about -42 ps | -72.3 ps and -15,108 ps, all on the 256 lane outputs against an ideal `wdclk`; register paths +17.1 ps or better | run 6 (commit b7f2011) |
+| core_clk setup at SS, 5% OCV, routed | no negative slack | -101.5 ps on 675 endpoints (fill buffer, since rewritten) | sign-off run 1 |
 | Hold at SS and FF | no negative slack | -3.1 ps on 2 endpoints at FF; lanes -8.4 ps at SS | sign-off run 1 |
 | Lane data against its `wdclk` | within ±40 ps at SS and FF | lanes 1 and 3 inside; lanes 0 and 2 outside on the hold side at SS | `lane_skew`, run 4 layout |
 | core_clk insertion delay | at most 350 ps | 447.3 ps at SS (run 4); 278.5 ps at the clock tree of run 5 | `clock_report`; run 5 estimate |
 | core_clk skew, SRAM clock pins included | at most 80 ps | 135.9 ps at SS (run 4); 61.7 ps at the clock tree of run 5 | `clock_report`; run 5 estimate |
 | Port registers around their mean | within 30 ps | 44.2 ps at SS | `clock_report`, run 4 layout |
-| Starting utilization | 48% | 47.2% synthesized, 56.2% routed, over the L's core | run 3; run 4 |
+| Starting utilization | 48% | 47.4% synthesized (run 6), 56.2% routed (run 4), over the L's core | runs 6 and 4 |
 | SLVT share | at most 35% of cells | 24.5% | `utilization`, run 4 layout |
 | Static IR drop, per rail | at most 2% | 1.86% on VDD, 1.70% on VSS (estimate: SRAM models) | sign-off run 1 |
-| Cells | about 50,000 (estimate) | 48,315 synthesized, `INGRESS_DEPTH` = 4 | sign-off run 1 |
+| Cells | about 50,000 (estimate) | 49,106 synthesized, `INGRESS_DEPTH` = 4 | run 6 |
 
 The IR figure was fed over every M7 supply pin and counted 3 mW more in each SRAM than its Liberty gives; the feed
 at an assumed M8 pitch that the plan describes has not been set up yet, so that figure is open. Timing and power

@@ -43,9 +43,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 set core_port [at_mean_arrival core_clk]
 set host_port [at_mean_arrival hclk]
 
-# core_clk: clients, release, status, fill, reset and scan chains 0 to 7
-# The tester holds both reset pins steady through the shift, so they are timed here as ordinary inputs.
-set core_inputs [get_ports {client* release_* fill_* core_rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]} -filter "direction == input"]
+# core_clk: clients, release, status, fill and scan chains 0 to 7
+set core_inputs [get_ports {client* release_* fill_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]} -filter "direction == input"]
 set core_outputs [get_ports {client* status* fill_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]} -filter "direction == output"]
 set_input_delay {*}$core_port -max 3000 $core_inputs
 set_input_delay {*}$core_port -min 0 $core_inputs
@@ -56,8 +55,8 @@ set_output_delay {*}$core_port -min 0 $core_outputs
 set_output_delay {*}$core_port -max 3000 [get_ports {lane*_data* wdclk*}]
 set_output_delay {*}$core_port -min 0 [get_ports {lane*_data* wdclk*}]
 
-# hclk: AHB-Lite, reset and scan chain 8
-set host_inputs [get_ports {ahb_* hrst_n scan_in[8]} -filter "direction == input"]
+# hclk: AHB-Lite and scan chain 8
+set host_inputs [get_ports {ahb_* scan_in[8]} -filter "direction == input"]
 set host_outputs [get_ports {ahb_* scan_out[8]} -filter "direction == output"]
 set_input_delay {*}$host_port -max 3000 $host_inputs
 set_input_delay {*}$host_port -min 0 $host_inputs
@@ -69,3 +68,10 @@ set_output_delay {*}$host_port -min 0 $host_outputs
 # path the other way in this mode. Each is bounded to one functional core_clk period, and has no hold check.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+
+# Resets
+# Both reset pins are asynchronous and enter two-flop synchronizers of their own clock, so in shift they carry no
+# port budget and are bounded to one functional core_clk period from the pin.
+set_max_delay 833 -ignore_clock_latency -from [get_ports {core_rst_n hrst_n}]
+# The synchronizers sample either edge of a reset pin, so the pins need no hold check.
+set_false_path -hold -from [get_ports {core_rst_n hrst_n}]

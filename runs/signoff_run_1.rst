@@ -63,3 +63,15 @@ passed, utilization over the L was 56.2% with 24.5% SLVT, and the clock and lane
 447.3 ps, skew 135.9 ps, port registers 44.2 ps from their mean at SS; lanes 0 and 2 outside their window on the hold
 side at SS). The reworked clock tree of run 5 addresses the clock rows; its routed layout had not been judged when
 this record was written.
+
+Shift constraints re-checked
+----------------------------
+
+The shift SDC was corrected twice and the slack check run again on the same layout
+(``--only slack -D results=build/snap1``). Timing the reset pins as ordinary shift inputs cleared the setup miss
+but opened a hold miss of -51.5 ps at SS from ``core_rst_n`` into its synchronizer, since a pin with a 0 ps
+minimum delay meets a clock that arrives 340 ps late. The pins now carry no port budget in shift and keep the
+crossing bound, as in the functional mode. With that, every shift item passed but the hold on the two
+``scan_in[0]`` endpoints that sign-off run 1 already listed::
+
+    fail hold/shift/FF: -0.002604 ns (at least 0), scan_in[0] to u_channel1/u_release/lane_data[69]$_SDFF_PN0_/SI

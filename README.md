@@ -41,6 +41,9 @@ The IR figure was fed over every M7 supply pin and counted 3 mW more in each SRA
 at an assumed M8 pitch that the plan describes has not been set up yet, so that figure is open. Timing and power
 figures that involve the SRAMs rest on their typical-only abstract views and are estimates.
 
+The GDS, the final netlist and the SPEF come out of `make final`; the other hand-off views (an abstract LEF with
+the notch left free, Liberty for each corner, and a standalone SDC for each mode) have no make target yet.
+
 Closed in sign-off run 1: the bench on RTL and both netlists, coverage, mutants, equivalence, structure, crossings,
 placement, macros, grid, routing, power, IR, DRC and LVS. The project's own reset check in four states and the
 scan flush of all nine chains pass. Flat timing across a hierarchy does not apply, because the block is one flat

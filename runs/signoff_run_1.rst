@@ -75,3 +75,6 @@ crossing bound, as in the functional mode. With that, every shift item passed bu
 ``scan_in[0]`` endpoints that sign-off run 1 already listed::
 
     fail hold/shift/FF: -0.002604 ns (at least 0), scan_in[0] to u_channel1/u_release/lane_data[69]$_SDFF_PN0_/SI
+
+The early sign-off on the run 6 placement then passed exceptions (3 of 3, 14 exceptions), constrained and sdc with
+this shift SDC, so the exceptions row left the pending list.

@@ -117,7 +117,9 @@ The block's supply pins are its M7 straps, which run north to south. Your M8 cro
        y = 109.09 east of it
 
 The static drop limit of 2% per rail (14 mV at 0.7 V) is the block's own share, measured from its M7 pins at the
-sustained workload's power with at least 3 mW in each SRAM. The drop in your M8 and M9 comes on top of it, so you
+sustained workload's power with at least 3 mW in each SRAM. The measurement feeds each net where your M8 is assumed
+to cross the M7 straps: an M8 strap of each net every 10.8 µm, VDD at y = 5.4 + 10.8·k and VSS 0.672 µm above it.
+If your M8 is coarser, the block's drop is larger than the figure below. The drop in your M8 and M9 comes on top of it, so you
 must budget it at the top, and the cells see the sum. The block's measured drop is not available yet, and will come
 from the sign-off run.
 

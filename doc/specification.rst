@@ -870,7 +870,12 @@ block's own M7 supply pins at the workload's power. Each SRAM counts with at lea
 at least 30 mW (estimate). Without clock gating the SRAM's typical Liberty would charge 1.345 pJ on every edge of
 both clocks, about 6.5 mW per SRAM (estimate), which is why each wrapper gates its read and write clocks with the
 enables. Cell power comes from the sustained workload's activity. The drop in the top's M8 and M9 is the top's share
-and is not part of this budget. The block's measured drop will come from the sign-off run, and *Shiraz-WDB
+and is not part of this budget.
+
+The block is fed where the top's M8 is assumed to cross its M7 straps. The assumption is an M8 strap of each net
+every 10.8 µm, the pitch of the block's own M7 straps, with VDD at y = 5.4 + 10.8·k µm and VSS 0.672 µm above it.
+That gives 165 feed points on VDD and 170 on VSS, which ``flow/ir_sources.tcl`` writes from the floorplan for the
+sign-off configuration to include. A coarser M8 raises the block's drop. The block's measured drop will come from the sign-off run, and *Shiraz-WDB
 integration notes* give the split with the top.
 
 Planned figures

@@ -72,3 +72,27 @@ flow-clean-floorplan:
 
 flow-clean-place:
 	$(FLOW_MAKE) clean_place
+
+# IR feed points
+# Sign-off feeds each supply where the top's M8 is assumed to cross the M7 straps, which the floorplan fixes.
+.PHONY: ir-sources
+ir-sources: floorplan
+	DATABASE=$(FLOW_RESULTS)/2_floorplan.odb SOURCES=signoff/shiraz_wdb.sources.toml \
+	  openroad -exit -no_init -threads 2 flow/ir_sources.tcl
+
+# Hand-off views
+# GDS, netlist and SPEF come from the final stage; the Liberty models (SS, TT, FF), each mode's SDC and the
+# abstract LEF from flow/handoff.tcl; the lane table from scripts/lane_skew.tcl, whether or not every lane passes.
+HANDOFF_DIR = $(CURDIR)/build/handoff
+
+.PHONY: handoff
+handoff: final
+	rm -rf $(HANDOFF_DIR) build/scripts/lane_skew.txt
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/shiraz_wdb.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/shiraz_wdb.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/shiraz_wdb.spef
+	HANDOFF=$(HANDOFF_DIR) DATABASE=$(FINAL_ODB) openroad -exit -no_init -threads 4 flow/handoff.tcl
+	-$(MAKE) --no-print-directory lane-skew DATABASE=$(FINAL_ODB)
+	cp build/scripts/lane_skew.txt $(HANDOFF_DIR)/shiraz_wdb_lanes.txt
+	ls -l $(HANDOFF_DIR)

@@ -88,9 +88,9 @@ proc run_corners { script database } {
   return $lines
 }
 
-# Open one corner with sign-off's settings
+# Open one corner with sign-off's settings, in the functional mode unless shift is named
 # Sets ::parasitics (extracted or estimated) and ::clock_tree_built.
-proc open_corner { database corner spef } {
+proc open_corner { database corner spef { mode func } } {
   puts "timing: reading $database at $corner"
 
   # Mend the kit's clock gate arcs in a copy of its sequential Liberty
@@ -130,10 +130,10 @@ proc open_corner { database corner spef } {
   puts "timing: core_clk port drives $clock_loads pins,\
     [expr { $::clock_tree_built ? "clock tree built" : "no clock tree, clocks ideal" }]"
 
-  # Read the functional constraints from the project's root, with OCV and propagated clocks
+  # Read the mode's constraints from the project's root, with OCV and propagated clocks
   set here [pwd]
   cd $::project
-  uplevel #0 [list source constraints/shiraz_wdb_func.sdc]
+  uplevel #0 [list source constraints/shiraz_wdb_$mode.sdc]
   cd $here
   if { $::clock_tree_built } {
     set_propagated_clock [all_clocks]

@@ -1,6 +1,7 @@
 # Shiraz-WDB sign-off configuration
 
-include = "signoff/shiraz_wdb.limits.toml"
+# The IR feed points are generated from the floorplan by flow/ir_sources.tcl
+include = ["signoff/shiraz_wdb.limits.toml", "signoff/shiraz_wdb.sources.toml"]
 design = "design.json"
 
 # The block has about 50,000 cells, so every tool gets three times its default time

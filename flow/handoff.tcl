@@ -1,11 +1,11 @@
 # Hand-off views of the routed block
 #
 # Without CORNER, runs one session per view and checks that each wrote its file:
-#   - a Liberty timing model of the functional mode at SS, TT and FF;
-#   - the SDC of each mode, written back by the timing engine with its port budgets resolved, so that it needs
+#   - each mode's SDC at TT, written back by the timing engine with its port budgets resolved, so that it needs
 #     none of the helpers that the project's constraints source;
-#   - the abstract LEF, with its obstructions cut to the L and to the layers that the block uses.
-# With CORNER (SS, TT or FF) and MODE (func or shift), it is one of those sessions.
+#   - the abstract LEF, with its obstructions cut to the L and to the layers that the block uses;
+#   - a Liberty timing model of the functional mode at SS, TT and FF, one corner a session.
+# With CORNER (SS, TT or FF) and MODE (func, shift or model), it is one of those sessions.
 # HANDOFF is the folder to write, DATABASE the routed database and SPEF its parasitics (see timing_session.tcl).
 
 source [file join [file dirname [info script]] .. scripts timing_session.tcl]
@@ -20,23 +20,24 @@ if { ![info exists ::env(CORNER)] } {
   file mkdir $out
   puts "handoff: views of [file tail $database] into $out"
   set failed {}
-  foreach {corner mode} {SS func TT func FF func TT shift} {
+  foreach {corner mode} {TT func TT shift SS model TT model FF model} {
     set ::env(CORNER) $corner
     set ::env(MODE) $mode
     set ::env(DATABASE) $database
     set ::env(SPEF) [pick_parasitics $database $corner]
-    puts "handoff: $mode mode at $corner"
+    puts "handoff: $mode session at $corner"
     if { [catch { exec openroad -exit -no_init -threads 4 [file normalize [info script]] >@stdout 2>@1 }] } {
       lappend failed "$mode/$corner"
     }
   }
-  set expected {shiraz_wdb_SS.lib shiraz_wdb_TT.lib shiraz_wdb_FF.lib shiraz_wdb_func.sdc shiraz_wdb_shift.sdc \
-    shiraz_wdb.lef}
+  set expected {shiraz_wdb_func.sdc shiraz_wdb_shift.sdc shiraz_wdb.lef shiraz_wdb_SS.lib shiraz_wdb_TT.lib \
+    shiraz_wdb_FF.lib}
   foreach name $expected {
     if { ![file exists $out/$name] || [file size $out/$name] == 0 } {
       lappend failed $name
     }
   }
+  file delete $out/shiraz_wdb_model.sdc
   if { $failed != {} } {
     puts "HANDOFF FAIL: [join $failed {, }]"
     exit 1
@@ -153,27 +154,40 @@ proc write_l_abstract { bloated lef } {
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set database $::env(DATABASE)
-open_corner $database $corner $::env(SPEF) $mode
+
+# The timing models read the functional SDC without the input drivers
+# write_timing_model would count the driving cell of the clock ports into every arc.
+if { $mode == "model" } {
+  open_corner $database $corner $::env(SPEF) $out/shiraz_wdb_model.sdc
+} else {
+  open_corner $database $corner $::env(SPEF) $mode
+}
 if { !$::clock_tree_built || $::parasitics != "extracted" } {
   puts "handoff: [file tail $database] is not routed with extracted parasitics"
   exit 1
 }
 
-# The typical corner gives each mode's SDC and the abstract
-if { $corner == "TT" } {
+# Write each mode's SDC, and the abstract
+if { $mode != "model" } {
   write_sdc -no_timestamp -digits 3 $out/shiraz_wdb_$mode.sdc
   puts "handoff: wrote shiraz_wdb_$mode.sdc"
-  if { $mode == "func" } {
-    write_abstract_lef -bloat_occupied_layers $out/shiraz_wdb_bloated.lef
-    write_l_abstract $out/shiraz_wdb_bloated.lef $out/shiraz_wdb.lef
-    file delete $out/shiraz_wdb_bloated.lef
-    puts "handoff: wrote shiraz_wdb.lef"
-  }
+}
+if { $mode == "func" } {
+  set file [open $out/shiraz_wdb_func.sdc]
+  set lines [split [read $file] \n]
+  close $file
+  set file [open $out/shiraz_wdb_model.sdc w]
+  puts $file [join [lsearch -all -inline -not -regexp $lines {^set_driving_cell }] \n]
+  close $file
+  write_abstract_lef -bloat_occupied_layers $out/shiraz_wdb_bloated.lef
+  write_l_abstract $out/shiraz_wdb_bloated.lef $out/shiraz_wdb.lef
+  file delete $out/shiraz_wdb_bloated.lef
+  puts "handoff: wrote shiraz_wdb.lef"
 }
 
-# The functional mode gives the timing model of each corner
+# Write the timing model of the corner
 # The model starts the clocks at the block's pins, with no source latency of its own.
-if { $mode == "func" } {
+if { $mode == "model" } {
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name shiraz_wdb_$corner -cell_name shiraz_wdb $out/shiraz_wdb_$corner.lib
   puts "handoff: wrote shiraz_wdb_$corner.lib"

@@ -88,7 +88,7 @@ proc run_corners { script database } {
   return $lines
 }
 
-# Open one corner with sign-off's settings, in the functional mode unless shift is named
+# Open one corner with sign-off's settings, in the functional mode unless shift or an SDC file is named
 # Sets ::parasitics (extracted or estimated) and ::clock_tree_built.
 proc open_corner { database corner spef { mode func } } {
   puts "timing: reading $database at $corner"
@@ -133,7 +133,11 @@ proc open_corner { database corner spef { mode func } } {
   # Read the mode's constraints from the project's root, with OCV and propagated clocks
   set here [pwd]
   cd $::project
-  uplevel #0 [list source constraints/shiraz_wdb_$mode.sdc]
+  if { [file extension $mode] == ".sdc" } {
+    uplevel #0 [list source $mode]
+  } else {
+    uplevel #0 [list source constraints/shiraz_wdb_$mode.sdc]
+  }
   cd $here
   if { $::clock_tree_built } {
     set_propagated_clock [all_clocks]

@@ -12,40 +12,35 @@ floorplan and budgets are derived in *Shiraz-WDB specification*.
 Hand-off views
 ==============
 
-The Makefile will build every view from a clean checkout. None is built yet, because the flow has reached detailed
-placement (run 3) and the Makefile has no hand-off target yet. The SDC files are the only views that exist today.
+``make handoff`` builds every view from a clean checkout into ``build/handoff``, after the flow has reached GDS. The
+timing views are written from the routed database with its extracted parasitics, one corner in each timing
+session, because a session with several corners mixes their latencies on the forwarded clocks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 24 76
 
    * - View
      - Contents
-     - State
-   * - GDS
+   * - ``shiraz_wdb.gds``
      - Layout of the block. The SRAM cells are empty, because the kit's ``fakeregfile`` views have no layout, so
        your GDS merge must accept them as empty cells.
-     - Planned
-   * - Abstract LEF
-     - Outline, signal pins, M7 supply pins and obstructions. Check it for the notch, as described below.
-     - Planned
-   * - Liberty
-     - Timing model per corner: SS (0.63 V, 100 C) and FF for timing, TT for power
-     - Planned
-   * - Netlist
+   * - ``shiraz_wdb.lef``
+     - Abstract: the bounding box as the macro size, signal pins, M7 supply pins, and obstructions on M1 to M7
+       that cover the L only. The notch and every layer above M7 are free.
+   * - ``shiraz_wdb_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing models of the functional mode at each corner, with the clocks starting at the block's pins. They
+       are written without the SDC's input driving cell, which the model would otherwise add to every arc.
+   * - ``shiraz_wdb.v``
      - Verilog of the routed block, with the scan chains stitched
-     - Planned
-   * - SPEF
-     - Parasitics of the routed block
-     - Planned
-   * - SDC
-     - One file per mode: ``constraints/shiraz_wdb_func.sdc`` (``func``) and ``constraints/shiraz_wdb_shift.sdc``
-       (``shift``). Both source the SDC procedures of the installed ``signoff`` command, which put the port
-       budgets at the mean clock arrival at the port registers, so they read only where that command is installed.
-     - In the repository
-   * - Lane skew table
+   * - ``shiraz_wdb.spef``
+     - Parasitics of the routed block, extracted with the kit's rules
+   * - ``shiraz_wdb_func.sdc``, ``shiraz_wdb_shift.sdc``
+     - Constraints of each mode as the timing engine holds them at TT, with each port budget referenced to a
+       register clock pin near the mean arrival. They need none of the procedures that the repository's own
+       SDC files source, which put the budgets at the mean arrival when they are read.
+   * - ``shiraz_wdb_lanes.txt``
      - Worst data-to-``wdclk`` skew of each lane at SS and FF
-     - Planned, from ``make lane-report`` on the routed block
 
 Pins
 ====
@@ -196,9 +191,9 @@ The notch is the 76.896 µm × 49.68 µm corner east of x = 143.424 and south of
 channel's scheduler, which meets the PHY's command slice there. The die itself is the L, so the block has no rows,
 power grid, blockage, cell, wire or pin inside the notch, and the abstract must leave it free on every layer.
 
-Note that OpenROAD's abstract writer puts obstructions in the notch on every layer. Check the hand-off LEF for any
-shape inside the notch before you use it. LEF gives a macro a rectangular size, so the abstract's size is the whole
-box, and the notch is free only because no obstruction lies there. Check that your placer and router treat it so.
+OpenROAD's abstract writer obstructs the whole box on every layer, so ``make handoff`` rewrites each obstruction as
+the two rectangles of the L. LEF gives a macro a rectangular size, so the abstract's size is the whole box, and the
+notch is free only because no obstruction lies there. Check that your placer and router treat it so.
 
 Scan
 ====
@@ -206,8 +201,9 @@ Scan
 The block has nine scan chains, stitched by location after placement: eight on ``core_clk`` (``scan_in[7:0]`` to
 ``scan_out[7:0]``) and one on ``hclk`` (``scan_in[8]`` to ``scan_out[8]``). Hold ``scan_en`` low in functional mode.
 With ``scan_en`` high, the four lane clock gates are closed, so the lanes are held and ``wdclk`` stays high in shift.
-The synchronizers, the lane launch flops, the SRAMs and the clock gates are not on the chains. The chain lengths will
-come with the netlist.
+The synchronizers, the lane launch flops, the SRAMs and the clock gates are not on the chains. Chain 0 has 1,309
+flops, chains 1 to 7 have 1,308 each and chain 8 has 141 (run 7). Each scan flop has only an inverted output, so
+chains 0 and 8, whose lengths are odd, invert the shifted data.
 
 Scheduler and clients
 =====================

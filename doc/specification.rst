@@ -583,7 +583,9 @@ These stay out of the chains:
 * the 256 lane launch flops
 * the SRAMs and the clock gates
 
-The chain lengths follow from the flop count of the synthesized netlist. Scan shift corrupts the slot tables and the
+The chain lengths follow from the flop count of the synthesized netlist. In run 7 (the RTL of commit d6dd8f5),
+chain 0 has 1,309 flops, chains 1 to 7 have 1,308 each, and chain 8 on ``hclk`` has 141. Each scan flop (SDFH) has only an
+inverted output, so the chains of odd length, 0 and 8, invert the shifted data. Scan shift corrupts the slot tables and the
 SRAM contents, and the ``hclk`` chain runs through CONTROL and the ``hclk`` copy of the snapshot, so you must apply
 both resets after shift before functional use. The functional SDC of the flow leaves ``scan_en`` free, because a
 lane clock gate whose enable is held at 1 passes no clock edge in the flow's timer. Only the sign-off modes hold
@@ -891,9 +893,6 @@ estimated and will be replaced by measured values from the sources named.
    * - Figure
      - Planned value
      - Comes from
-   * - Scan chain lengths
-     - set by the flop count
-     - Synthesized netlist
    * - SRAM read path, SRAM power, IR drop
      - about 350 ps, at least 3 mW, at most 2%
      - SRAM abstract and typical model (estimates), then sign-off

@@ -49,11 +49,18 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/parasitics.tcl
 
 # Placement
-# The chains are stitched by location once global placement has spread the flops, and every
-# cell is tied to the supplies again after repair has added its buffers.
+# The core reset synchronizer is fixed at the L's centroid before placement. The chains are
+# stitched by location once global placement has spread the flops, and every cell is tied to
+# the supplies again after repair has added its buffers.
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/reset_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/supplies.tcl
+
+# Repair slews to 15% inside the Liberty limit
+# Routing adds wire that placement estimates miss, and at the limit itself sign-off found
+# 43 pins over 0.32 ns on high-fanout nets of the first routed layout.
+export SLEW_MARGIN = 15
 
 # Clock tree
 # Timing repair runs in the post-tree hook, after the constraints are read again with the
@@ -81,6 +88,7 @@ HOOK_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIAN
 $(HOOK_RESULTS)/2_1_floorplan.odb: $(addprefix $(DESIGN_DIR)/,floorplan.tcl pins.tcl outline.tcl hierarchy.tcl scan_swap.tcl)
 $(HOOK_RESULTS)/2_2_floorplan_macro.odb: $(addprefix $(DESIGN_DIR)/,macros.tcl outline.tcl)
 $(HOOK_RESULTS)/2_4_floorplan_pdn.odb: $(DESIGN_DIR)/pdn.tcl
+$(HOOK_RESULTS)/3_1_place_gp_skip_io.odb: $(DESIGN_DIR)/reset_place.tcl
 $(HOOK_RESULTS)/3_3_place_gp.odb: $(addprefix $(DESIGN_DIR)/,scan_stitch.tcl scan_trace.tcl)
 $(HOOK_RESULTS)/3_5_place_dp.odb: $(DESIGN_DIR)/supplies.tcl
 $(HOOK_RESULTS)/4_1_cts.odb: $(addprefix $(DESIGN_DIR)/,clock_tree.tcl clock_tree_repair.tcl clock_gates.tcl clock_roots.tcl lanes.tcl clock_report.tcl supplies.tcl)

@@ -37,20 +37,22 @@ module wdb_ingress #(
     logic [255:0] data;
   } beat_t;
 
-  beat_t            incoming;
-  beat_t            entry [DEPTH];
-  beat_t            head;
-  logic [7:0]       group_strobe;
-  logic [7:0]       group_inside;
-  logic [DEPTH-1:0] occupied;
-  logic [DEPTH-1:0] occupied_next;
-  logic [DEPTH-1:0] occupied_grown;
-  logic [DEPTH-1:0] occupied_shrunk;
-  logic [DEPTH+1:0] occupied_bounded;
-  logic [DEPTH-2:0] shift;
-  logic [DEPTH-1:0] load;
-  logic             ready_register;
-  logic             accept;
+  localparam int PointerWidth = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+
+  beat_t                   incoming;
+  beat_t                   entry [DEPTH];
+  beat_t                   head;
+  logic [7:0]              group_strobe;
+  logic [7:0]              group_inside;
+  logic [DEPTH-1:0]        occupied;
+  logic [DEPTH-1:0]        occupied_next;
+  logic [DEPTH-1:0]        occupied_grown;
+  logic [DEPTH-1:0]        occupied_shrunk;
+  logic [DEPTH-1:0]        write;
+  logic [PointerWidth-1:0] write_pointer;
+  logic [PointerWidth-1:0] read_pointer;
+  logic                    ready_register;
+  logic                    accept;
 
   // Flag a beat with no strobe or with strobes past the sector end
   for (genvar g = 0; g < 8; g++) begin : g_group
@@ -66,35 +68,37 @@ module wdb_ingress #(
   assign incoming.strb = strb;
   assign incoming.data = data;
 
-  // Bound the occupancy with a full entry below and an empty one above
-  assign occupied_bounded = {1'b0, occupied, 1'b1};
+  // Write an accepted beat into the entry at the write pointer
+  // The write enables depend on valid and registers only. The pop moves just the read
+  // pointer and the occupancy, so the late steering grant does not fan out to the beat bits.
+  assign accept = valid & ready_register;
 
-  // Shift toward the head on a pop and write the beat behind the last occupied entry
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    assign load[i] = valid & (head_pop ? (occupied_bounded[i+1] & ~occupied_bounded[i+2]) : (occupied_bounded[i] & ~occupied_bounded[i+1]));
+    assign write[i] = accept & (write_pointer == PointerWidth'(i));
 
-    if (i < DEPTH - 1) begin : g_inner
-      assign shift[i] = head_pop & occupied_bounded[i+2];
-
-      always_ff @(posedge clk) begin
-        if (shift[i]) begin
-          entry[i] <= entry[i+1];
-        end else if (load[i]) begin
-          entry[i] <= incoming;
-        end
+    always_ff @(posedge clk) begin
+      if (write[i]) begin
+        entry[i] <= incoming;
       end
-    end else begin : g_tail
-      always_ff @(posedge clk) begin
-        if (load[i]) begin
-          entry[i] <= incoming;
-        end
+    end
+  end
+
+  // Advance the pointers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      if (accept) begin
+        write_pointer <= (write_pointer == PointerWidth'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (head_pop) begin
+        read_pointer <= (read_pointer == PointerWidth'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
     end
   end
 
   // Track occupancy as a thermometer code
-  assign accept = valid & ready_register;
-
   assign occupied_grown = {occupied[DEPTH-2:0], 1'b1};
   assign occupied_shrunk = {1'b0, occupied[DEPTH-1:1]};
   assign occupied_next = (accept == head_pop) ? occupied : (accept ? occupied_grown : occupied_shrunk);
@@ -112,8 +116,8 @@ module wdb_ingress #(
   // Hold ready low in every reset cycle
   assign ready = ready_register & ~reset;
 
-  // Present the head entry
-  assign head = entry[0];
+  // Present the entry at the read pointer
+  assign head = entry[read_pointer];
   assign head_valid = occupied[0];
   assign head_data = head.data;
   assign head_strb = head.strb;

@@ -79,6 +79,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Stop the router after 12 passes
+# Run 7 was left with 6 markers at fill pins under M5 supply straps after its fourth pass,
+# and each further pass took over two minutes without removing one. Markers that remain
+# are reported by sign-off's routing check.
+export DETAILED_ROUTE_END_ITERATION = 12
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_outline.tcl
 export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_timing.tcl

@@ -46,6 +46,10 @@ export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# Place the pins again once the grid exists, so that none sits under a supply strap
+# In run 7 the router could not clear 6 markers at fill pins below M5 straps.
+export POST_PDN_TCL = $(DESIGN_DIR)/pins.tcl
 export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/parasitics.tcl
 
 # Placement
@@ -93,7 +97,7 @@ export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_timing.tcl
 HOOK_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(HOOK_RESULTS)/2_1_floorplan.odb: $(addprefix $(DESIGN_DIR)/,floorplan.tcl pins.tcl outline.tcl hierarchy.tcl scan_swap.tcl)
 $(HOOK_RESULTS)/2_2_floorplan_macro.odb: $(addprefix $(DESIGN_DIR)/,macros.tcl outline.tcl)
-$(HOOK_RESULTS)/2_4_floorplan_pdn.odb: $(DESIGN_DIR)/pdn.tcl
+$(HOOK_RESULTS)/2_4_floorplan_pdn.odb: $(addprefix $(DESIGN_DIR)/,pdn.tcl pins.tcl outline.tcl)
 $(HOOK_RESULTS)/3_1_place_gp_skip_io.odb: $(DESIGN_DIR)/reset_place.tcl
 $(HOOK_RESULTS)/3_3_place_gp.odb: $(addprefix $(DESIGN_DIR)/,scan_stitch.tcl scan_trace.tcl)
 $(HOOK_RESULTS)/3_5_place_dp.odb: $(DESIGN_DIR)/supplies.tcl

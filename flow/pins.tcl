@@ -9,10 +9,46 @@ set leg_width [expr { $notch_x - 2 * $margin }]
 puts [format "Pins on the L: box %.3f x %.3f um, inner corner at (%.3f, %.3f)" \
   $box_width $box_height $notch_x $notch_y]
 
+# Find the spans that supply straps block for pins on a layer
+# Straps that run toward an edge and end within 2 um of it block their own track and
+# the spacing on each side, so the router could not leave a pin there. Before the grid
+# is built there are none.
+proc strap_spans { layer facing edge } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr { round(2.3 * $dbu) }]
+  set edge [expr { round($edge * $dbu) }]
+  set spacing [$layer getSpacing]
+  set spans {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "POWER" && [$net getSigType] != "GROUND" } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if { [$shape isVia] || [$shape getTechLayer] != $layer } {
+          continue
+        }
+        if { $facing == "north" || $facing == "south" } {
+          set near [expr { [$shape yMin] <= $edge + $reach && [$shape yMax] >= $edge - $reach }]
+          set span [list [expr { [$shape xMin] - $spacing }] [expr { [$shape xMax] + $spacing }]]
+        } else {
+          set near [expr { [$shape xMin] <= $edge + $reach && [$shape xMax] >= $edge - $reach }]
+          set span [list [expr { [$shape yMin] - $spacing }] [expr { [$shape yMax] + $spacing }]]
+        }
+        if { $near } {
+          lappend spans $span
+        }
+      }
+    }
+  }
+  return $spans
+}
+
 # Place a row of pins along one edge
 # Pins are spread evenly from 'from' to 'to', alternate over the given layers, sit on a
-# routing track of their layer and reach 'depth' into the die from the edge. 'facing' is
-# the outward direction of the edge.
+# routing track of their layer clear of the supply straps and reach 'depth' into the die
+# from the edge. 'facing' is the outward direction of the edge.
 proc place_pin_row { pins layers facing edge from to } {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -20,13 +56,19 @@ proc place_pin_row { pins layers facing edge from to } {
   set depth 0.288
   set count [llength $pins]
   set step [expr { ($to - $from) / $count }]
+  set blocked [dict create]
+  foreach name $layers {
+    dict set blocked $name [strap_spans [$tech findLayer $name] $facing $edge]
+  }
+  set used [dict create]
+  set moved 0
   set index 0
   foreach pin $pins {
     if { [llength [get_ports -quiet $pin]] != 1 } {
       utl::error FLW 912 "Port $pin not found."
     }
     set layer [$tech findLayer [lindex $layers [expr { $index % [llength $layers] }]]]
-    set width [expr { double([$layer getWidth]) / $dbu }]
+    set width [$layer getWidth]
     set grid [$block findTrackGrid $layer]
     set along [expr { $from + ($index + 0.5) * $step }]
     if { $facing == "north" || $facing == "south" } {
@@ -34,8 +76,33 @@ proc place_pin_row { pins layers facing edge from to } {
     } else {
       lassign [$grid getGridPatternY 0] origin lines pitch
     }
-    set track [expr { round(($along * $dbu - $origin) / double($pitch)) }]
+
+    # Take the nearest free track that no strap blocks
+    set nearest [expr { round(($along * $dbu - $origin) / double($pitch)) }]
+    set track ""
+    foreach offset {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12} {
+      set candidate [expr { $nearest + $offset }]
+      set centre [expr { $origin + $candidate * $pitch }]
+      set clear [expr { ![dict exists $used [$layer getName],$candidate] }]
+      foreach span [dict get $blocked [$layer getName]] {
+        if { $centre + $width / 2 > [lindex $span 0] && $centre - $width / 2 < [lindex $span 1] } {
+          set clear 0
+        }
+      }
+      if { $clear } {
+        set track $candidate
+        break
+      }
+    }
+    if { $track == "" } {
+      utl::error FLW 913 "No free track for port $pin on [$layer getName]."
+    }
+    if { $track != $nearest } {
+      incr moved
+    }
+    dict set used [$layer getName],$track 1
     set along [expr { double($origin + $track * $pitch) / $dbu }]
+    set width [expr { double($width) / $dbu }]
     switch $facing {
       north { set location [list $along [expr { $edge - $depth / 2 }]] }
       south { set location [list $along [expr { $edge + $depth / 2 }]] }
@@ -49,6 +116,9 @@ proc place_pin_row { pins layers facing edge from to } {
     }
     place_pin -pin_name $pin -layer [$layer getName] -location $location -pin_size $size
     incr index
+  }
+  if { $moved > 0 } {
+    puts "Moved $moved of $count pins on the $facing-facing edge off supply straps"
   }
 }
 

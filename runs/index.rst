@@ -80,3 +80,24 @@ standard cells, taps and SRAMs, and utilization is that area over the L's own co
      - not routed
      - 47.4% of the L at synthesis
      - ``06_fill_fix_placement.rst``
+   * - 7
+     - be95ef0 (RTL of d6dd8f5, flow scripts of 446da01)
+     - detailed routing, stopped in the eleventh pass
+     - +17.1 at the clock tree; -30.7 at global route (core reset fan-out)
+     - not kept
+     - met at the clock tree with a 10 ps margin (4,251 hold buffers)
+     - 0 (27.0% usage)
+     - 6 router markers left at fill pins under M5 straps
+     - 47.4% of the L at synthesis
+     - ``07_stopped_route.rst``
+   * - 8
+     - 3d906f9 (reset synchronizer at the centroid, ``SLEW_MARGIN`` 15)
+     - global route, stopped
+     - +54.9 at placement without lanes; -114.9 at global route (client FIFO pop)
+     - not kept
+     - met at the clock tree (4,521 hold buffers)
+     - 0 (26.9% usage)
+     - not routed
+     - as run 7
+     - ``08_reset_placement.rst``
+

@@ -4,9 +4,9 @@ Shiraz-WDB integration notes
 
 Shiraz-WDB is one flat hard block, ``shiraz_wdb``, that you place once per HBM3 channel. It takes write beats from
 four clients and fills from the channel's scheduler, and streams each released line to the PHY over four lanes with
-forwarded clocks. Its die is an L inside a 220.32 µm × 110.16 µm box, with the southeast notch left for the
+forwarded clocks. Its die is an L inside a 224.64 µm × 112.32 µm box, with the southeast notch left for the
 scheduler. The block uses M1 to M7, and M8 and M9 are yours. Coordinates below are in µm from the southwest corner of
-the box and come from the floorplan of run 3. The ports and their behaviour are in *Shiraz-WDB interface*, and the
+the box and come from the floorplan of run 9. The ports and their behaviour are in *Shiraz-WDB interface*, and the
 floorplan and budgets are derived in *Shiraz-WDB specification*.
 
 Hand-off views
@@ -46,7 +46,9 @@ Pins
 ====
 
 Every signal pin is 0.288 µm deep from its edge, as wide as its layer's minimum width, and on a routing track.
-Within each group the pins are spread evenly over the span given, in the order listed, lowest bit first.
+Within each group the pins are spread evenly over the span given, in the order listed, lowest bit first. From
+commit f77ad15 on, a pin whose track lies under a supply strap of its layer moves to the nearest free track, at most
+12 tracks away; run 9 was placed before that change.
 
 .. list-table::
    :header-rows: 1
@@ -56,29 +58,29 @@ Within each group the pins are spread evenly over the span given, in the order l
      - Layers
      - Span
      - Order
-   * - North (y = 110.16)
+   * - North (y = 112.32)
      - M5, M7 alternating
-     - Client N from x = 1.08 + 54.54·N to 1.08 + 54.54·(N+1)
+     - Client N from x = 1.08 + 55.62·N to 1.08 + 55.62·(N+1)
      - Clients 0 to 3 west to east. In each: ``valid``, ``ready``, ``slot``, ``version``, ``sector``, ``offset``,
        ``resp_valid``, ``resp_stale``, then for each byte b the strobe bit b followed by data bits 8b to 8b+7.
    * - South of the long leg (y = 0)
      - M5
-     - Lane 3 x = 3.74 to 33.74, lane 2 39.05 to 69.05, lane 1 74.37 to 104.37, lane 0 109.69 to 139.69
+     - Lane 3 x = 4.06 to 34.06, lane 2 40.03 to 70.03, lane 1 75.99 to 105.99, lane 0 111.95 to 141.95
      - Lanes 3, 2, 1, 0 west to east, 30 µm each. In each: data bits 0 to 31, ``wdclk[N]``, data bits 32 to 63.
-       ``wdclk[N]`` is at the middle of its lane (x = 18.73, 54.06, 89.39, 124.67).
-   * - West edge of the notch (x = 143.424)
+       ``wdclk[N]`` is at the middle of its lane (x = 19.07, 55.02, 90.97, 126.97).
+   * - West edge of the notch (x = 146.016)
      - M4, M6 alternating
-     - y = 3.08 to 47.68
+     - y = 3.08 to 48.49
      - South to north: ``release_valid``, ``release_slot``, ``release_version``, then ``status0_*`` and ``status1_*``,
        each as ``valid``, ``slot``, ``version``, ``sector_valid``, ``sector_full``
-   * - North edge of the notch (y = 49.68)
+   * - North edge of the notch (y = 50.49)
      - M5, M7 alternating
-     - x = 145.42 to 218.32
+     - x = 148.02 to 222.64
      - West to east: ``fill_valid``, ``fill_ready``, ``fill_slot``, ``fill_version``, ``fill_sector``,
        ``fill_resp_valid``, ``fill_resp_stale``, ``fill_data``
    * - West (x = 0)
      - M4, M6 alternating
-     - y = 51.68 to 108.16, above the long leg
+     - y = 52.49 to 110.32, above the long leg
      - South to north: ``scan_out``, ``scan_in``, ``scan_en``, ``core_rst_n``, ``core_clk``, ``hclk``, ``hrst_n``,
        ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_htrans``,
        ``ahb_hsize``, ``ahb_haddr``, ``ahb_hwdata``, ``ahb_hrdata``
@@ -106,10 +108,10 @@ The block's supply pins are its M7 straps, which run north to south. Your M8 cro
    * - Pitch
      - 10.8 µm for each net. VSS and VDD alternate, 0.672 µm apart centre to centre.
    * - Positions
-     - VSS centred at x = 3.08 + 10.8·k, VDD at x = 3.752 + 10.8·k. 21 VSS and 20 VDD straps.
+     - VSS centred at x = 3.08 + 10.8·k, VDD at x = 3.752 + 10.8·k. 21 straps of each net.
    * - Extent
-     - From the core's south edge (y = 1.07) to y = 109.09 west of the notch, and from the notch's north edge to
-       y = 109.09 east of it
+     - From the core's south edge (y = 1.07) to y = 111.25 west of the notch, and from y = 50.85 to y = 111.25
+       east of it
 
 The static drop limit of 2% per rail (14 mV at 0.7 V) is the block's own share, measured from its M7 pins at the
 sustained workload's power with at least 3 mW in each SRAM. The measurement feeds each net where your M8 is assumed
@@ -187,7 +189,7 @@ on both edges, so you may assert and release either pin at any time.
 The notch
 =========
 
-The notch is the 76.896 µm × 49.68 µm corner east of x = 143.424 and south of y = 49.68. It is left for the
+The notch is the 78.624 µm × 50.49 µm corner east of x = 146.016 and south of y = 50.49. It is left for the
 channel's scheduler, which meets the PHY's command slice there. The die itself is the L, so the block has no rows,
 power grid, blockage, cell, wire or pin inside the notch, and the abstract must leave it free on every layer.
 

@@ -668,7 +668,7 @@ and the SRAM sizes of their abstracts. The floorplan script keeps the box at 2:1
 2.16 µm, a multiple of the row height and of the M4 and M5 pitches, until the L's core, 1.08 µm inside the die,
 holds the target area. The notch width is rounded to 0.432 µm and its height to 0.27 µm.
 
-.. list-table:: Outline at 48% utilization (run 3)
+.. list-table:: Outline at 48% utilization (run 9)
    :header-rows: 1
    :widths: 34 26 40
 
@@ -676,8 +676,8 @@ holds the target area. The notch width is rounded to 0.432 µm and its height to
      - Value
      - Basis
    * - Standard cells
-     - 6,594.7 µm²
-     - 48,325 cells at ``INGRESS_DEPTH`` 4, synthesized
+     - 6,905.7 µm²
+     - 54,300 cells at ``INGRESS_DEPTH`` 4, synthesized
    * - Data SRAMs
      - 2,247 µm²
      - 8 × 8.36 µm × 33.6 µm
@@ -685,44 +685,45 @@ holds the target area. The notch width is rounded to 0.432 µm and its height to
      - 468 µm²
      - 2 × 8.36 µm × 28.0 µm
    * - Target core area
-     - 19,396 µm²
-     - (6,594.7 + 2,715.3) / 0.48
+     - 20,043 µm²
+     - (6,905.7 + 2,715.3) / 0.48
    * - Bounding box
-     - 220.32 µm × 110.16 µm
+     - 224.64 µm × 112.32 µm
      - W = 2H, the first height step whose L core holds the target
    * - Notch
-     - 76.896 µm × 49.68 µm
+     - 78.624 µm × 50.49 µm
      - 35% of the width, 45% of the height, rounded
    * - Long leg
-     - 143.424 µm × 49.68 µm
+     - 146.016 µm × 50.49 µm
      - The rest of the width, 45% of the height
    * - Top bar
-     - 220.32 µm × 60.48 µm
+     - 224.64 µm × 61.83 µm
      - Full width, 55% of the height
    * - Core of the L
-     - 19,741.1 µm²
-     - (220.32 − 2.16) · (110.16 − 2.16) − 76.896 · 49.68
+     - 20,538.7 µm²
+     - (224.64 − 2.16) · (112.32 − 2.16) − 78.624 · 50.49
    * - Utilization over the core
-     - 47.2% synthesized, 51.7% placed
-     - 9,310 µm² at synthesis, 10,207 µm² placed with scan flops, taps and buffers
+     - 46.8% synthesized, 51.1% placed
+     - 9,621 µm² at synthesis, 10,504 µm² placed with scan flops, taps and buffers
 
 ``INGRESS_DEPTH`` was set by the first syntheses. Depth 3 gave 44,152 cells (run 1), and depth 4 gave 48,325 cells
-(run 3), the nearest to the planned 50,000, so 4 is the top's default. After placement, SLVT cells are 28.8% of the
+(run 3), the nearest to the planned 50,000, so 4 is the top's default. The client FIFOs' read multiplexers, which
+took the steering pop off the FIFO entries (commit eff4f8e), raised the count to 54,300 cells (run 9). After placement, SLVT cells are 28.8% of the
 cells (run 3), within the limit of 35%.
 
-The north edge carries the 1,224 client pins at an average of 0.178 µm each, and the notch's north edge the 271
-fill pins at 0.269 µm each.
+The north edge carries the 1,224 client pins at an average of 0.182 µm each, and the notch's north edge the 271
+fill pins at 0.275 µm each (run 9).
 
 SRAM row against the leg
 ------------------------
 
 A pair of facing data SRAMs takes 2 × 8.36 µm plus an 8 µm channel, or 24.7 µm, and the four pairs take 98.9 µm of
-the leg's 141.3 µm of core width. About 42 µm is left for the gaps between pairs and at the ends of the leg. Each
-bank's two pairs (49.4 µm) fit under the half of the leg that holds their two lanes (70.6 µm, of which the lane pins
+the leg's 143.9 µm of core width (run 9). About 45 µm is left for the gaps between pairs and at the ends of the leg. Each
+bank's two pairs (49.4 µm) fit under the half of the leg that holds their two lanes (71.9 µm, of which the lane pins
 take 60 µm). Vertically, the row starts at the first 2.16 µm step above a 13 µm strip, 14.04 µm above the core's
-south edge, and its 33.6 µm SRAMs end at 48.72 µm, inside the 49.68 µm leg. The strip holds the read and launch
+south edge, and its 33.6 µm SRAMs end at 48.72 µm, inside the 50.49 µm leg. The strip holds the read and launch
 registers. Putting the mask SRAMs in the leg as well would need ten SRAMs in the row and leave no room for the
-channels, which is why they stand in the top bar. The leg of run 3 holds the single row, so the fallback of two rows
+channels, which is why they stand in the top bar. The leg holds the single row, so the fallback of two rows
 of two per bank, the upper one in the top bar, is not needed. The SRAM sizes come from their abstracts, so these
 lengths are estimates.
 

@@ -20,10 +20,12 @@ if { ![info exists ::env(CORNER)] } {
   file mkdir $out
   puts "handoff: views of [file tail $database] into $out"
   set failed {}
+  set given [expr { [info exists ::env(SPEF)] ? $::env(SPEF) : "" }]
   foreach {corner mode} {TT func TT shift SS model TT model FF model} {
     set ::env(CORNER) $corner
     set ::env(MODE) $mode
     set ::env(DATABASE) $database
+    set ::env(SPEF) $given
     set ::env(SPEF) [pick_parasitics $database $corner]
     puts "handoff: $mode session at $corner"
     if { [catch { exec openroad -exit -no_init -threads 4 [file normalize [info script]] >@stdout 2>@1 }] } {

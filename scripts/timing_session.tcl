@@ -69,9 +69,11 @@ proc pick_parasitics { database corner } {
 # Returns the lines of each corner's session, by corner.
 proc run_corners { script database } {
   set lines [dict create]
+  set given [expr { [info exists ::env(SPEF)] ? $::env(SPEF) : "" }]
   foreach corner {SS FF} {
     set ::env(CORNER) $corner
     set ::env(DATABASE) $database
+    set ::env(SPEF) $given
     set ::env(SPEF) [pick_parasitics $database $corner]
     set channel [open "|openroad -exit -no_init -threads 4 $script 2>@1" r]
     dict set lines $corner {}

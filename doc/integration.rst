@@ -117,8 +117,8 @@ The static drop limit of 2% per rail (14 mV at 0.7 V) is the block's own share, 
 sustained workload's power with at least 3 mW in each SRAM. The measurement feeds each net where your M8 is assumed
 to cross the M7 straps: an M8 strap of each net every 10.8 µm, VDD at y = 5.4 + 10.8·k and VSS 0.672 µm above it.
 If your M8 is coarser, the block's drop is larger than the figure below. The drop in your M8 and M9 comes on top of it, so you
-must budget it at the top, and the cells see the sum. The block's measured drop is not available yet, and will come
-from the sign-off run.
+must budget it at the top, and the cells see the sum. The block's measured drop is 1.72% on VDD and 1.58% on VSS (12.1 and 11.1 mV, sign-off run 2 on run 9), an
+estimate because the SRAM power comes from their typical models.
 
 Clocks
 ======

@@ -878,8 +878,8 @@ and is not part of this budget.
 The block is fed where the top's M8 is assumed to cross its M7 straps. The assumption is an M8 strap of each net
 every 10.8 µm, the pitch of the block's own M7 straps, with VDD at y = 5.4 + 10.8·k µm and VSS 0.672 µm above it.
 That gives 165 feed points on VDD and 170 on VSS, which ``flow/ir_sources.tcl`` writes from the floorplan for the
-sign-off configuration to include. A coarser M8 raises the block's drop. The block's measured drop will come from the sign-off run, and *Shiraz-WDB
-integration notes* give the split with the top.
+sign-off configuration to include. A coarser M8 raises the block's drop. Sign-off run 2 measured 1.72% on VDD and 1.58% on VSS on run 9's layout (estimates, with
+the SRAMs' typical models), and *Shiraz-WDB integration notes* give the split with the top.
 
 Planned figures
 ===============

@@ -101,3 +101,13 @@ standard cells, taps and SRAMs, and utilization is that area over the L's own co
      - as run 7
      - ``08_reset_placement.rst``
 
+   * - 9
+     - d549228 (frozen RTL of eff4f8e, reset synchronizer at the centroid, ``SLEW_MARGIN`` 15)
+     - GDS
+     - -37.2 at sign-off (func, SS)
+     - -1,693 at sign-off (157 endpoints)
+     - -2.1 at sign-off (FF, 21 endpoints); lanes -12.1 at SS
+     - 0 (26.2% usage)
+     - 20 router markers, 2 LVS shorts, 6 DRC markers, all at fill pins under supply straps
+     - 10,504 placed (51.1%), 54.0% of the L routed
+     - ``09_frozen_rtl_route.rst``, ``signoff_run_2.rst``

@@ -6,48 +6,54 @@ through a fill port, and each released line is streamed to the PHY over four sou
 32 bytes per cycle. The block is one flat level, `shiraz_wdb`, on an L-shaped die whose southeast notch is left to
 the scheduler.
 
-![Placed layout of run 3](doc/images/shiraz_wdb_placed.png)
+![Routed layout of run 9](doc/images/shiraz_wdb_routed_run9.png)
 
-*Placed layout of run 3: ingress FIFOs along the north edge (green), pseudo-channel 1 in the west (orange) and
+*Routed layout of run 9: client FIFOs along the north edge (green), pseudo-channel 1 in the west (orange) and
 pseudo-channel 0 in the east (blue) above their lanes, fill buffer at the notch (cyan), AHB registers at the west
-edge (yellow).*
+edge (yellow), pins in red. The southeast notch is left for the scheduler.*
 
 ## Status
 
-The design is **not signed off**. The first routed layout (flow run 4, RTL of commit 20caa52) went through the
-whole `signoff` run in both modes and all three corners: 24 checks passed and four failed (slack, clocks,
-electrical and exceptions), as `runs/signoff_run_1.rst` records and `signoff/pending` lists. Since then the fill
-buffer was changed to remove the worst setup path (commit d6dd8f5), the clock tree was reworked (run 5, which met
-the clock targets at the tree but stopped in global routing), and the shift SDC was corrected; none of these has
-been through a routed sign-off run yet. RTL freeze is not declared.
+The design is **not signed off**. RTL freeze is declared at commit eff4f8e: from there on, an RTL change needs a
+reason from a report, a review finding or a failing test, named in its commit. The setup miss below lies on a
+path that met +5.0 ps at the clock tree and lost it in routing, where the flow runs no repair, so it goes to the
+flow first; an RTL change for it would name sign-off run 2.
+
+Flow run 9 (commit d549228, the frozen RTL) went from a clean build folder to GDS, and the whole `signoff` run
+then judged it in both modes and all three corners, as `runs/09_frozen_rtl_route.rst` and
+`runs/signoff_run_2.rst` record and `signoff/pending` lists. Its verdict was SIGNOFF FAIL: 22 checks passed, and
+slack, electrical, clocks (lane clock slew), routing, DRC and LVS failed. Every miss is in `signoff/pending` with
+its figure and cause; the routing, DRC and LVS misses are all fill pins under supply straps.
+
+Since run 9, the pins are placed a second time after the power grid, clear of the supply straps (commit f77ad15),
+which the router needs at the fill pins under M5 and M7 straps; that change has not been through a routed run.
 
 | Target (specification) | Required | Measured | Source |
 |---|---|---|---|
-| Sustained throughput at the lanes | 32 bytes per cycle | 32.000 | `test=workload`, sign-off run 1 goals |
+| Sustained throughput at the lanes | 32 bytes per cycle | 32.000 | `test=workload`, every bench run |
 | Release request to first lane data | at most 7 cycles | 7 on every release | every bench run |
-| Placed WNS and TNS at SS, ideal clocks | WNS no worse than about -42 ps | -72.3 ps and -15,108 ps, all on the 256 lane outputs against an ideal `wdclk`; register paths +17.1 ps or better | run 6 (commit b7f2011) |
-| core_clk setup at SS, 5% OCV, routed | no negative slack | -101.5 ps on 675 endpoints (fill buffer, since rewritten) | sign-off run 1 |
-| Hold at SS and FF | no negative slack | -3.1 ps on 2 endpoints at FF; lanes -8.4 ps at SS | sign-off run 1 |
-| Lane data against its `wdclk` | within ±40 ps at SS and FF | lanes 1 and 3 inside; lanes 0 and 2 outside on the hold side at SS | `lane_skew`, run 4 layout |
-| core_clk insertion delay | at most 350 ps | 447.3 ps at SS (run 4); 278.5 ps at the clock tree of run 5 | `clock_report`; run 5 estimate |
-| core_clk skew, SRAM clock pins included | at most 80 ps | 135.9 ps at SS (run 4); 61.7 ps at the clock tree of run 5 | `clock_report`; run 5 estimate |
-| Port registers around their mean | within 30 ps | 44.2 ps at SS | `clock_report`, run 4 layout |
-| Starting utilization | 48% | 47.4% synthesized (run 6), 56.2% routed (run 4), over the L's core | runs 6 and 4 |
-| SLVT share | at most 35% of cells | 24.5% | `utilization`, run 4 layout |
-| Static IR drop, per rail | at most 2% | 1.86% on VDD, 1.70% on VSS (estimate: SRAM models) | sign-off run 1 |
-| Cells | about 50,000 (estimate) | 49,106 synthesized, `INGRESS_DEPTH` = 4 | run 6 |
+| core_clk setup at SS, 5% OCV, routed | no negative slack | -37.2 ps on 157 endpoints (client FIFO head into the steering) | sign-off run 2 |
+| Hold at SS and FF, routed | no negative slack | -2.1 ps on 21 `fill_data` endpoints at FF; lanes -12.1 ps at SS | sign-off run 2 |
+| Lane data against its `wdclk` | within ±40 ps at SS and FF | lanes 2 and 3 inside; lanes 0 and 1 outside on the hold side at SS (-9.0, -12.1 ps) | `lane_skew`, run 9 |
+| core_clk insertion delay | at most 350 ps | 269.0 ps at SS, 196.4 ps at FF | `clock_report`, run 9 |
+| core_clk skew, SRAM clock pins included | at most 80 ps | 65.9 ps at SS, 61.6 ps at FF | `clock_report`, run 9 |
+| Port registers around their mean | within 30 ps | 27.0 ps at SS, 27.9 ps at FF | `clock_report`, run 9 |
+| Slew | at most 0.32 ns; clock pins 60 ps at TT | 0.411 ns at FF, 125 pins over; lane clock pins 76.9 ps | sign-off run 2 |
+| Routing and LVS | no marker, no short | 20 router markers and 2 supply shorts at `fill_data` pins under supply straps | run 9, sign-off run 2 |
+| Starting utilization | 48% | 46.8% synthesized, 54.0% routed, over the L's core | run 9 |
+| SLVT share | at most 35% of cells | 25.8% | `utilization`, run 9 |
+| Static IR drop, per rail | at most 2% | 1.72% on VDD, 1.58% on VSS (estimate: SRAM models) | sign-off run 2 |
+| Power in the sustained workload | (no limit) | 90.0 mW at TT (estimate: SRAM models) | sign-off run 2 |
+| Cells | about 50,000 (estimate) | 54,300 synthesized | run 9 |
 
-The IR figure was fed over every M7 supply pin and counted 3 mW more in each SRAM than its Liberty gives; the feed
-at an assumed M8 pitch that the plan describes has not been set up yet, so that figure is open. Timing and power
-figures that involve the SRAMs rest on their typical-only abstract views and are estimates.
+Timing and power figures that involve the SRAMs rest on their typical-only abstract views and are estimates. The
+IR figure feeds each supply where the top's M8 is assumed to cross the M7 straps, every 10.8 µm for each net
+(`flow/ir_sources.tcl`).
 
-The GDS, the final netlist and the SPEF come out of `make final`; the other hand-off views (an abstract LEF with
-the notch left free, Liberty for each corner, and a standalone SDC for each mode) have no make target yet.
-
-Closed in sign-off run 1: the bench on RTL and both netlists, coverage, mutants, equivalence, structure, crossings,
-placement, macros, grid, routing, power, IR, DRC and LVS. The project's own reset check in four states and the
-scan flush of all nine chains pass. Flat timing across a hierarchy does not apply, because the block is one flat
-level. The Murphi models are run by `make model` outside CI.
+Flat timing across a hierarchy does not apply, because the block is one flat level. The Murphi models are run by
+`make model` outside CI. CI (`.ci/run`) was rehearsed on a clean clone of commit 172c3fe with an empty `HOME` and
+passed in 33 minutes. `flow/handoff.tcl`, the core of `make handoff`, wrote the Liberty models, both SDC files and the abstract LEF
+from run 9 (the GDS, netlist and SPEF are the flow's own).
 
 ## Layout of the repository
 
@@ -83,5 +89,7 @@ Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), and for `mak
 | `make signoff-early` | `signoff run --early` on the placed database |
 | `make cts`, `make route`, `make final` | the clock tree, routing and GDS in `build/flow` |
 | `make own-checks` | the project's own checks: reset, scan flush, clocks, lanes, utilization |
-| `make signoff` | the flow to GDS, the whole `signoff` run and the project's own checks |
+| `make signoff` | the flow to GDS, the whole `signoff` run, the project's own checks and the hand-off views |
+| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and the lane table in `build/handoff` |
+| `make ir-sources` | writes the IR feed points of the floorplan into `signoff/shiraz_wdb.sources.toml` |
 | `bash .ci/run` | what CI runs on every landing |

@@ -125,3 +125,9 @@ min = 32.0
 [[goal]]
 figure = "bench_release_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: 224.64 um x 112.32 um bounding box of the L, from 48% utilization of the L's core
+[[goal]]
+figure = "die_area_um2"
+min = 25231.0
+max = 25232.0

@@ -40,8 +40,11 @@ signoff-early: place
 ci: lint signoff-ci place check-floorplan signoff-early
 
 # Every level from a clean checkout to GDS, the whole sign-off, the project's own checks, then the hand-off views
+# The sign-off run writes its figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record
+
 signoff: final ir-sources
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $${status:-0}

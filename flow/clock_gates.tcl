@@ -65,11 +65,20 @@ set median [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
 puts [format "core_clk registers: %d, median arrival %.1f ps at SS" [llength $arrivals] $median]
 
 # Return the clock pin that a gate drives first: its SRAM pin, or one of its lane flops
+# A lane gate reaches its flops through a clock buffer.
 proc gate_sink { gate } {
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if { [[$inst getMaster] isBlock] || [string match "DFF*" [[$inst getMaster] getName]] } {
-      return "[$inst getName]/[[$iterm getMTerm] getName]"
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  foreach iterm [[lindex $nets 0] getITerms] {
+    if { ![$iterm isOutputSignal] && [string match "BUF*" [[[$iterm getInst] getMaster] getName]] } {
+      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] isBlock] || [string match "DFF*" [[$inst getMaster] getName]] } {
+        return "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
     }
   }
   utl::error FLW 972 "[$gate getName] clocks no SRAM or flop."

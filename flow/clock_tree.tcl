@@ -11,9 +11,10 @@
 # median register arrival, so that the gate's own delay takes the place of tree buffers.
 #
 # Each lane gate (ICGx8DC) stands at the middle of its lane's 30 um of edge, above its
-# wdclk pin and among its 64 launch flops, with its wdclk inverter beside it. The tree
-# builder leaves the lane clock nets alone, so the gate drives the flops and the inverter
-# itself and the path shared by the lane data and wdclk ends at the gate's output pin.
+# wdclk pin and among its 64 launch flops, with its wdclk inverter beside it. The gate
+# drives four BUFx4f, one under each quarter of the flops, and the inverter hangs on the
+# buffer nearest the gate. The tree builder leaves the lane clock nets alone, so the path
+# shared by the lane data and wdclk ends at the gate's output pin.
 # After repair, the inverter and the wdclk port buffer are chosen so that wdclk reaches its
 # pin with the lane data at SS and FF.
 #
@@ -44,10 +45,12 @@ if { [llength $lane_gates] != 4 } {
 # gives gate sinks a tree and a latency of their own, so the gate is hung on the register
 # tree after it is built (clock_gates.tcl), and the post-tree hook keeps every lane cell.
 set gate_master [$db findMaster ICGx8DC_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
 foreach gate $lane_gates {
   set net [[$gate findITerm GCLK] getNet]
   set flop_x {}
   set flop_y {}
+  set flops {}
   set inverters {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -56,6 +59,7 @@ foreach gate $lane_gates {
       set box [$inst getBBox]
       lappend flop_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
       lappend flop_y [$box yMin]
+      lappend flops [list [lindex $flop_x end] [lindex $flop_y end] $iterm]
     } elseif { [string match "INV*" $master] } {
       lappend inverters $inst
     }
@@ -78,6 +82,48 @@ foreach gate $lane_gates {
   [$gate findITerm CLK] disconnect
   $inverter setLocation [expr { $x + [$gate_master getWidth] }] $y
   $inverter setPlacementStatus PLACED
+
+  # Split the flops over four clock buffers
+  # One ICGx8DC driving all 64 flops and the inverter over 30 um of edge gave lane 1 a
+  # clock-pin slew of 77 ps at TT (60 allowed). Each BUFx4f (LVT) stands at the middle of
+  # its quarter of the flops, and the wdclk inverter moves onto the buffer nearest the gate,
+  # so that the data and wdclk both pass one buffer of the same kind after the gate.
+  set quarters [lsort -integer -index 0 $flops]
+  set nearest_buffer "NULL"
+  set nearest_distance 1e30
+  for { set quarter 0 } { $quarter < 4 } { incr quarter } {
+    set group [lrange $quarters [expr { 16 * $quarter }] [expr { 16 * $quarter + 15 }]]
+    set group_x 0
+    set group_y 0
+    foreach flop $group {
+      incr group_x [lindex $flop 0]
+      incr group_y [lindex $flop 1]
+    }
+    set group_x [expr { $group_x / 16 / $site_width * $site_width }]
+    set group_y [expr { $group_y / 16 / $row_height * $row_height }]
+
+    set buffer [odb::dbInst_create $block $buffer_master "u_lane$lane/clock_buffer_$quarter"]
+    set leaf [odb::dbNet_create $block "u_lane$lane/lane_clk_$quarter"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    foreach flop $group {
+      set iterm [lindex $flop 2]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    $buffer setLocation $group_x $group_y
+    $buffer setPlacementStatus PLACED
+    if { abs($group_x - $x) < $nearest_distance } {
+      set nearest_distance [expr { abs($group_x - $x) }]
+      set nearest_buffer $buffer
+    }
+    puts [format "%s: 16 flops from %.3f um, at (%.3f, %.3f)" [$buffer getName] \
+      [expr { [lindex [lindex $group 0] 0] / 1000.0 }] [expr { $group_x / 1000.0 }] [expr { $group_y / 1000.0 }]]
+  }
+  [$inverter findITerm A] disconnect
+  [$inverter findITerm A] connect [[$nearest_buffer findITerm Y] getNet]
+  puts "[$inverter getName]: wdclk inverter on [$nearest_buffer getName]"
   puts [format "%s: %s at (%.3f, %.3f), flops from %.3f to %.3f um" [$gate getName] \
     [$gate_master getName] [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] \
     [expr { [tcl::mathfunc::min {*}$flop_x] / 1000.0 }] [expr { [tcl::mathfunc::max {*}$flop_x] / 1000.0 }]]

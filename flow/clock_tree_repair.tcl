@@ -39,7 +39,15 @@ foreach lane {0 1 2 3} {
   delete_generated_clock [get_clocks wdclk$lane]
 }
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+
+# Repair hold with the delay cells
+# The platform bars the HB delay cells with every other xp cell, and in run 9 hold repair
+# built chains of buffers instead (4,175 in all). They are freed for hold repair only.
+set hold_cells [get_lib_cells HB*xp67_ASAP7*]
+unset_dont_use $hold_cells
+repair_timing_helper -hold
+set_dont_use $hold_cells
 source $::env(TIMING_SDC)
 detailed_placement
 

@@ -76,18 +76,31 @@ export POST_CTS_TCL = $(DESIGN_DIR)/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+
+# Carry 20 ps of setup margin from the tree through global routing
+# In run 9 a client FIFO path met +5.0 ps at the tree and missed by 37.2 ps at sign-off,
+# with no repair between.
+export SETUP_SLACK_MARGIN = 20
 
 # Routing
+# Setup, hold and slew are repaired again with global-route parasitics, with the wdclk
+# clocks deleted while repair runs.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_repair_begin.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_repair_end.tcl
 
 # Stop the router after 12 passes
 # Run 7 was left with 6 markers at fill pins under M5 supply straps after its fourth pass,
 # and each further pass took over two minutes without removing one. Markers that remain
 # are reported by sign-off's routing check.
 export DETAILED_ROUTE_END_ITERATION = 12
+
+# Repair on the routed layout before the fill cells
+# Slew, setup and hold are repaired with extracted parasitics at SS and FF, each lane's
+# wdclk stage is chosen again, and the changed nets are routed again.
+export PRE_FILLCELL_TCL = $(DESIGN_DIR)/eco.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_outline.tcl
@@ -101,5 +114,7 @@ $(HOOK_RESULTS)/2_4_floorplan_pdn.odb: $(addprefix $(DESIGN_DIR)/,pdn.tcl pins.t
 $(HOOK_RESULTS)/3_1_place_gp_skip_io.odb: $(DESIGN_DIR)/reset_place.tcl
 $(HOOK_RESULTS)/3_3_place_gp.odb: $(addprefix $(DESIGN_DIR)/,scan_stitch.tcl scan_trace.tcl)
 $(HOOK_RESULTS)/3_5_place_dp.odb: $(DESIGN_DIR)/supplies.tcl
+$(HOOK_RESULTS)/5_1_grt.odb: $(addprefix $(DESIGN_DIR)/,route_repair_begin.tcl route_repair_end.tcl)
+$(HOOK_RESULTS)/5_3_fillcell.odb: $(addprefix $(DESIGN_DIR)/,eco.tcl lanes.tcl)
 $(HOOK_RESULTS)/4_1_cts.odb: $(addprefix $(DESIGN_DIR)/,clock_tree.tcl clock_tree_repair.tcl clock_gates.tcl clock_roots.tcl lanes.tcl clock_report.tcl supplies.tcl)
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(addprefix $(DESIGN_DIR)/,final_outline.tcl final_timing.tcl lanes.tcl clock_report.tcl)

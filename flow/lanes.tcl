@@ -10,6 +10,18 @@ proc lane_gate { lane } {
   utl::error FLW 961 "No clock gate found in lane $lane."
 }
 
+# Return the clock buffers between lane N's gate and its flops
+proc lane_buffers { lane } {
+  set buffers {}
+  foreach iterm [[[lane_gate $lane] findITerm GCLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isOutputSignal] && [string match "BUF*" [[$inst getMaster] getName]] } {
+      lappend buffers $inst
+    }
+  }
+  return $buffers
+}
+
 # Return the instance that drives a net
 proc net_driver { net } {
   foreach iterm [$net getITerms] {
@@ -31,11 +43,11 @@ proc wdclk_stage { lane } {
 }
 
 # Return the cells of lane N between its launch flops and its pins
-# That is the gate, the wdclk stage, and for each data bit the cells between the launch
-# flop and the port. With flop returns the launch flops too.
+# That is the gate, its clock buffers, the wdclk stage, and for each data bit the cells
+# between the launch flop and the port. With flops returns the launch flops too.
 proc lane_cells { lane { with_flops 0 } } {
   set block [ord::get_db_block]
-  set cells [list [lane_gate $lane] {*}[wdclk_stage $lane]]
+  set cells [list [lane_gate $lane] {*}[lane_buffers $lane] {*}[wdclk_stage $lane]]
   for { set bit 0 } { $bit < 64 } { incr bit } {
     set inst [net_driver [[$block findBTerm "lane${lane}_data\[$bit\]"] getNet]]
     while { $inst != "NULL" } {

@@ -2,12 +2,528 @@
 Shiraz-WDB integration notes
 =============================
 
+The block
+=========
+
 Shiraz-WDB is one flat hard block, ``shiraz_wdb``, that you place once per HBM3 channel. It takes write beats from
-four clients and fills from the channel's scheduler, and streams each released line to the PHY over four lanes with
-forwarded clocks. Its die is an L inside a 224.64 µm × 112.32 µm box, with the southeast notch left for the
-scheduler. The block uses M1 to M7, and M8 and M9 are yours. Coordinates below are in µm from the southwest corner of
-the box and come from the floorplan of run 9. The ports and their behaviour are in *Shiraz-WDB interface*, and the
-floorplan and budgets are derived in *Shiraz-WDB specification*.
+four clients and sector fills from the channel's scheduler, merges them into 128 line slots held in ten two-port
+SRAMs, and streams each released line to the PHY over four lanes with forwarded clocks. The ports and their
+behaviour are in *Shiraz-WDB interface*, and the floorplan and budgets are derived in *Shiraz-WDB specification*.
+Your scheduler and clients must follow *Shiraz-WDB interface*, section *Rules for clients and the scheduler*.
+
+Coordinates in this guide are in µm from the southwest corner of the bounding box. Layout figures come from run 9,
+the routed layout of commit d549228, and sign-off figures from sign-off run 2, which judged that layout.
+
+.. list-table:: Outline (run 9)
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Value
+   * - Bounding box
+     - 224.64 × 112.32, from (0, 0) to (224.64, 112.32). This is the macro size in the abstract.
+   * - Die
+     - The L with corners (0, 0), (146.016, 0), (146.016, 50.49), (224.64, 50.49), (224.64, 112.32) and
+       (0, 112.32)
+   * - Notch
+     - 78.624 × 50.49, from x = 146.016 to 224.64 and y = 0 to 50.49. The inner corner is at (146.016, 50.49).
+   * - Long leg
+     - 146.016 × 50.49 in the southwest. It holds the eight data SRAMs, the read path and the lane launch flops.
+   * - Top bar
+     - 224.64 × 61.83, from y = 50.49 to 112.32
+   * - Core
+     - The L shrunk by 1.08 on every side, 20,538.7 µm², with its inner corner at (144.936, 51.57)
+
+The notch is left for the channel's scheduler, which meets the PHY's command slice there. The die itself is the L,
+so the block has no row, power grid, blockage, cell, wire or pin inside the notch. LEF gives a macro a rectangular
+size, so the abstract's size is the whole box, and the notch is free only because no obstruction lies there. Check
+that your placer and router treat it so.
+
+The block uses M1 to M7. M1 and M2 carry the cell rails, M5 and M6 the inner supply straps, and M7 the supply straps
+that are the block's supply pins. Signals are routed on M2 to M7, and the signal pins are on M4 to M7. M8 and M9
+hold no shape of the block and are yours, for your power grid and for routing over the block. The abstract
+obstructs M1 to M7 over the L only.
+
+Sign-off status
+---------------
+
+The block is **not signed off**. Sign-off run 2 gave SIGNOFF FAIL on run 9, and the items below remain open. The
+third column says where each one reaches your side.
+
+.. list-table:: Open items of sign-off run 2 (run 9)
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Item
+     - Figure
+     - Effect at the top
+   * - ``core_clk`` setup at SS
+     - -37.2 ps on 157 endpoints
+     - Inside the block, from a client FIFO head into the steering. The block does not yet close 1.2 GHz at SS.
+   * - Lane window at SS
+     - Lanes 0 and 1 outside on the hold side by 9.0 and 12.1 ps
+     - Your PHY margin on those lanes is smaller than the window assumes (section *Clocks*)
+   * - Hold at FF, both modes
+     - -2.1 ps on 21 ``fill_data`` inputs
+     - Until the block fixes it, your ``fill_data`` paths need 2.1 ps more than the minimum input delay of 0
+       that the budget assumes
+   * - Slew
+     - 73 pins over 0.32 ns at SS, 83 at TT and 125 at FF, worst 0.411 ns at FF
+     - Inside the block
+   * - Clock slew at TT
+     - 76.9 ps (60 allowed) at the lane 1 launch flops
+     - Inside the block, on the lane clock that also drives ``wdclk[1]``
+   * - Routing, DRC and LVS
+     - 20 router markers, 6 M7 bends and 2 supply shorts
+     - All at ``fill_data`` pins on the notch's north edge whose track is that of an M7 strap. Run 9's GDS is not
+       clean there, and those pins move in the next routed layout (section *Pins*).
+
+Pins
+====
+
+Every signal pin is 0.288 deep from its edge and as wide as its layer's minimum width (0.024 on M4 and M5, 0.032 on
+M6 and M7), and sits on a routing track. On an edge with two layers the pins alternate between them, starting with
+the first layer named. Within each group the pins are spread evenly in the order listed, lowest bit first. The
+positions are pin centres in run 9's database.
+
+.. list-table:: Signal pins (run 9)
+   :header-rows: 1
+   :widths: 16 12 30 42
+
+   * - Edge
+     - Layers
+     - Pin centres
+     - Order
+   * - North (y = 112.32)
+     - M5, M7
+     - Client 0 x = 1.164 to 56.592, client 1 56.796 to 112.208, client 2 112.428 to 167.824, client 3 168.012
+       to 223.440
+     - Clients 0 to 3 west to east, 306 pins each. In each: ``valid``, ``ready``, ``slot``, ``version``,
+       ``sector``, ``offset``, ``resp_valid``, ``resp_stale``, then for each byte b the strobe bit b followed by
+       data bits 8b to 8b+7.
+   * - South of the long leg (y = 0)
+     - M5
+     - Lane 3 x = 4.284 to 33.852, lane 2 40.236 to 69.804, lane 1 76.236 to 105.756, lane 0 112.188 to 141.708
+     - Lanes 3, 2, 1, 0 west to east, as in the table below
+   * - West edge of the notch (x = 146.016)
+     - M4, M6
+     - Release y = 3.612 to 14.700, status 0 15.824 to 31.312, status 1 32.412 to 47.916
+     - South to north: ``release_valid``, ``release_slot``, ``release_version``, then ``status0_*`` and
+       ``status1_*``, each as ``valid``, ``slot``, ``version``, ``sector_valid``, ``sector_full``
+   * - North edge of the notch (y = 50.49)
+     - M5, M7
+     - x = 148.140 to 222.492
+     - West to east: ``fill_valid``, ``fill_ready``, ``fill_slot``, ``fill_version``, ``fill_sector``,
+       ``fill_resp_valid``, ``fill_resp_stale``, ``fill_data``
+   * - West (x = 0)
+     - M4, M6
+     - y = 52.764 to 110.076, above the long leg
+     - South to north: ``scan_out``, ``scan_in``, ``scan_en``, ``core_rst_n``, ``core_clk``, ``hclk``, ``hrst_n``,
+       ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_htrans``,
+       ``ahb_hsize``, ``ahb_haddr``, ``ahb_hwdata``, ``ahb_hrdata``
+   * - East of the top bar
+     - none
+     -
+     -
+
+The lanes are in the PHY's order, lane 3 at the west and lane 0 at the east beside the notch. Each lane's 64 data
+pins and its ``wdclk[N]`` form one group of 65 pins that no pin of another lane interrupts, so you can route each
+lane to its PHY slice as one matched bundle.
+
+.. list-table:: Lanes at the south edge (run 9)
+   :header-rows: 1
+   :widths: 10 18 24 48
+
+   * - Lane
+     - Pseudo-channel
+     - ``wdclk[N]`` at x
+     - Pins west to east
+   * - 3
+     - 1
+     - 19.068
+     - ``lane3_data[0]`` to ``[31]``, ``wdclk[3]``, ``lane3_data[32]`` to ``[63]``
+   * - 2
+     - 1
+     - 55.020
+     - ``lane2_data[0]`` to ``[31]``, ``wdclk[2]``, ``lane2_data[32]`` to ``[63]``
+   * - 1
+     - 0
+     - 90.972
+     - ``lane1_data[0]`` to ``[31]``, ``wdclk[1]``, ``lane1_data[32]`` to ``[63]``
+   * - 0
+     - 0
+     - 126.972
+     - ``lane0_data[0]`` to ``[31]``, ``wdclk[0]``, ``lane0_data[32]`` to ``[63]``
+
+The single pins of the west edge are at y = 62.316 (``scan_en``, M4), 62.864 (``core_rst_n``, M6), 63.372
+(``core_clk``, M4), 63.888 (``hclk``, M6) and 64.428 (``hrst_n``, M4). The west edge of the long leg holds no pins,
+because the SRAM there obstructs M4. The notch pins face the scheduler.
+
+Run 9 placed every pin on the track nearest its even spacing. From commit f77ad15 on, a pin whose track a supply
+strap of its layer blocks near the edge moves to the nearest free track, at most 12 tracks away. On this floorplan
+that moves 26 of the 271 fill pins, among them those of run 9's shorts, and the rule applies on every edge. That
+change has not been through a routed run, so take the final positions from the abstract of the next routed layout.
+The edges, layers and order stay as above.
+
+Power
+=====
+
+The block's supply pins are its M7 straps, which run north to south. Your M8 crosses them and lands on them.
+
+.. list-table:: M7 supply straps (run 9)
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Value
+   * - Width
+     - 0.544
+   * - Pitch
+     - 10.8 for each net. VSS and VDD alternate, 0.672 apart centre to centre.
+   * - Positions
+     - VSS centred at x = 3.08 + 10.8·k and VDD at x = 3.752 + 10.8·k, for k = 0 to 20. 21 straps of each net.
+   * - Extent
+     - 14 pairs over the long leg from y = 1.071 to 111.249 (k = 0 to 13), and 7 pairs east of the notch from
+       y = 50.85 to 111.249 (k = 14 to 20)
+
+Static IR drop
+--------------
+
+The requirement's limit of 2% per rail (14 mV at the kit's 0.7 V) is shared between the block and the top, because
+the two drops add at the cells. The block's share is measured from its own M7 pins, fed where your M8 is assumed to
+cross them. The assumption is an M8 strap of each net every 10.8 µm, VDD at y = 5.4 + 10.8·k and VSS 0.672 above
+it, which gives 175 feed points on each net over the 21 straps. ``flow/ir_sources.tcl`` writes these points from
+the floorplan into the sign-off configuration.
+
+.. list-table:: Static IR drop at the sustained workload's power, TT (sign-off run 2 on run 9)
+   :header-rows: 1
+   :widths: 20 26 26 28
+
+   * - Net
+     - Block, M7 pins to cells
+     - Left for your M8 and M9
+     - Block's limit
+   * - VDD
+     - 1.72% (12.1 mV)
+     - 0.28%
+     - 2%
+   * - VSS
+     - 1.58% (11.1 mV)
+     - 0.42%
+     - 2%
+
+The middle column is what remains if your chip holds the cells to the same 2% in total. Your drop from the bumps to
+the feed points, on M8 and M9, must stay within it, or within whatever your own chip budget leaves after the block's
+figures. The block's figures hold only for the assumed feed. Your M8 must cross the block with a strap of each net at
+most every 10.8 µm, in rows near those given, and land on every M7 strap it crosses. A coarser M8 raises the block's
+share above the figures measured. The analysis was static, with ideal supplies at the feed points, and its currents
+include the SRAMs' power from their typical models, so both figures are estimates.
+
+Power at the sustained workload
+-------------------------------
+
+Sign-off run 2 measured 90.0 mW at TT on run 9, with the activity of the testbench's sustained workload
+(``test=workload``, 32 bytes per cycle at the lanes). Of this, 70.5 mW is internal power, 18.0 mW switching and
+1.5 mW leakage.
+
+.. list-table:: Power by group at TT (sign-off run 2 on run 9)
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Group
+     - Power
+     - Note
+   * - Eight data SRAMs
+     - 26.5 mW
+     - 3.31 mW each, estimate
+   * - Two mask SRAMs
+     - 10.5 mW
+     - 5.24 and 5.22 mW, estimate
+   * - Flops (10,904)
+     - 20.3 mW
+     - Clock pins included
+   * - Clock tree buffers and clock gates
+     - 16.3 mW
+     -
+   * - Other standard cells
+     - 16.5 mW
+     -
+   * - Total
+     - 90.0 mW
+     - Estimate, because of the SRAMs
+
+The groups are sums over the instance power report of the same run. The activity comes from a simulation without
+cell delays, so glitch power is left out. Each SRAM's typical Liberty already gives more than the 3 mW that the
+requirements assume per SRAM, so no power was added for them.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Pin
+     - What you must provide or expect
+   * - ``core_clk``
+     - 1.2 GHz (833.3 ps) from the HBM clock generator, the stack's CK. The block's constraints allow 25 ps of
+       setup and 8 ps of hold uncertainty, and the clock's jitter must fit in them.
+   * - ``hclk``
+     - 500 MHz (2.0 ns) fabric clock, with 60 ps setup and 8 ps hold uncertainty. It is asynchronous to
+       ``core_clk``. Every path between the two clocks is synchronized or qualified inside the block and bounded
+       there to one ``core_clk`` period with no hold check, so declare the two clocks asynchronous at the top.
+   * - ``wdclk[3:0]``
+     - Forwarded outputs, not clock inputs. Do not balance them in your tree.
+   * - Scan shift
+     - 100 MHz on both ``core_clk`` and ``hclk``
+
+The port budgets that your logic must meet are in *Shiraz-WDB specification*, section *Port budgets*. They assume
+a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output, and they count from the mean clock arrival at
+the block's port registers.
+
+Balancing the clock tree
+------------------------
+
+Each clock reaches the block's registers some time after its pin, and the port budgets start at the mean arrival
+at the port registers. Treat each clock pin as a sink with that mean as its insertion delay. Your tree must then
+deliver the edge at the block's pin that much earlier than at the registers of your logic that talk to the block.
+The Liberty views start the clocks at the block's pins and carry this delay in their arcs, so timing the top with
+them needs no latency of your own.
+
+.. list-table:: Clock arrivals inside the block (run 9, the project's clock report, extracted parasitics)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - FF
+     - Target
+   * - ``core_clk`` mean arrival at the 5,622 port registers
+     - 221.3 ps
+     - 153.3 ps
+     -
+   * - ``core_clk`` port registers around that mean
+     - within 27.0 ps
+     - within 27.9 ps
+     - 30 ps
+   * - ``core_clk`` insertion, latest arrival
+     - 269.0 ps
+     - 196.4 ps
+     - 350 ps
+   * - ``core_clk`` earliest arrival
+     - 168.7 ps
+     - 111.6 ps
+     -
+   * - ``core_clk`` skew over 10,779 sinks, SRAM clock pins included
+     - 65.9 ps
+     - 61.6 ps
+     - 80 ps
+   * - ``hclk`` mean arrival at the 51 port registers
+     - 65.5 ps
+     - 42.1 ps
+     -
+   * - ``hclk`` port registers around that mean
+     - within 1.7 ps
+     - within 1.8 ps
+     - 30 ps
+   * - ``hclk`` insertion, latest arrival
+     - 76.2 ps
+     - 50.5 ps
+     -
+
+The ``core_clk`` tree meets its three targets at SS and FF on run 9. Sign-off run 2 also passed port skew in
+every corner.
+
+Forwarded lane clocks
+---------------------
+
+Each ``wdclk[N]`` is ``core_clk`` after its lane's clock gate and one inverting stage. It falls with the
+``core_clk`` edge that launches ``laneN_data``, and the PHY samples at its rising edge, half a period later. Lane
+data stays within ±40 ps of its own ``wdclk`` at the block's pins, at SS and FF. The constraints define
+``wdclk0`` to ``wdclk3`` as generated clocks on the output pins ``wdclk[0]`` to ``wdclk[3]``, divided by 1 and
+inverted from ``core_clk``, with 8 ps of uncertainty. Define them the same way in your constraints, so that your
+timer checks each lane at the PHY against its own ``wdclk``. The hand-off SDC of the functional mode holds these
+definitions.
+
+Route each lane's 65 nets to the PHY as one matched group. With the data inside the window, the PHY's 110 ps setup
+leaves 266.7 ps and its 90 ps hold leaves 286.7 ps for duty-cycle error and your wiring (*Shiraz-WDB specification*,
+section *Lane skew*). Where a lane lies outside the window, your margin shrinks by the same amount.
+
+.. list-table:: Data against ``wdclk`` at the pins, margin to the ±40 ps window after 8 ps uncertainty (run 9)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Lane
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - 0
+     - 3.1 ps
+     - **-9.0 ps**
+     - 0.4 ps
+     - 19.1 ps
+   * - 1
+     - 11.8 ps
+     - **-12.1 ps**
+     - 2.7 ps
+     - 16.2 ps
+   * - 2
+     - 8.5 ps
+     - 8.5 ps
+     - 11.8 ps
+     - 20.2 ps
+   * - 3
+     - 13.1 ps
+     - 5.9 ps
+     - 15.9 ps
+     - 17.1 ps
+
+Lanes 0 and 1 miss the window at SS, which is not signed off. Their ``wdclk`` stages were chosen at the clock tree
+with placement parasitics, and routing moved the balance.
+
+Resets
+======
+
+Each clock domain has one active-low reset pin and its own synchronizer. The synchronizer is two flops on the
+domain's clock with no asynchronous clear, so it samples both the assertion and the release of the pin. You may
+therefore change either pin at any time, but a reset acts only while its clock runs. The internal active-high reset
+follows the pin 2 to 3 cycles of its clock later. Every other flop with a reset takes it synchronously from that
+register, and datapath flops may have none. At power-up, the outputs of a domain are unknown until its clock has
+run for the minimum reset length with the reset pin low.
+
+.. list-table:: Reset pins
+   :header-rows: 1
+   :widths: 16 22 20 42
+
+   * - Pin
+     - Synchronizer
+     - Internal reset
+     - Requirement
+   * - ``core_rst_n``
+     - ``u_core_reset_sync``, on ``core_clk``
+     - ``core_reset``
+     - Low for at least 8 ``core_clk`` cycles with ``core_clk`` running
+   * - ``hrst_n``
+     - ``u_ahb_reset_sync``, on ``hclk``
+     - ``ahb_reset``
+     - Low for at least 8 ``hclk`` cycles with ``hclk`` running. Your fabric must also show ``ahb_hready`` high in
+       at least one ``hclk`` cycle while ``hrst_n`` is low (*Shiraz-WDB interface*, section *Rules for clients and
+       the scheduler*).
+
+Your reset nets need no timing relation to either clock. Inside the block the path from each pin to its first stage
+is bounded to 833 ps and has no hold check. At power-up, assert both pins, run both clocks, and release each pin
+after its minimum length. After scan shift, apply both resets before functional use.
+
+One reset alone
+---------------
+
+You may reset one domain while the other keeps running. The table gives what each does, read from the RTL, and
+which testbench run checks it. The bench's ``test=resets`` resets each domain alone in mid-traffic with every port
+presenting, and makes an access in the first cycle after each reset. ``test=registers`` reads the counters back to
+back through a core reset and holds transfers through an ``hclk`` reset. Both pass on the RTL and, in sign-off run
+2, on the synthesized and routed netlists of run 9 (gatesim, 24 of 24).
+
+.. list-table:: Core reset alone, ``hclk`` running
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Outcome
+     - Checked by
+   * - ``clientN_ready`` and ``fill_ready`` are low in every cycle in which ``core_reset`` is high. Enabled ports
+       accept again in the first cycle after it.
+     - ``test=resets``
+   * - The client FIFOs, the fill buffer and both commit and release pipelines are emptied. Responses, status words
+       and lane beats in flight are lost, and releases presented during the reset are ignored.
+     - ``test=resets``
+   * - Every slot is free at version 0, and occupancy is 0
+     - ``test=resets``, through the traffic after the reset
+   * - The lanes carry zero by the end of the reset, and ``wdclk`` keeps running
+     - ``test=resets``
+   * - STALE_COUNT, ERROR_COUNT and ERROR_CAUSE are cleared on the core side, and the read-only registers show the
+       new values within the *Snapshot bounds* of *Shiraz-WDB interface*
+     - ``test=registers``, ``test=resets``
+   * - The AHB port goes on with no wait state
+     - ``test=resets``
+   * - CONTROL keeps its value, because it lives in the ``hclk`` domain. The enables the core sees keep following
+       it through their synchronizers, which have no reset.
+     - RTL only. Every core reset in the bench runs with CONTROL at 0x1F.
+   * - The core side of the counter crossing (the copy and its acknowledge) has no reset, so the handshake goes on
+       and its next round carries the zeros
+     - RTL only. Its effect on the register reads is checked.
+
+.. list-table:: ``hclk`` reset alone, ``core_clk`` running
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Outcome
+     - Checked by
+   * - CONTROL returns to 0x1F
+     - ``test=resets``, from a CONTROL of 0x1A and 0x05 before the reset
+   * - The core sees the restored enables 2 to 3 ``core_clk`` cycles later, so a port that your software had
+       disabled is enabled again
+     - RTL only. The bench checks that no ready is high while its enable is clear.
+   * - The ``hclk`` copy of the counters is cleared, so the read-only registers read 0 until the first reload after
+       the reset. The first handshake after the reset loads nothing, because its copy may predate the reset.
+     - ``test=resets``, ``test=registers``
+   * - A transfer whose data phase falls in the reset is held with ``ahb_hreadyout`` low and completes in the first
+       cycle after it. A write lands on top of the reset value.
+     - ``test=resets``, ``test=registers``
+   * - With no transfer pending, ``ahb_hreadyout`` is high and ``ahb_hrdata`` is 0
+     - ``test=resets``
+   * - Beats, fills, releases, responses, lanes and the core's counts go on unaffected
+     - ``test=resets``, with traffic and illegal releases during the reset
+   * - The core side of the crossing is not reset
+     - RTL only
+
+Both resets together at power-up are checked by the project's four-state reset check. On run 9 it found all 31
+control output fields known after minimum-length resets, on the RTL and on the routed netlist.
+
+Scan
+====
+
+Scan uses ``SDFHx1`` flops in nine chains, stitched by location after placement. Eight chains run on ``core_clk``
+and one on ``hclk``. The synchronizers, the 256 lane launch flops, the SRAMs and the clock gates are not on the
+chains. Each scan flop has only an inverted output, so a chain of odd length inverts the shifted data.
+
+.. list-table:: Scan chains (run 9)
+   :header-rows: 1
+   :widths: 14 14 30 16 26
+
+   * - Chain
+     - Clock
+     - Ports
+     - Flops
+     - Shifted data
+   * - 0
+     - ``core_clk``
+     - ``scan_in[0]`` to ``scan_out[0]``
+     - 1,312
+     - as shifted in
+   * - 1 to 7
+     - ``core_clk``
+     - ``scan_in[N]`` to ``scan_out[N]``
+     - 1,311 each
+     - inverted
+   * - 8
+     - ``hclk``
+     - ``scan_in[8]`` to ``scan_out[8]``
+     - 141
+     - inverted
+
+The chains hold all 10,630 scan flops of run 9. The scan flush check shifted all nine chains intact over 1,360
+cycles on run 9, with the lanes and ``wdclk`` held.
+
+Hold ``scan_en`` low in functional mode. For shift, hold ``scan_en`` high for the whole shift and run both clocks at
+100 MHz. With ``scan_en`` high the four lane clock gates are closed, so the lane outputs hold their values and
+``wdclk`` stays high. The shift constraints give every input and output 3,000 ps outside, 30% of the 10 ns period,
+counted from the mean arrival of its clock at the port registers, and bound the crossing from ``hclk`` to
+``core_clk`` to 833 ps. In functional mode, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` take 250 ps outside on
+``core_clk``, and ``scan_in[8]`` and ``scan_out[8]`` take 600 ps on ``hclk``. Hold in shift at FF misses by 2.1 ps
+on the 21 ``fill_data`` inputs listed in section *Sign-off status*.
+
+Shift corrupts the slot tables and the SRAM contents, and the ``hclk`` chain runs through CONTROL and the ``hclk``
+copy of the counters, so you must apply both resets after shift.
 
 Hand-off views
 ==============
@@ -42,174 +558,36 @@ session, because a session with several corners mixes their latencies on the for
    * - ``shiraz_wdb_lanes.txt``
      - Worst data-to-``wdclk`` skew of each lane at SS and FF
 
-Pins
-====
+Timing model accuracy
+---------------------
 
-Every signal pin is 0.288 µm deep from its edge, as wide as its layer's minimum width, and on a routing track.
-Within each group the pins are spread evenly over the span given, in the order listed, lowest bit first. From
-commit f77ad15 on, a pin whose track lies under a supply strap of its layer moves to the nearest free track, at most
-12 tracks away; run 9 was placed before that change.
+The comparison of the Liberty models with the routed block's own timing is pending and will be given here.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 14 22 48
-
-   * - Edge
-     - Layers
-     - Span
-     - Order
-   * - North (y = 112.32)
-     - M5, M7 alternating
-     - Client N from x = 1.08 + 55.62·N to 1.08 + 55.62·(N+1)
-     - Clients 0 to 3 west to east. In each: ``valid``, ``ready``, ``slot``, ``version``, ``sector``, ``offset``,
-       ``resp_valid``, ``resp_stale``, then for each byte b the strobe bit b followed by data bits 8b to 8b+7.
-   * - South of the long leg (y = 0)
-     - M5
-     - Lane 3 x = 4.06 to 34.06, lane 2 40.03 to 70.03, lane 1 75.99 to 105.99, lane 0 111.95 to 141.95
-     - Lanes 3, 2, 1, 0 west to east, 30 µm each. In each: data bits 0 to 31, ``wdclk[N]``, data bits 32 to 63.
-       ``wdclk[N]`` is at the middle of its lane (x = 19.07, 55.02, 90.97, 126.97).
-   * - West edge of the notch (x = 146.016)
-     - M4, M6 alternating
-     - y = 3.08 to 48.49
-     - South to north: ``release_valid``, ``release_slot``, ``release_version``, then ``status0_*`` and ``status1_*``,
-       each as ``valid``, ``slot``, ``version``, ``sector_valid``, ``sector_full``
-   * - North edge of the notch (y = 50.49)
-     - M5, M7 alternating
-     - x = 148.02 to 222.64
-     - West to east: ``fill_valid``, ``fill_ready``, ``fill_slot``, ``fill_version``, ``fill_sector``,
-       ``fill_resp_valid``, ``fill_resp_stale``, ``fill_data``
-   * - West (x = 0)
-     - M4, M6 alternating
-     - y = 52.49 to 110.32, above the long leg
-     - South to north: ``scan_out``, ``scan_in``, ``scan_en``, ``core_rst_n``, ``core_clk``, ``hclk``, ``hrst_n``,
-       ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_htrans``,
-       ``ahb_hsize``, ``ahb_haddr``, ``ahb_hwdata``, ``ahb_hrdata``
-   * - East of the top bar
-     - none
-     -
-     -
-
-The west edge of the long leg holds no pins, because the SRAM there obstructs M4. The notch pins face the
-scheduler.
-
-Supplies and IR drop
-====================
-
-The block's supply pins are its M7 straps, which run north to south. Your M8 crosses them and lands on them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Item
-     - Value
-   * - Width
-     - 0.544 µm
-   * - Pitch
-     - 10.8 µm for each net. VSS and VDD alternate, 0.672 µm apart centre to centre.
-   * - Positions
-     - VSS centred at x = 3.08 + 10.8·k, VDD at x = 3.752 + 10.8·k. 21 straps of each net.
-   * - Extent
-     - From the core's south edge (y = 1.07) to y = 111.25 west of the notch, and from y = 50.85 to y = 111.25
-       east of it
-
-The static drop limit of 2% per rail (14 mV at 0.7 V) is the block's own share, measured from its M7 pins at the
-sustained workload's power with at least 3 mW in each SRAM. The measurement feeds each net where your M8 is assumed
-to cross the M7 straps: an M8 strap of each net every 10.8 µm, VDD at y = 5.4 + 10.8·k and VSS 0.672 µm above it.
-If your M8 is coarser, the block's drop is larger than the figure below. The drop in your M8 and M9 comes on top of it, so you
-must budget it at the top, and the cells see the sum. The block's measured drop is 1.72% on VDD and 1.58% on VSS (12.1 and 11.1 mV, sign-off run 2 on run 9), an
-estimate because the SRAM power comes from their typical models.
-
-Clocks
-======
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Pin
-     - What you must provide or expect
-   * - ``core_clk``
-     - 1.2 GHz (833.3 ps) from the HBM clock generator, the stack's CK. The block's SDC assumes 25 ps setup and
-       8 ps hold uncertainty.
-   * - ``hclk``
-     - 500 MHz fabric clock, asynchronous to ``core_clk``. Every path between the two is synchronized or qualified
-       inside the block and bounded by the block's own constraints, so declare the two clocks asynchronous at the
-       top.
-   * - ``wdclk[3:0]``
-     - Forwarded outputs, ``core_clk`` inverted after each lane's clock gate. ``wdclk[N]`` falls with the edge that
-       launches ``laneN_data``, and the data stays within ±40 ps of its own ``wdclk`` at the block's pins, at SS and
-       FF. Route each lane's 65 nets to the PHY as one matched group. The margin left for duty-cycle error and your
-       wiring is derived in *Shiraz-WDB specification*, section *Lane skew*.
-   * - Scan shift
-     - 100 MHz on both ``core_clk`` and ``hclk``
-
-The ``core_clk`` tree inside the block has the targets below. The tree is not built yet, so they are not measured.
-The port budgets count from the mean clock arrival at the port registers, so the block's interface timing is
-shifted against your ``core_clk`` by its insertion delay, which the Liberty view will carry.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Item
-     - Target
-   * - Insertion delay
-     - at most 350 ps
-   * - Skew, SRAM clock pins included
-     - at most 80 ps
-   * - Port registers
-     - within 30 ps of their mean, at SS and FF
-
-The outside delays that your logic must meet are the port budgets in *Shiraz-WDB specification*, section *Port
-budgets*. They assume a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output.
-
-Resets
-======
-
-Both reset pins are asynchronous and active low. Inside, each passes through a two-flop synchronizer of its own clock
-on both edges, so you may assert and release either pin at any time.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Pin
-     - Requirement
-   * - ``core_rst_n``
-     - Low for at least 8 ``core_clk`` cycles, with ``core_clk`` running
-   * - ``hrst_n``
-     - Low for at least 8 ``hclk`` cycles, with ``hclk`` running. Your fabric must also meet the power-up rule for
-       ``ahb_hready`` in *Shiraz-WDB interface*, section *Rules for clients and the scheduler*.
-   * - Either alone
-     - Allowed. What each reset alone does is in *Shiraz-WDB specification*, section *Resets*.
-   * - After scan shift
-     - Both resets before functional use
-
-The notch
+Estimates
 =========
 
-The notch is the 78.624 µm × 50.49 µm corner east of x = 146.016 and south of y = 50.49. It is left for the
-channel's scheduler, which meets the PHY's command slice there. The die itself is the L, so the block has no rows,
-power grid, blockage, cell, wire or pin inside the notch, and the abstract must leave it free on every layer.
+The SRAMs are the kit's ``fakeregfile_128x64`` and ``fakeregfile_64x64``, which have a typical Liberty view, an
+abstract and no layout. Every figure that rests on them is an estimate.
 
-OpenROAD's abstract writer obstructs the whole box on every layer, so ``make handoff`` rewrites each obstruction as
-the two rectangles of the L. LEF gives a macro a rectangular size, so the abstract's size is the whole box, and the
-notch is free only because no obstruction lies there. Check that your placer and router treat it so.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
 
-Scan
-====
+   * - Figure
+     - Why it is an estimate
+   * - Setup and hold at the SRAM pins, at SS and FF
+     - The SRAM delays come from the typical view at every corner, with a 10% derate either way in place of the 5%
+       OCV of the cells. This covers the SRAM read path (about 350 ps, *Shiraz-WDB specification*, section *Clock
+       tree*) and the hold buffers at the SRAM inputs.
+   * - SRAM power, 37.0 of the 90.0 mW
+     - Taken from the typical view's power tables (sign-off run 2)
+   * - Static IR drop, 1.72% and 1.58%
+     - Its currents include the SRAM power above (sign-off run 2)
+   * - SRAM sizes and the row in the long leg
+     - Taken from the abstracts
+   * - LVS and DRC around the SRAMs
+     - The checks take each SRAM as a black box with its abstract's pins (sign-off run 2)
 
-The block has nine scan chains, stitched by location after placement: eight on ``core_clk`` (``scan_in[7:0]`` to
-``scan_out[7:0]``) and one on ``hclk`` (``scan_in[8]`` to ``scan_out[8]``). Hold ``scan_en`` low in functional mode.
-With ``scan_en`` high, the four lane clock gates are closed, so the lanes are held and ``wdclk`` stays high in shift.
-The synchronizers, the lane launch flops, the SRAMs and the clock gates are not on the chains. Chain 0 has 1,309
-flops, chains 1 to 7 have 1,308 each and chain 8 has 141 (run 7). Each scan flop has only an inverted output, so
-chains 0 and 8, whose lengths are odd, invert the shifted data.
-
-Scheduler and clients
-=====================
-
-The scheduler and the clients must follow *Shiraz-WDB interface*, section *Rules for clients and the scheduler*,
-which also covers what they must drop at a core reset. What happens where their requests meet on one slot or
-resource is in the same document, section *Where requests meet*.
+No port path passes through an SRAM, because every input ends at a register and every output comes from a flop
+through at most one gate. The interface timing of the Liberty views therefore does not rest on the SRAM views. The
+``core_clk`` tree figures count the SRAM clock pins with the load of their typical view at every corner.

@@ -13,7 +13,7 @@ proc lane_gate { lane } {
 # Return the clock buffers between lane N's gate and its flops
 proc lane_buffers { lane } {
   set buffers {}
-  foreach iterm [[[lane_gate $lane] findITerm GCLK] getNet] getITerms] {
+  foreach iterm [[[[lane_gate $lane] findITerm GCLK] getNet] getITerms] {
     set inst [$iterm getInst]
     if { ![$iterm isOutputSignal] && [string match "BUF*" [[$inst getMaster] getName]] } {
       lappend buffers $inst

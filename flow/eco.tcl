@@ -103,10 +103,10 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if { [get_property $pin direction] != "output" } {
+      if { [get_property $pin direction] != "output" || [catch { get_property $pin instance } cell] } {
         continue
       }
-      set inst [$block findInst [get_full_name [get_property $pin instance]]]
+      set inst [$block findInst [get_full_name $cell]]
       if { $inst == "NULL" || [[$inst getMaster] isSequential] || [string match "ICG*" [[$inst getMaster] getName]] } {
         continue
       }
@@ -142,7 +142,10 @@ foreach line [split $text \n] {
     continue
   }
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction==output"] {
-    set inst [$block findInst [get_full_name [get_property $driver instance]]]
+    if { [catch { get_property $driver instance } cell] } {
+      continue
+    }
+    set inst [$block findInst [get_full_name $cell]]
     if { $inst == "NULL" } {
       continue
     }

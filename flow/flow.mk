@@ -81,18 +81,26 @@ ir-sources: floorplan
 	  openroad -exit -no_init -threads 2 flow/ir_sources.tcl
 
 # Hand-off views
-# GDS, netlist and SPEF come from the final stage; the Liberty models (SS, TT, FF), each mode's SDC and the
-# abstract LEF from flow/handoff.tcl; the lane table from scripts/lane_skew.tcl, whether or not every lane passes.
+# GDS, netlist and SPEF come from the final stage, named for the release. The flow and sign-off extract the
+# parasitics once with the kit's single set of rules and time every corner on them, so one SPEF serves SS and
+# FF, and the timing views are written on it. The Liberty models (SS, TT, FF), each mode's SDC and the abstract
+# LEF come from flow/handoff.tcl, the lane table from scripts/lane_skew.tcl whether or not every lane passes.
+# flow/handoff_check.tcl then reads every view back and compares the SS model with the routed block.
 HANDOFF_DIR = $(CURDIR)/build/handoff
+RELEASE = 1_0
+RELEASE_NAME = shiraz_wdb_$(RELEASE)
 
 .PHONY: handoff
 handoff: final
 	rm -rf $(HANDOFF_DIR) build/scripts/lane_skew.txt
 	mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/shiraz_wdb.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/shiraz_wdb.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/shiraz_wdb.spef
-	HANDOFF=$(HANDOFF_DIR) DATABASE=$(FINAL_ODB) openroad -exit -no_init -threads 4 flow/handoff.tcl
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(RELEASE_NAME).gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/$(RELEASE_NAME).v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/$(RELEASE_NAME).spef
+	HANDOFF=$(HANDOFF_DIR) DATABASE=$(FINAL_ODB) SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  openroad -exit -no_init -threads 4 flow/handoff.tcl
 	-$(MAKE) --no-print-directory lane-skew DATABASE=$(FINAL_ODB)
 	cp build/scripts/lane_skew.txt $(HANDOFF_DIR)/shiraz_wdb_lanes.txt
+	HANDOFF=$(HANDOFF_DIR) RELEASE=$(RELEASE) DATABASE=$(FINAL_ODB) \
+	  openroad -exit -no_init -threads 4 flow/handoff_check.tcl
 	ls -l $(HANDOFF_DIR)

@@ -50,8 +50,9 @@ if { ![info exists ::env(CORNER)] } {
 
 # Cut the abstract's obstructions to the L
 # The abstract writer obstructs the whole bounding box on every layer, including the notch, which the scheduler
-# uses, and the layers above M7, which the chip routes over the block. Each obstruction becomes the two
-# rectangles of the L, and layers above the top routing layer are left free.
+# uses, the layers above M7, which the chip routes over the block, and the implant, well and device layers,
+# which a top-level placer would take for blockages. Each obstruction on M1 to M7 becomes the two rectangles
+# of the L, and every other layer is left out.
 proc write_l_abstract { bloated lef } {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -121,13 +122,8 @@ proc write_l_abstract { bloated lef } {
       set inside 0
     } elseif { $inside && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name] } {
       set layer [$tech findLayer $name]
-      set keep 1
+      set keep [expr { $layer != "NULL" && [$layer getType] == "ROUTING" && [$layer getRoutingLevel] <= $top }]
       set placed 0
-      if { $layer != "NULL" && [$layer getType] == "ROUTING" } {
-        set keep [expr { [$layer getRoutingLevel] <= $top }]
-      } elseif { $layer != "NULL" && [$layer getType] == "CUT" && [$layer getUpperLayer] != "NULL" } {
-        set keep [expr { [[$layer getUpperLayer] getRoutingLevel] <= $top }]
-      }
       if { !$keep } {
         continue
       }
@@ -143,13 +139,13 @@ proc write_l_abstract { bloated lef } {
     }
     lappend written $line
   }
-  if { $cut == 0 } {
-    error "handoff: no obstruction found in $bloated"
+  if { $cut != $top } {
+    error "handoff: obstructions on $cut layers of $bloated, not on the $top layers M1 to $::top_layer"
   }
   set file [open $lef w]
   puts -nonewline $file [join $written \n]
   close $file
-  puts "handoff: abstract obstructions cut to the L on $cut layers, none above $::top_layer"
+  puts "handoff: abstract obstructions cut to the L on $cut layers, M1 to $::top_layer"
 }
 
 # One session
@@ -189,8 +185,115 @@ if { $mode == "func" } {
 
 # Write the timing model of the corner
 # The model starts the clocks at the block's pins, with no source latency of its own.
-if { $mode == "model" } {
-  set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name shiraz_wdb_$corner -cell_name shiraz_wdb $out/shiraz_wdb_$corner.lib
-  puts "handoff: wrote shiraz_wdb_$corner.lib"
+if { $mode != "model" } {
+  exit 0
 }
+set_clock_latency -source 0 [all_clocks]
+
+# Time wdclk from core_clk
+# The lane clocks are generated at the wdclk pins, so the model writer would relate each wdclk to itself, an
+# arc that Liberty readers reject. Without them each wdclk is a clock-to-output arc of core_clk, and the lane
+# data keeps its arcs from core_clk. The top defines the lane clocks on the instance's pins again.
+unset_output_delay [get_ports lane*_data*]
+delete_generated_clock [get_clocks wdclk*]
+
+# Find the ports whose paths run through an SRAM pin
+# The SRAMs have a typical view only, so any arc through them is an estimate at SS and FF.
+proc port_names { pins } {
+  set names {}
+  foreach pin $pins {
+    if { [$pin is_top_level_port] && ![sta::is_clock_src $pin] } {
+      lappend names [get_full_name $pin]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+set srams [get_cells -filter "ref_name =~ fakeregfile_*" *]
+set sram_inputs [port_names [get_fanin -to [get_pins -of_objects $srams -filter "direction == input"] \
+  -startpoints_only -flat]]
+set sram_outputs [port_names [get_fanout -from [get_pins -of_objects $srams -filter "direction == output"] \
+  -endpoints_only -flat]]
+puts "handoff: [llength $srams] SRAMs, [llength $sram_inputs] inputs and [llength $sram_outputs] outputs time through them"
+
+set library $out/shiraz_wdb_$corner.lib
+write_timing_model -library_name shiraz_wdb_$corner -cell_name shiraz_wdb $library
+
+# Say in the header which arcs are estimates
+if { $sram_inputs == {} && $sram_outputs == {} } {
+  set estimates "No arc of this model runs through an SRAM, so none rests on their typical-only views."
+  set listed {}
+} else {
+  set estimates "The arcs of the ports listed above run through an SRAM and are estimates, because the SRAMs\
+    have typical-only views."
+  set listed [list " * Setup and hold through an SRAM: [join $sram_inputs { }]" \
+    " * Clock to output through an SRAM: [join $sram_outputs { }]"]
+}
+set header [list \
+  "/*" \
+  " * Timing model of shiraz_wdb, functional mode, at $corner" \
+  " * Written by flow/handoff.tcl from [file tail $database] and [file tail $::env(SPEF)]." \
+  " * The SRAMs (fakeregfile_128x64, fakeregfile_64x64) have typical-only views, timed at every corner." \
+  {*}$listed \
+  " * $estimates" \
+  " * The arcs carry none of the block's 5% on-chip variation, and each wdclk is an output of core_clk." \
+  " */"]
+set file [open $library]
+set text [read $file]
+close $file
+set comment "comment : \"[string map {\" '} $estimates]\";"
+if { [regsub {comment\s*:\s*"";} $text $comment text] != 1 } {
+  puts "handoff: no comment attribute in [file tail $library]"
+  exit 1
+}
+
+# Keep each wdclk arc to the transition that its core_clk edge drives
+# wdclk falls after a rising core_clk edge and rises after a falling one. The writer fills in the other
+# transition of each arc from the opposite edge, which a top would read as a wdclk fall close to the falling
+# core_clk edge, so those tables are removed.
+proc group_end { text start } {
+  set depth 0
+  for { set i [string first "\{" $text $start] } { $i < [string length $text] } { incr i } {
+    switch -- [string index $text $i] {
+      "\{" { incr depth }
+      "\}" {
+        if { [incr depth -1] == 0 } {
+          return $i
+        }
+      }
+    }
+  }
+  error "handoff: unbalanced group at character $start"
+}
+set removed 0
+foreach lane {0 1 2 3} {
+  set start [string first "pin(\"wdclk\[$lane\]\")" $text]
+  if { $start < 0 } {
+    puts "handoff: no pin wdclk\[$lane\] in [file tail $library]"
+    exit 1
+  }
+  set end [group_end $text $start]
+  set pin [string range $text $start $end]
+  set groups [lreverse [regexp -all -indices -inline {timing\(\) \{} $pin]]
+  foreach group $groups {
+    set first [lindex $group 0]
+    set last [group_end $pin $first]
+    set arc [string range $pin $first $last]
+    if { [string match "*timing_type : rising_edge;*" $arc] } {
+      incr removed [regsub -all {\s*(cell_rise|rise_transition)\(\w+\) \{[^{}]*\}} $arc {} arc]
+    } elseif { [string match "*timing_type : falling_edge;*" $arc] } {
+      incr removed [regsub -all {\s*(cell_fall|fall_transition)\(\w+\) \{[^{}]*\}} $arc {} arc]
+    }
+    set pin [string replace $pin $first $last $arc]
+  }
+  set text [string replace $text $start $end $pin]
+}
+if { $removed != 16 } {
+  puts "handoff: removed $removed wdclk tables from [file tail $library], not 16"
+  exit 1
+}
+
+set file [open $library w]
+puts $file [join $header \n]
+puts -nonewline $file $text
+close $file
+puts "handoff: wrote shiraz_wdb_$corner.lib"

@@ -528,40 +528,154 @@ copy of the counters, so you must apply both resets after shift.
 Hand-off views
 ==============
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff``, after the flow has reached GDS. The
-timing views are written from the routed database with its extracted parasitics, one corner in each timing
-session, because a session with several corners mixes their latencies on the forwarded clocks.
+``make handoff`` builds every view from a clean checkout into ``build/handoff``, after the flow has reached GDS,
+and names the GDS, netlist and SPEF for the release (``RELEASE`` in ``flow/flow.mk``, now 1_0). The timing views
+are written from the routed database with its extracted parasitics, one corner in each timing session, because
+a session with several corners mixes their latencies on the forwarded clocks. ``make handoff`` then reads every
+view back with the tools that you would use (OpenROAD for the abstract, OpenSTA for the models and for the
+netlist with its SPEF and SDC), and fails if any view does not load or lacks a port of the netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 30 70
 
    * - View
      - Contents
-   * - ``shiraz_wdb.gds``
+   * - ``shiraz_wdb_1_0.gds``
      - Layout of the block. The SRAM cells are empty, because the kit's ``fakeregfile`` views have no layout, so
        your GDS merge must accept them as empty cells.
    * - ``shiraz_wdb.lef``
-     - Abstract: the bounding box as the macro size, signal pins, M7 supply pins, and obstructions on M1 to M7
-       that cover the L only. The notch and every layer above M7 are free.
+     - Abstract: the bounding box as the macro size, 1,905 signal pins on their edges and layers, the 21 M7
+       straps of VDD and of VSS as supply pins, and obstructions on M1 to M7 that cover the L only. The notch and
+       every other layer are free.
    * - ``shiraz_wdb_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - Timing models of the functional mode at each corner, with the clocks starting at the block's pins. They
-       are written without the SDC's input driving cell, which the model would otherwise add to every arc.
-   * - ``shiraz_wdb.v``
+     - Timing models of the functional mode at each corner, with the clocks starting at the block's pins. Each
+       ``wdclk[N]`` is an output of ``core_clk``, so define the lane clocks on the instance's ``wdclk`` pins. The
+       arcs do not include the block's 5% on-chip variation. The header of each file lists the arcs that rest on
+       the typical-only SRAM views (none in run 9).
+   * - ``shiraz_wdb_1_0.v``
      - Verilog of the routed block, with the scan chains stitched
-   * - ``shiraz_wdb.spef``
-     - Parasitics of the routed block, extracted with the kit's rules
+   * - ``shiraz_wdb_1_0.spef``
+     - Parasitics of the routed block, extracted once with the kit's single set of rules. Use it at both SS and
+       FF, as the flow and sign-off do.
    * - ``shiraz_wdb_func.sdc``, ``shiraz_wdb_shift.sdc``
      - Constraints of each mode as the timing engine holds them at TT, with each port budget referenced to a
        register clock pin near the mean arrival. They need none of the procedures that the repository's own
        SDC files source, which put the budgets at the mean arrival when they are read.
    * - ``shiraz_wdb_lanes.txt``
      - Worst data-to-``wdclk`` skew of each lane at SS and FF
+   * - ``shiraz_wdb_1_0_model_check.txt``
+     - The SS model's port timing against the routed block, as in the table below
+
+The model's ``area`` attribute is the sum of the cell areas (10,913 µm² in run 9), not the L. Take the block's
+area from the abstract.
 
 Timing model accuracy
 ---------------------
 
-The comparison of the Liberty models with the routed block's own timing is pending and will be given here.
+The table compares the SS model with the same arcs timed on the routed netlist with its SPEF at SS (run 9,
+commit d549228, views written by ``flow/handoff.tcl`` and compared by ``flow/handoff_check.tcl``). Both sides have
+no input driver, 5 fF on each output and the clocks starting at the pins. Setup and hold are taken with the input
+at 0 ps from its clock edge. Clock to output is the late arrival, and ``wdclk`` is taken on its falling edge. A
+negative difference means that the model is optimistic. The differences are close to the 5% on-chip variation
+that the routed timing includes and the model leaves out. Your derates apply to the model's clock-to-output arcs
+but not to its setup and hold, so add that margin at the top. The worst difference is -27.5 ps, on the
+``fill_ready`` clock to output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 14 14 16
+
+   * - Port
+     - Interface
+     - Arc
+     - Model (ps)
+     - Routed (ps)
+     - Difference (ps)
+   * - ``client0_data[0]``
+     - client
+     - setup / hold
+     - -52.1 / 131.6
+     - -35.8 / 146.0
+     - -16.3 / -14.4
+   * - ``client0_valid``
+     - client
+     - setup / hold
+     - 138.9 / 113.9
+     - 165.5 / 128.9
+     - -26.6 / -15.0
+   * - ``client3_strb[31]``
+     - client
+     - setup / hold
+     - 69.2 / 149.4
+     - 93.2 / 164.8
+     - -24.0 / -15.4
+   * - ``client0_ready``
+     - client
+     - clock to output
+     - 490.7
+     - 515.7
+     - -25.0
+   * - ``ahb_hwdata[0]``
+     - AHB
+     - setup / hold
+     - 66.7 / 4.1
+     - 74.6 / 9.3
+     - -7.9 / -5.2
+   * - ``ahb_haddr[2]``
+     - AHB
+     - setup / hold
+     - 214.3 / 2.2
+     - 229.2 / 8.2
+     - -15.0 / -6.0
+   * - ``ahb_hrdata[0]``
+     - AHB
+     - clock to output
+     - 178.3
+     - 188.4
+     - -10.1
+   * - ``fill_data[0]``
+     - fill
+     - setup / hold
+     - -79.0 / 130.8
+     - -63.9 / 145.2
+     - -15.0 / -14.4
+   * - ``fill_valid``
+     - fill
+     - setup / hold
+     - 126.9 / 137.1
+     - 152.7 / 152.1
+     - -25.8 / -15.0
+   * - ``fill_ready``
+     - fill
+     - clock to output
+     - 538.5
+     - 566.0
+     - -27.5
+   * - ``lane0_data[0]``
+     - lane
+     - clock to output
+     - 300.8
+     - 316.5
+     - -15.7
+   * - ``lane3_data[63]``
+     - lane
+     - clock to output
+     - 303.2
+     - 318.6
+     - -15.4
+   * - ``wdclk[0]``
+     - lane
+     - clock to output (fall)
+     - 317.5
+     - 333.5
+     - -16.1
+   * - ``wdclk[3]``
+     - lane
+     - clock to output (fall)
+     - 306.2
+     - 321.7
+     - -15.5
 
 Estimates
 =========

@@ -42,7 +42,7 @@ report_lanes
 # ASAP7 draws each cell alike in R, L and SL, so a flavor swap keeps every wire, where a
 # new size or buffer would send the whole block through the detailed router again (about
 # an hour here, since the router has no incremental mode).
-set flavors {SL L R}
+set ::flavors {SL L R}
 proc flavor_base { master } {
   if { [regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base flavor] } {
     return [list $base $flavor]
@@ -53,13 +53,19 @@ proc swap_flavor { inst flavor } {
   lassign [flavor_base [[$inst getMaster] getName]] base
   swap_cell $inst $base$flavor
 }
-proc next_flavor { inst step } {
+proc flavor_step { inst step } {
   set parts [flavor_base [[$inst getMaster] getName]]
-  if { $parts == {} || [$inst isDoNotTouch] } {
+  if { $parts == {} } {
     return ""
   }
   set index [expr { [lsearch -exact $::flavors [lindex $parts 1]] + $step }]
   return [expr { $index >= 0 && $index < 3 ? [lindex $::flavors $index] : "" }]
+}
+proc next_flavor { inst step } {
+  if { [$inst isDoNotTouch] } {
+    return ""
+  }
+  return [flavor_step $inst $step]
 }
 proc worst_slack { inst delay } {
   set worst 1e9
@@ -99,14 +105,25 @@ set hold_swaps 0
 for { set pass 0 } { $pass < 4 } { incr pass } {
   set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 2000 -endpoint_path_count 1]
   puts "ECO hold pass $pass: [llength $paths] endpoints under $hold_margin ps"
-  set swapped 0
+
+  # Read every path's cells before the first swap, which frees the paths
+  set path_cells {}
   foreach path $paths {
+    set names {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if { [get_property $pin direction] != "output" || [catch { get_property $pin instance } cell] } {
-        continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if { [get_property $pin direction] == "output" && $cell != "" } {
+        lappend names [get_full_name $cell]
       }
-      set inst [$block findInst [get_full_name $cell]]
+    }
+    lappend path_cells $names
+  }
+
+  set swapped 0
+  foreach names $path_cells {
+    foreach name $names {
+      set inst [$block findInst $name]
       if { $inst == "NULL" || [[$inst getMaster] isSequential] || [string match "ICG*" [[$inst getMaster] getName]] } {
         continue
       }
@@ -137,12 +154,15 @@ set slew_swaps 0
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set text [sta::redirect_string_end]
+set slew_pins 0
 foreach line [split $text \n] {
   if { ![regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name] || [get_pins -quiet $pin_name] == "" } {
     continue
   }
+  incr slew_pins
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction==output"] {
-    if { [catch { get_property $driver instance } cell] } {
+    set cell [get_cells -quiet -of_objects $driver]
+    if { $cell == "" } {
       continue
     }
     set inst [$block findInst [get_full_name $cell]]
@@ -162,26 +182,96 @@ foreach line [split $text \n] {
     }
   }
 }
-puts "ECO: $slew_swaps drivers moved to a faster flavor for slew"
+if { $slew_pins == 0 && [sta::max_slew_violation_count] > 0 } {
+  puts [join [lrange [split $text \n] 0 8] \n]
+  utl::error FLW 983 "ECO read no pin from the slew report, which counts [sta::max_slew_violation_count] violations."
+}
+puts "ECO: $slew_pins pins over their slew limit, $slew_swaps drivers moved to a faster flavor"
 source $::env(TIMING_SDC)
 
 # Choose each lane's wdclk flavors on the routed wires
 # The inverter and port buffer keep their sizes, and each tries the three flavors.
-lane_measure_mode 1
-foreach position {0 1} {
-  foreach lane {0 1 2 3} {
-    set cell [lindex [wdclk_stage $lane] $position]
-    set best ""
-    foreach flavor $flavors {
-      swap_flavor $cell $flavor
-      set worst [tcl::mathfunc::min {*}[dict values [measure_lane $lane]]]
-      if { $best == "" || $worst > [lindex $best 1] } {
-        set best [list $flavor $worst]
+proc choose_wdclk_flavors { } {
+  foreach position {0 1} {
+    foreach lane {0 1 2 3} {
+      set cell [lindex [wdclk_stage $lane] $position]
+      set best ""
+      foreach flavor $::flavors {
+        swap_flavor $cell $flavor
+        set worst [tcl::mathfunc::min {*}[dict values [measure_lane $lane]]]
+        if { $best == "" || $worst > [lindex $best 1] } {
+          set best [list $flavor $worst]
+        }
       }
+      swap_flavor $cell [lindex $best 0]
     }
-    swap_flavor $cell [lindex $best 0]
   }
 }
+
+# Return the launch flop and cells of one lane data pin
+proc bit_cells { port } {
+  set inst [net_driver [[[ord::get_db_block] findBTerm $port] getNet]]
+  set cells {}
+  while { $inst != "NULL" } {
+    lappend cells $inst
+    if { [$inst findITerm QN] != "NULL" } {
+      break
+    }
+    set inst [net_driver [[$inst findITerm A] getNet]]
+  }
+  return $cells
+}
+
+# Return a lane's worst window slack, its side and corner, and the data pin that sets it
+proc lane_limit { lane } {
+  set slacks [measure_lane $lane]
+  set key [lindex [lsort -real -stride 2 -index 1 $slacks] 0]
+  lassign [split $key _] side corner
+  set path [find_timing_paths -to [get_ports "lane${lane}_data*"] -corner $corner \
+    -path_delay [expr { $side == "setup" ? "max" : "min" }] -group_path_count 1]
+  return [list [dict get $slacks $key] $side [get_full_name [get_property $path endpoint]]]
+}
+
+# Balance the data bits of each lane by flavor
+# The bit that limits the lane moves one flavor faster when setup limits and one slower when
+# hold limits, one cell at a time from the pin back to its launch flop, while the lane's
+# worst window slack grows or the limit passes to another bit.
+proc balance_lane_bits { target steps } {
+  foreach lane {0 1 2 3} {
+    set swaps 0
+    for { set step 0 } { $step < $steps } { incr step } {
+      lassign [lane_limit $lane] worst side port
+      if { $worst >= $target } {
+        break
+      }
+      set moved 0
+      foreach cell [bit_cells $port] {
+        set flavor [flavor_step $cell [expr { $side == "setup" ? -1 : 1 }]]
+        if { $flavor == "" } {
+          continue
+        }
+        set master [[$cell getMaster] getName]
+        swap_flavor $cell $flavor
+        lassign [lane_limit $lane] new_worst new_side new_port
+        if { $new_worst > $worst + 0.05 || ($new_worst > $worst - 0.05 && $new_port != $port) } {
+          set moved 1
+          incr swaps
+          break
+        }
+        swap_cell $cell $master
+      }
+      if { !$moved } {
+        break
+      }
+    }
+    puts [format "ECO lane %d: %d data cells changed flavor, worst window slack %.1f ps" $lane $swaps [lindex [lane_limit $lane] 0]]
+  }
+}
+
+lane_measure_mode 1
+choose_wdclk_flavors
+balance_lane_bits 6.0 40
+choose_wdclk_flavors
 lane_measure_mode 0
 report_lanes
 

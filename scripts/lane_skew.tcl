@@ -8,7 +8,7 @@ if { ![info exists ::env(CORNER)] } {
   set database [pick_database]
   puts "lane_skew: judging [file tail $database] at SS and FF"
   set lines [run_corners [file normalize [info script]] $database]
-  set layout "%-4s %-6s %8s %8s %8s %8s  %-9s %s"
+  set layout "%-4s %-6s %8s %8s %8s %8s %8s  %-9s %s"
   set rows {}
   set misses 0
   foreach corner {SS FF} {
@@ -19,12 +19,13 @@ if { ![info exists ::env(CORNER)] } {
     }
     for { set lane 0 } { $lane < 4 } { incr lane } {
       set row [lsearch -inline -regexp [dict get $lines $corner] "^lane_skew $corner lane $lane "]
-      if { [regexp {late (\S+) early (\S+) setup (\S+) hold (\S+)} $row -> late early setup hold] } {
+      if { [regexp {late (\S+) early (\S+) setup (\S+) hold (\S+) ocv (\S+)} $row -> late early setup hold ocv] } {
         set result [expr { $setup >= 0 && $hold >= 0 ? "inside" : "outside" }]
-        set figures [list [format %+.1f $late] [format %+.1f $early] [format %.1f $setup] [format %.1f $hold]]
+        set figures [list [format %+.1f $late] [format %+.1f $early] [format %.1f $setup] [format %.1f $hold] \
+          [format %.1f $ocv]]
       } else {
         set result missing
-        set figures {- - - -}
+        set figures {- - - - -}
       }
 
       # Judge no lane on ideal clocks, which leave out the gate and inverter ahead of wdclk
@@ -43,7 +44,9 @@ if { ![info exists ::env(CORNER)] } {
     "# Data-to-wdclk skew per lane, written by scripts/lane_skew.tcl from [file tail $database]" \
     "# Skew is the data arrival minus the wdclk arrival at the pins over the lane's 64 bits, in ps, after CRPR." \
     "# Slack is against the window of +-[format %.0f $window] ps with the constraints' clock uncertainty." \
-    [format $layout lane corner late early setup hold result parasitics] \
+    "# Data and wdclk share the path from core_clk to the lane gate's output. OCV is the part of the window that" \
+    "# the 5% derate takes on the rest: the skew spread with the derate less the spread without it." \
+    [format $layout lane corner late early setup hold ocv result parasitics] \
     {*}$rows]
   file mkdir $::scripts_build
   set file [open $::scripts_build/lane_skew.txt w]
@@ -96,8 +99,26 @@ for { set lane 0 } { $lane < 4 } { incr lane } {
     puts "lane_skew $corner lane $lane has data pins without a constrained path"
     continue
   }
-  lassign $bare setup_bare hold_bare
-  lassign $checked setup hold
-  puts [format "lane_skew %s lane %d late %.1f early %.1f setup %.1f hold %.1f" $corner $lane \
-    [expr { $window - $setup_bare }] [expr { $hold_bare - $window }] $setup $hold]
+  dict set slacks $lane [list {*}$checked {*}$bare]
+}
+
+# Measure again without on-chip variation
+# The lane's data and wdclk share the path up to the lane gate's output, and the 5% derate
+# acts on what follows. The part of the window that it takes is the spread with the derate
+# less the spread without it.
+unset_timing_derate
+for { set lane 0 } { $lane < 4 } { incr lane } {
+  if { [llength [dict get $slacks $lane]] != 4 } {
+    continue
+  }
+  lassign [dict get $slacks $lane] setup hold setup_bare hold_bare
+  set nominal [lane_slacks $lane]
+  if { [llength $nominal] != 2 } {
+    puts "lane_skew $corner lane $lane has data pins without a constrained path"
+    continue
+  }
+  lassign $nominal setup_nominal hold_nominal
+  set ocv [expr { ($setup_nominal + $hold_nominal) - ($setup_bare + $hold_bare) }]
+  puts [format "lane_skew %s lane %d late %.1f early %.1f setup %.1f hold %.1f ocv %.1f" $corner $lane \
+    [expr { $window - $setup_bare }] [expr { $hold_bare - $window }] $setup $hold $ocv]
 }

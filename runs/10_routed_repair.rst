@@ -1,0 +1,121 @@
+Run 10: repair through global route and on the routed layout
+=============================================================
+
+This run is one ``make signoff`` from an empty build folder at 8 threads, in a checkout of its own. It carries
+four changes to the flow of run 9 and no RTL change (the RTL is that of the freeze, eff4f8e):
+
+* Each lane gate drives four BUFx4f, one under each quarter of its 64 launch flops, with the ``wdclk`` inverter on
+  the buffer nearest the gate (lane clock slew of 76.9 ps at TT in sign-off run 2).
+* A setup margin of 20 ps at the tree and at global route, and repair after global routing (run 9 lost 42 ps on the
+  client FIFO path between the tree and sign-off, with no repair between).
+* Hold repair after the tree may use the HB delay cells, and setup is repaired first.
+* After global-route repair, each lane's ``wdclk`` stage is chosen again on the global routes, and after detailed
+  routing a repair stage (``flow/eco.tcl``, before the fill cells) changes cell flavors only: setup by
+  ``repair_timing``'s flavor swap, hold and slew by a slower or faster flavor of cells on failing paths, and each
+  lane's ``wdclk`` stage and limiting data bits by flavor. ASAP7 draws every cell alike in R, L and SL, so no wire
+  changes.
+
+How the run was started
+-----------------------
+
+The first start, at commit cfbe587, stopped after 25 minutes in the post-tree hook on a bracket error in
+``lane_buffers``; the second, at d30ba38, was stopped by hand after five minutes, in synthesis, to take a fix of the routed-layout
+stage. The run recorded here started at commit e6f06a2 on an empty build folder at 17:33 UTC. Its checkout was
+moved twice while it ran, each time before the changed file was first read: to 2718d8d during global placement
+(``flow/eco.tcl``, the hand-off scripts and documents), and to cd7e151 during global routing, before its
+post-route hook ran (``flow/route_repair_end.tcl``). No stage ran on a file that differs from cd7e151, so every
+stage's inputs are those of cd7e151; the run is still one ``make signoff`` invocation, not one from a checkout
+that stayed at one commit.
+
+Trials on run 9's routed database
+---------------------------------
+
+The routed-layout stage was first written as a full repair (``repair_design``, ``repair_timing`` with every move,
+detailed placement of the changed cells, and the changed nets' wires destroyed and routed again). On run 9 it took
+setup from -37.2 to +5.6 ps (90 flavor swaps, 4 upsizes, 2 clones) and hold at FF with 129 buffers, but the
+detailed router then routed the whole block again, 243 changed cells among 64,038::
+
+    [INFO DRT-0184] Done with 261915 vertical wires in 8 frboxes and 191101 horizontal wires in 4 frboxes.
+
+The same count as run 9's first route (261,463), so the router has no incremental mode here, and every change of
+size or buffer costs a full detailed route of about an hour. That trial was stopped. The stage now changes flavors
+only and stops with an error if any change would alter a cell's layout. On run 9, without its setup step, it
+moved hold at FF from -0.5 to +1.5 ps with 213 swaps, and lanes 0 and 1 from -9.0 and -12.1 ps on the hold side
+at SS to +0.3 and +0.7 ps. Its setup step alone (flavor swaps) took run 9 from -37.2 to -26.7 ps.
+
+Clock tree and hold buffers
+---------------------------
+
+With placement parasitics after the tree, setup reached +11.9 ps against the 20 ps margin (six endpoints below it,
+the worst on ``scan_en`` pins, which the flow leaves free)::
+
+    final |  4 | 81 | 9 | 4 | 1 | +0.0% | 11.884 | ... | u_cdc/ahb_values\[19\]$_SDFFE_PP0P_/SE
+
+Hold repair with the delay cells inserted 2,578 cells (4,175 in run 9). The tool's own line counts only its last
+pass (``Inserted 2 hold buffers``), so the count is that of ``scripts/hold_classes.tcl``, which sorts each buffer by
+the endpoints it serves and works out which corner needs it with the buffers bypassed (placement parasitics, one
+corner a session, the flow's constraints):
+
+.. list-table:: Hold buffers after the tree, by class
+   :header-rows: 1
+
+   * - Class
+     - Run 9
+     - Run 10
+     - Needed at FF, run 10
+     - Margin only, run 10
+   * - SRAM inputs (50 ps hold, 10% derate)
+     - 1,614
+     - 578
+     - 498
+     - 71
+   * - Input ports (zero minimum delay)
+     - 1,781
+     - 1,257
+     - 338
+     - 901
+   * - Register to register
+     - 243
+     - 292
+     - 77
+     - 104
+   * - Scan shift (SI pins)
+     - 813
+     - 651
+     - 183
+     - 466
+   * - Other (clock-gate enables)
+     - 13
+     - 2
+     - 0
+     - 0
+   * - All (a buffer serving two classes counts once)
+     - 4,175
+     - 2,578
+     - 1,060
+     - 1,489
+
+No buffer in either run is needed at SS alone. The SRAM class fell by two thirds, because one HB cell gives what a
+chain of BUFx2 gave. The other three classes keep their cause. Port inputs and scan inputs fail by the capture
+clock's lateness against the launch (a median of 23 and 12 ps at FF, all of the shortfall), which for the ports is
+the 5% derate on both branches of a budget counted from the mean arrival, and for scan is chains that cross clock
+leaves. About 1,500 buffers serve only the 10 ps margin of the tree, which stands because routing moved hold by a
+few ps in run 9 and no hold repair ran after it; with the routed-layout stage the margin can come down.
+
+Global route
+------------
+
+Global routing ended with no overflow (26.2% usage, 526,418 um). With global-route parasitics, setup stood at
+-44.3 ps before repair, 56 ps worse than after the tree, and repair took it to +19.3 ps (207 cells resized, 165 of
+them by flavor, 9 buffers, 2 clones); 13 slew violations took 21 buffers, and hold took 415 more buffers. The
+``wdclk`` stages were then chosen again on the global routes::
+
+    before  Lane 0: hold -19.5 ps, Lane 1: -16.9, Lane 2: +4.0, Lane 3: -0.2 (SS)
+    after   Lane 0: setup 8.4 / 10.2 ps, hold -4.0 / 22.7 ps (SS / FF)
+            Lane 1: setup 8.8 / 11.6 ps, hold 2.9 / 25.5 ps
+            Lane 2: setup 17.5 / 22.7 ps, hold -2.3 / 16.4 ps
+            Lane 3: setup 12.0 / 19.0 ps, hold 5.9 / 20.7 ps
+
+The choice after the tree reads a lane within 1.4 ps of its window, and the tree step's closing report, with the
+parasitics estimated afresh, reads the same lane 16 ps off on the hold side; legalizing moved the chosen cells by
+0.1 um in all, so the gap lies in the incremental parasitics that the choice reads, and run 9 showed it too.

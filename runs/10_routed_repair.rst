@@ -19,13 +19,14 @@ How the run was started
 -----------------------
 
 The first start, at commit cfbe587, stopped after 25 minutes in the post-tree hook on a bracket error in
-``lane_buffers``; the second, at d30ba38, was stopped by hand after five minutes, in synthesis, to take a fix of the routed-layout
-stage. The run recorded here started at commit e6f06a2 on an empty build folder at 17:33 UTC. Its checkout was
-moved twice while it ran, each time before the changed file was first read: to 2718d8d during global placement
-(``flow/eco.tcl``, the hand-off scripts and documents), and to cd7e151 during global routing, before its
-post-route hook ran (``flow/route_repair_end.tcl``). No stage ran on a file that differs from cd7e151, so every
-stage's inputs are those of cd7e151; the run is still one ``make signoff`` invocation, not one from a checkout
-that stayed at one commit.
+``lane_buffers``; the second, at d30ba38, was stopped by hand after five minutes, in synthesis, to take a fix of the
+routed-layout stage. The run recorded here started at commit e6f06a2 on an empty build folder at 17:33 UTC and ended
+its flow at 20:38. Its checkout was moved four times while it ran, each time before the changed files were first
+read: to 2718d8d during global placement (``flow/eco.tcl``, the hand-off scripts and documents), to 74ea243 and then
+cd7e151 during global routing, before its post-route hook ran (``flow/route_repair_end.tcl``, then a comment in it),
+and to 01d38a2 during detailed routing (``scripts/lane_skew.tcl`` and this record). No stage ran on a file that
+differs from 01d38a2, so every stage's inputs are those of 01d38a2. The run is one ``make signoff`` invocation, but
+not one from a checkout that stayed at one commit.
 
 Trials on run 9's routed database
 ---------------------------------
@@ -119,3 +120,45 @@ them by flavor, 9 buffers, 2 clones); 13 slew violations took 21 buffers, and ho
 The choice after the tree reads a lane within 1.4 ps of its window, and the tree step's closing report, with the
 parasitics estimated afresh, reads the same lane 16 ps off on the hold side; legalizing moved the chosen cells by
 0.1 um in all, so the gap lies in the incremental parasitics that the choice reads, and run 9 showed it too.
+
+Detailed route
+--------------
+
+The router went from 20,105 markers after its first pass to 3,106, 2,152, 82 and 25, and ended its twelfth pass
+with 11, in 1 h 44 min (``5_route_drc.rpt``)::
+
+    violation type: Metal Spacing
+        srcs: net:VDD net:fill_data[86]
+        bbox = (176.2240, 50.8500) - (176.2800, 50.8590) on Layer M7
+
+All 11 are M7 spacing between a ``fill_data`` pin on the notch's north edge and the end of an M7 supply strap at
+y = 50.85, on 8 pins (run 9: 20 markers, shorts among them). The pins now stand off the straps' tracks, but the
+clearance that ``flow/pins.tcl`` keeps is the layer's minimum spacing, where a strap 0.544 um wide needs the wider
+spacing of the layer's table, and the route from a pin on M7 passes the strap's end. The next floorplan must keep
+M7 pins clear of the straps by the wide-metal spacing, or end the straps further from that edge.
+
+Repair on the routed layout
+---------------------------
+
+The stage before the fill cells extracted the routed wires (the same extraction as sign-off's: it read -37.2 ps on
+run 9, as sign-off run 2 did) and changed 17 cells' flavors, with no wire touched::
+
+    ECO routed slow setup: worst slack -5.4 ps
+    ECO routed fast hold: worst slack 0.3 ps
+    ECO routed: 68 slew and 0 capacitance violations
+    Lane 0: setup 11.0 / 12.1 ps, hold -3.0 / 23.3 ps (SS / FF)
+    ...
+    [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+    ECO lane 0: 10 data cells changed flavor, worst window slack 6.0 ps
+    Lane 0: setup 6.3 / 11.3 ps, hold 6.0 / 26.7 ps (SS / FF)
+    Lane 1: setup 6.7 / 10.9 ps, hold 6.9 / 26.8 ps (SS / FF)
+    Lane 2: setup 9.8 / 19.2 ps, hold 7.7 / 20.2 ps (SS / FF)
+    Lane 3: setup 12.4 / 19.2 ps, hold 9.4 / 22.4 ps (SS / FF)
+    ECO repaired slow setup: worst slack 8.0 ps
+    ECO repaired fast hold: worst slack 0.3 ps
+    ECO repaired: 67 slew and 0 capacitance violations
+
+These are the flow's figures, with ``scan_en`` free and both corners in one session. Setup at SS went from
+-5.4 to +8.0 ps with two flavor swaps, every lane is at least 6.0 ps inside its window at SS and FF, and hold at FF
+stays at +0.3 ps. The slew misses stay: a flavor swap fixed 1 of 68, because most need a larger driver or a buffer,
+which the routed layout no longer takes without a full detailed route.

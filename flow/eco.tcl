@@ -78,10 +78,17 @@ proc worst_slack { inst delay } {
   return $worst
 }
 
-# Open the global router's incremental mode
+# Open the global router's incremental mode, and never close it
 # Every swapMaster reports its cell's nets to the global router, which crashes unless its
-# incremental mode is open (signal 11 in GlobalRouter::addDirtyNet).
+# incremental mode is open (signal 11 in GlobalRouter::addDirtyNet). Closing it routes those
+# nets again and deletes their detailed wires, which left 41 nets open in run 10.
 global_route -start_incremental
+set wired {}
+foreach net [$block getNets] {
+  if { [$net getWire] != "NULL" } {
+    lappend wired $net
+  }
+}
 
 # Record each cell's master
 set masters [dict create]
@@ -292,7 +299,19 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $changed cells changed flavor, [llength [$block getInsts]] cells"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Check that every routed net keeps its wires
+set open 0
+foreach net $wired {
+  if { [$net getWire] == "NULL" } {
+    puts "ECO: [$net getName] lost its wires"
+    incr open
+  }
+}
+if { $open > 0 } {
+  utl::error FLW 984 "ECO left $open of [llength $wired] routed nets without wires."
+}
+puts "ECO: [llength $wired] routed nets keep their wires"
 foreach lane {0 1 2 3} {
   delete_generated_clock [get_clocks wdclk$lane]
 }

@@ -162,3 +162,20 @@ These are the flow's figures, with ``scan_en`` free and both corners in one sess
 -5.4 to +8.0 ps with two flavor swaps, every lane is at least 6.0 ps inside its window at SS and FF, and hold at FF
 stays at +0.3 ps. The slew misses stay: a flavor swap fixed 1 of 68, because most need a larger driver or a buffer,
 which the routed layout no longer takes without a full detailed route.
+
+First sign-off, and the open nets
+---------------------------------
+
+The first pass of ``make signoff`` went on to its sign-off run, which found every slack item and the slew item
+passing, with nothing left under their pending rows, but failed ``parasitics``::
+
+    FAIL  parasitics   0 of 3 items passed, 246 s
+            fail SS: 41 of 59910 loaded nets have no or partial parasitics (unrouted or open?): u_channel1/u_steer/net8074, ...
+
+Every one of the 41 is a net of a cell whose flavor the routed-layout stage swapped. The stage opened the global
+router's incremental mode, without which a swap crashes the router's callback, and then closed it, which routed
+those nets again globally and deleted their detailed wires (``net8074`` has wires in ``5_2_route.odb`` and none in
+``6_final.odb``). The trials on run 9 had not checked the wires. That sign-off run was stopped. The stage now
+leaves the mode open and stops with an error if any routed net loses its wires (commit d3dbcc7), the slack and slew
+rows left ``signoff/pending``, and ``make signoff`` ran again on the same build folder, which made the stages again
+from the routed-layout repair on.

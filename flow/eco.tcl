@@ -78,11 +78,7 @@ proc worst_slack { inst delay } {
   return $worst
 }
 
-# Open the global router's incremental mode, and never close it
-# Every swapMaster reports its cell's nets to the global router, which crashes unless its
-# incremental mode is open (signal 11 in GlobalRouter::addDirtyNet). Closing it routes those
-# nets again and deletes their detailed wires, which left 41 nets open in run 10.
-global_route -start_incremental
+# Record the routed nets
 set wired {}
 foreach net [$block getNets] {
   if { [$net getWire] != "NULL" } {
@@ -96,25 +92,9 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair setup by flavor
-# The wdclk clocks are deleted while repair runs, because with both corners loaded their
-# latency mixes the corners and shows false misses at the lane outputs.
-foreach lane {0 1 2 3} {
-  delete_generated_clock [get_clocks wdclk$lane]
-}
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-  -skip_buffer_removal -skip_last_gasp -verbose
-
-# Repair hold by flavor
-# Each cell on a failing hold path moves to a slower flavor (SL to L to R) while the setup
-# slack through it stays above the margin.
-set hold_swaps 0
-for { set pass 0 } { $pass < 4 } { incr pass } {
-  set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 2000 -endpoint_path_count 1]
-  puts "ECO hold pass $pass: [llength $paths] endpoints under $hold_margin ps"
-
-  # Read every path's cells before the first swap, which frees the paths
-  set path_cells {}
+# Return the cells that drive the pins of timing paths, read before any swap frees the paths
+proc path_cells { paths } {
+  set cells {}
   foreach path $paths {
     set names {}
     foreach point [get_property $path points] {
@@ -124,11 +104,62 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
         lappend names [get_full_name $cell]
       }
     }
-    lappend path_cells $names
+    lappend cells $names
   }
+  return $cells
+}
+
+# Repair setup by flavor
+# Each cell on a failing setup path moves to a faster flavor (R to L to SL) while the hold
+# slack through it stays above the margin. The wdclk clocks are deleted while repair runs,
+# because with both corners loaded their latency mixes the corners and shows false misses
+# at the lane outputs. The resizer's own flavor swap is not used: the global router follows
+# its swaps, and in run 10 the nets that it touched lost their detailed wires.
+foreach lane {0 1 2 3} {
+  delete_generated_clock [get_clocks wdclk$lane]
+}
+set setup_swaps 0
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 2000 -endpoint_path_count 1]
+  puts "ECO setup pass $pass: [llength $paths] endpoints under $setup_margin ps"
+  set swapped 0
+  foreach names [path_cells $paths] {
+    foreach name $names {
+      set inst [$block findInst $name]
+      if { $inst == "NULL" || [[$inst getMaster] isSequential] || [string match "ICG*" [[$inst getMaster] getName]] } {
+        continue
+      }
+      set flavor [next_flavor $inst -1]
+      if { $flavor == "" } {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set setup_before [worst_slack $inst max]
+      swap_flavor $inst $flavor
+      if { [worst_slack $inst min] < $hold_margin || [worst_slack $inst max] <= $setup_before } {
+        swap_cell $inst $master
+      } else {
+        incr swapped
+      }
+    }
+  }
+  incr setup_swaps $swapped
+  if { $swapped == 0 } {
+    break
+  }
+}
+puts "ECO: $setup_swaps cells moved to a faster flavor for setup"
+
+# Repair hold by flavor
+# Each cell on a failing hold path moves to a slower flavor (SL to L to R) while the setup
+# slack through it stays above the margin.
+set hold_swaps 0
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 2000 -endpoint_path_count 1]
+  puts "ECO hold pass $pass: [llength $paths] endpoints under $hold_margin ps"
 
   set swapped 0
-  foreach names $path_cells {
+  foreach names [path_cells $paths] {
     foreach name $names {
       set inst [$block findInst $name]
       if { $inst == "NULL" || [[$inst getMaster] isSequential] || [string match "ICG*" [[$inst getMaster] getName]] } {

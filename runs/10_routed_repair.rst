@@ -179,3 +179,17 @@ those nets again globally and deleted their detailed wires (``net8074`` has wire
 leaves the mode open and stops with an error if any routed net loses its wires (commit d3dbcc7), the slack and slew
 rows left ``signoff/pending``, and ``make signoff`` ran again on the same build folder, which made the stages again
 from the routed-layout repair on.
+
+The second pass stopped in the routed-layout stage on its own new check::
+
+    ECO: u_channel1/u_steer/net8074 lost its wires
+    ECO: u_channel1/u_steer/net8073 lost its wires
+    ECO: net8394 lost its wires
+    ECO: net11122 lost its wires
+    [ERROR FLW-0984] ECO left 4 of 59910 routed nets without wires.
+
+With the incremental mode left open, the nets of the two cells that ``repair_timing``'s flavor swap changed still
+lost their wires, because the global router follows that command's swaps itself. The stage now swaps flavors for
+setup with its own loop, as it does for hold and slew (a cell on a failing path moves one flavor faster while the
+hold slack through it stays above the margin), and opens no incremental mode, since a plain change of master
+crashes nothing once the resizer has not started the router's tracking.

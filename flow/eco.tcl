@@ -9,11 +9,13 @@ set hold_margin 2.0
 set ::clock_tree_built 1
 source $::env(TIMING_SDC)
 
-# Extract the routed wires for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extract the routed wires in a session of their own
+# extract_parasitics drops the router's patch wires from the database that it runs on, and
+# this one goes on to GDS. In run 10 that left 14,578 M2 minimum-area and 12,193 V1
+# enclosure markers at sign-off.
 set spef $::env(RESULTS_DIR)/5_3_eco_routed.spef
-write_spef $spef
+exec env DATABASE=$::env(RESULTS_DIR)/5_2_route.odb SPEF=$spef openroad -exit -no_init \
+  -threads [expr { [info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4 }] [file join [file dirname [info script]] eco_extract.tcl] >@ stdout 2>@ stderr
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }

@@ -193,3 +193,20 @@ lost their wires, because the global router follows that command's swaps itself.
 setup with its own loop, as it does for hold and slew (a cell on a failing path moves one flavor faster while the
 hold slack through it stays above the margin), and opens no incremental mode, since a plain change of master
 crashes nothing once the resizer has not started the router's tracking.
+
+The third pass finished the flow and went on to sign-off, which passed ``slack`` (36 of 36 items: setup and hold
+in both modes at SS, TT and FF, the lane outputs among them), ``parasitics``, ``ir``, ``bench``, ``coverage``,
+``gatesim`` and ``equiv``, but found the routing spoiled::
+
+    FAIL  routing      5 of 20 items passed
+            fail rules/Min_Area/M2: 14578 ...
+            note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+    FAIL  drc          2 of 8 items passed
+            fail rule/V1.M2.EN.2: 12193 of 'enclosure of V1 by M2 on one side : 5nm' ...
+
+The routed-layout stage had extracted the database that goes on to GDS, and extraction drops the router's patch
+wires. That sign-off run was stopped too. The stage now extracts a copy of the routed database in an OpenROAD
+session of its own (``flow/eco_extract.tcl``) and reads its SPEF (commit e072f74), and ``make signoff`` ran a fourth
+time on the same build folder from the routed-layout stage on. The same stopped run also showed slew on 64 pins at
+SS and TT and 67 at FF over 0.32 ns (worst 0.356 ns at FF, ``u_channel1/u_steer/_5827_/A``), and 11 shapes of the
+database missing from the GDS on M2 at scan flops; both are judged again below on the fourth pass.

@@ -11,10 +11,13 @@ SRAMs, and streams each released line to the PHY over four lanes with forwarded 
 behaviour are in *Shiraz-WDB interface*, and the floorplan and budgets are derived in *Shiraz-WDB specification*.
 Your scheduler and clients must follow *Shiraz-WDB interface*, section *Rules for clients and the scheduler*.
 
-Coordinates in this guide are in µm from the southwest corner of the bounding box. Layout figures come from run 9,
-the routed layout of commit d549228, and sign-off figures from sign-off run 2, which judged that layout.
+Coordinates in this guide are in µm from the southwest corner of the bounding box. The outline, pin and supply strap
+figures come from run 10, the routed layout of ``make signoff`` at commit e072f74. Other layout figures come from
+run 9, the routed layout of commit d549228, and sign-off figures from sign-off run 2, which judged that layout.
+Run 10 has the same outline, supply straps and SRAM placement as run 9, but some of its pins sit elsewhere (section
+*Pins*).
 
-.. list-table:: Outline (run 9)
+.. list-table:: Outline (run 10)
    :header-rows: 1
    :widths: 24 76
 
@@ -83,10 +86,11 @@ Pins
 
 Every signal pin is 0.288 deep from its edge and as wide as its layer's minimum width (0.024 on M4 and M5, 0.032 on
 M6 and M7), and sits on a routing track. On an edge with two layers the pins alternate between them, starting with
-the first layer named. Within each group the pins are spread evenly in the order listed, lowest bit first. The
-positions are pin centres in run 9's database.
+the first layer named. Within each group the pins are spread evenly in the order listed, lowest bit first, apart
+from the few that a supply strap pushes aside (see the end of this section). The positions are pin centres in run
+10's database.
 
-.. list-table:: Signal pins (run 9)
+.. list-table:: Signal pins (run 10)
    :header-rows: 1
    :widths: 16 12 30 42
 
@@ -96,14 +100,14 @@ positions are pin centres in run 9's database.
      - Order
    * - North (y = 112.32)
      - M5, M7
-     - Client 0 x = 1.164 to 56.592, client 1 56.796 to 112.208, client 2 112.428 to 167.824, client 3 168.012
+     - Client 0 x = 1.164 to 56.592, client 1 56.720 to 112.208, client 2 112.428 to 167.824, client 3 168.012
        to 223.440
      - Clients 0 to 3 west to east, 306 pins each. In each: ``valid``, ``ready``, ``slot``, ``version``,
        ``sector``, ``offset``, ``resp_valid``, ``resp_stale``, then for each byte b the strobe bit b followed by
        data bits 8b to 8b+7.
    * - South of the long leg (y = 0)
      - M5
-     - Lane 3 x = 4.284 to 33.852, lane 2 40.236 to 69.804, lane 1 76.236 to 105.756, lane 0 112.188 to 141.708
+     - Lane 3 x = 4.284 to 33.660, lane 2 40.236 to 69.804, lane 1 76.236 to 105.756, lane 0 112.188 to 141.660
      - Lanes 3, 2, 1, 0 west to east, as in the table below
    * - West edge of the notch (x = 146.016)
      - M4, M6
@@ -130,7 +134,7 @@ The lanes are in the PHY's order, lane 3 at the west and lane 0 at the east besi
 pins and its ``wdclk[N]`` form one group of 65 pins that no pin of another lane interrupts, so you can route each
 lane to its PHY slice as one matched bundle.
 
-.. list-table:: Lanes at the south edge (run 9)
+.. list-table:: Lanes at the south edge (run 10)
    :header-rows: 1
    :widths: 10 18 24 48
 
@@ -159,18 +163,52 @@ The single pins of the west edge are at y = 62.316 (``scan_en``, M4), 62.864 (``
 (``core_clk``, M4), 63.888 (``hclk``, M6) and 64.428 (``hrst_n``, M4). The west edge of the long leg holds no pins,
 because the SRAM there obstructs M4. The notch pins face the scheduler.
 
-Run 9 placed every pin on the track nearest its even spacing. From commit f77ad15 on, a pin whose track a supply
-strap of its layer blocks near the edge moves to the nearest free track, at most 12 tracks away. On this floorplan
-that moves 26 of the 271 fill pins, among them those of run 9's shorts, and the rule applies on every edge. That
-change has not been through a routed run, so take the final positions from the abstract of the next routed layout.
-The edges, layers and order stay as above.
+Run 10 placed the pins after the power grid, and a pin whose track a supply strap of its layer blocks near the edge
+moved to the nearest free track, at most 12 tracks away. Run 9 had no such rule and put every pin on the track
+nearest its even spacing. As a result, 175 of the 1,905 signal pins lie elsewhere in run 10, none more than 0.704
+from its run 9 position.
+
+.. list-table:: Pins that moved from run 9 to run 10
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Edge
+     - Pins on the edge
+     - Moved
+     - Largest move
+   * - North
+     - 1,224
+     - 122
+     - 0.704
+   * - South of the long leg
+     - 260
+     - 15
+     - 0.192
+   * - West edge of the notch
+     - 41
+     - 4
+     - 0.320
+   * - North edge of the notch
+     - 271
+     - 26
+     - 0.640
+   * - West
+     - 109
+     - 8
+     - 0.384
+
+The 26 fill pins include those of run 9's shorts, and no pin of run 10 lies on the track of a strap of its layer
+that reaches its edge. On the south edge, the notch's west edge and the west edge the pins keep the order listed. On
+the north edge and the notch's north edge a moved pin can pass a neighbour, mostly on M7, so 48 and 7 adjacent pairs
+there lie swapped, and no pin is more than three places from its listed position. Each group still keeps to its own
+span, and the edges and layers stay as above.
 
 Power
 =====
 
 The block's supply pins are its M7 straps, which run north to south. Your M8 crosses them and lands on them.
 
-.. list-table:: M7 supply straps (run 9)
+.. list-table:: M7 supply straps (run 10)
    :header-rows: 1
    :widths: 24 76
 

@@ -50,36 +50,25 @@ obstructs M1 to M7 over the L only.
 Sign-off status
 ---------------
 
-The block is **not signed off**. Sign-off run 2 gave SIGNOFF FAIL on run 9, and the items below remain open. The
-third column says where each one reaches your side.
+The block is **not signed off**. Sign-off run 3 gave SIGNOFF FAIL on run 10, the layout of release 1.0, and the
+items below remain open. Setup and hold pass in both modes at SS, TT and FF (worst +6.3 and +0.3 ps), the lanes
+and the clock tree meet their targets, and DRC and LVS pass beyond the rules that stock blocks break. The third
+column says where each open item reaches your side.
 
-.. list-table:: Open items of sign-off run 2 (run 9)
+.. list-table:: Open items of sign-off run 3 (run 10)
    :header-rows: 1
    :widths: 26 34 40
 
    * - Item
      - Figure
      - Effect at the top
-   * - ``core_clk`` setup at SS
-     - -37.2 ps on 157 endpoints
-     - Inside the block, from a client FIFO head into the steering. The block does not yet close 1.2 GHz at SS.
-   * - Lane window at SS
-     - Lanes 0 and 1 outside on the hold side by 9.0 and 12.1 ps
-     - Your PHY margin on those lanes is smaller than the window assumes (section *Clocks*)
-   * - Hold at FF, both modes
-     - -2.1 ps on 21 ``fill_data`` inputs
-     - Until the block fixes it, your ``fill_data`` paths need 2.1 ps more than the minimum input delay of 0
-       that the budget assumes
    * - Slew
-     - 73 pins over 0.32 ns at SS, 83 at TT and 125 at FF, worst 0.411 ns at FF
-     - Inside the block
-   * - Clock slew at TT
-     - 76.9 ps (60 allowed) at the lane 1 launch flops
-     - Inside the block, on the lane clock that also drives ``wdclk[1]``
-   * - Routing, DRC and LVS
-     - 20 router markers, 6 M7 bends and 2 supply shorts
-     - All at ``fill_data`` pins on the notch's north edge whose track is that of an M7 strap. Run 9's GDS is not
-       clean there, and those pins move in the next routed layout (section *Pins*).
+     - 64 pins over 0.32 ns at SS and TT, 67 at FF, worst 0.356 ns at FF
+     - Inside the block, in the west steering unit
+   * - Routing rules on M7
+     - 11 metal-spacing markers at 8 ``fill_data`` pins
+     - At the notch's north edge (y = 50.49), between the pins' wires and the ends of M7 supply straps at
+       y = 50.85. Your router sees no change in the pins, but the block's GDS breaks the M7 spacing rule there.
 
 Pins
 ====
@@ -328,7 +317,7 @@ deliver the edge at the block's pin that much earlier than at the registers of y
 The Liberty views start the clocks at the block's pins and carry this delay in their arcs, so timing the top with
 them needs no latency of your own.
 
-.. list-table:: Clock arrivals inside the block (run 9, the project's clock report, extracted parasitics)
+.. list-table:: Clock arrivals inside the block (run 10, the project's clock report, extracted parasitics)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -337,40 +326,40 @@ them needs no latency of your own.
      - FF
      - Target
    * - ``core_clk`` mean arrival at the 5,622 port registers
-     - 221.3 ps
-     - 153.3 ps
+     - 218.1 ps
+     - 150.5 ps
      -
    * - ``core_clk`` port registers around that mean
-     - within 27.0 ps
-     - within 27.9 ps
+     - within 29.5 ps
+     - within 24.7 ps
      - 30 ps
    * - ``core_clk`` insertion, latest arrival
-     - 269.0 ps
-     - 196.4 ps
+     - 270.3 ps
+     - 191.6 ps
      - 350 ps
    * - ``core_clk`` earliest arrival
-     - 168.7 ps
-     - 111.6 ps
+     - 177.9 ps
+     - 118.3 ps
      -
    * - ``core_clk`` skew over 10,779 sinks, SRAM clock pins included
-     - 65.9 ps
-     - 61.6 ps
+     - 55.1 ps
+     - 47.1 ps
      - 80 ps
    * - ``hclk`` mean arrival at the 51 port registers
-     - 65.5 ps
-     - 42.1 ps
+     - 68.8 ps
+     - 45.0 ps
      -
    * - ``hclk`` port registers around that mean
-     - within 1.7 ps
-     - within 1.8 ps
+     - within 4.0 ps
+     - within 4.3 ps
      - 30 ps
    * - ``hclk`` insertion, latest arrival
-     - 76.2 ps
-     - 50.5 ps
+     - 77.8 ps
+     - 52.1 ps
      -
 
-The ``core_clk`` tree meets its three targets at SS and FF on run 9. Sign-off run 2 also passed port skew in
-every corner.
+The ``core_clk`` tree meets its three targets at SS and FF on run 10, with 0.5 ps to spare on the port registers
+at SS. Sign-off run 3 also passed port skew and clock-pin slew in every corner.
 
 Forwarded lane clocks
 ---------------------
@@ -387,38 +376,54 @@ Route each lane's 65 nets to the PHY as one matched group. With the data inside 
 leaves 266.7 ps and its 90 ps hold leaves 286.7 ps for duty-cycle error and your wiring (*Shiraz-WDB specification*,
 section *Lane skew*). Where a lane lies outside the window, your margin shrinks by the same amount.
 
-.. list-table:: Data against ``wdclk`` at the pins, margin to the ±40 ps window after 8 ps uncertainty (run 9)
+.. list-table:: Data against ``wdclk`` at the pins, margin to the ±40 ps window after 8 ps uncertainty (run 10)
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 12 15 15 15 15 14 14
 
    * - Lane
      - Setup, SS
      - Hold, SS
      - Setup, FF
      - Hold, FF
+     - OCV, SS
+     - OCV, FF
    * - 0
-     - 3.1 ps
-     - **-9.0 ps**
-     - 0.4 ps
-     - 19.1 ps
+     - 6.3 ps
+     - 6.0 ps
+     - 11.3 ps
+     - 26.8 ps
+     - 25.2 ps
+     - 13.2 ps
    * - 1
-     - 11.8 ps
-     - **-12.1 ps**
-     - 2.7 ps
-     - 16.2 ps
+     - 6.7 ps
+     - 7.0 ps
+     - 10.9 ps
+     - 27.5 ps
+     - 24.9 ps
+     - 12.9 ps
    * - 2
-     - 8.5 ps
-     - 8.5 ps
-     - 11.8 ps
+     - 11.0 ps
+     - 7.7 ps
+     - 19.6 ps
      - 20.2 ps
-   * - 3
+     - 24.1 ps
      - 13.1 ps
-     - 5.9 ps
-     - 15.9 ps
-     - 17.1 ps
+   * - 3
+     - 12.6 ps
+     - 9.4 ps
+     - 19.4 ps
+     - 22.4 ps
+     - 23.9 ps
+     - 12.9 ps
 
-Lanes 0 and 1 miss the window at SS, which is not signed off. Their ``wdclk`` stages were chosen at the clock tree
-with placement parasitics, and routing moved the balance.
+Every lane is at least 6.0 ps inside its window at SS and FF (``scripts/lane_skew.tcl`` on run 10, sign-off run 3's
+timing of the same layout passed every lane output). Data and ``wdclk`` share the path from ``core_clk`` to the
+lane's clock gate output. After it, the gate drives four BUFx4f, one under each quarter of the lane's flops, and the
+``wdclk`` inverter hangs on the buffer nearest the gate. The OCV columns give the part of the 80 ps window that the
+5% derate takes on the paths after the gate, which are not shared: about 24 ps at SS and 13 ps at FF. At the PHY,
+which samples at the ``wdclk`` rising edge half a period (416.7 ps) after the launch, the measured skew (data at most
+25.7 ps late and 26.0 ps early, both on lane 0 at SS) leaves at least 281.0 ps to its 110 ps setup and 300.7 ps to
+its 90 ps hold for your wiring and the clock's duty-cycle error.
 
 Resets
 ======
@@ -557,8 +562,7 @@ Hold ``scan_en`` low in functional mode. For shift, hold ``scan_en`` high for th
 ``wdclk`` stays high. The shift constraints give every input and output 3,000 ps outside, 30% of the 10 ns period,
 counted from the mean arrival of its clock at the port registers, and bound the crossing from ``hclk`` to
 ``core_clk`` to 833 ps. In functional mode, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` take 250 ps outside on
-``core_clk``, and ``scan_in[8]`` and ``scan_out[8]`` take 600 ps on ``hclk``. Hold in shift at FF misses by 2.1 ps
-on the 21 ``fill_data`` inputs listed in section *Sign-off status*.
+``core_clk``, and ``scan_in[8]`` and ``scan_out[8]`` take 600 ps on ``hclk``. Hold in shift passes at every corner in sign-off run 3.
 
 Shift corrupts the slot tables and the SRAM contents, and the ``hclk`` chain runs through CONTROL and the ``hclk``
 copy of the counters, so you must apply both resets after shift.

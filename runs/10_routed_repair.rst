@@ -210,3 +210,47 @@ session of its own (``flow/eco_extract.tcl``) and reads its SPEF (commit e072f74
 time on the same build folder from the routed-layout stage on. The same stopped run also showed slew on 64 pins at
 SS and TT and 67 at FF over 0.32 ns (worst 0.356 ns at FF, ``u_channel1/u_steer/_5827_/A``), and 11 shapes of the
 database missing from the GDS on M2 at scan flops; both are judged again below on the fourth pass.
+
+Fourth pass
+-----------
+
+The fourth pass made the routed-layout stage again with the extraction in its own session, kept all 59,910 routed
+nets' wires, changed 44 cells' flavors (31 for setup, 1 for slew, 12 for the lanes), and finished the flow at 22:05
+UTC. Sign-off run 3 judged it (``runs/signoff_run_3.rst``), and the project's own checks passed on the same layout::
+
+    RESET XCHECK PASS: 31 control output fields known in all 218 samples up to 79.371 ns
+    SCAN FLUSH PASS: 9 chains shifted intact over 1360 cycles, lanes and wdclk held
+    clock_report SS core_clk: insertion 270.3 ps late, 177.9 ps early, skew 55.1 ps over 10779 sinks; 5622 port registers within 29.5 ps of their mean 218.1 ps
+    clock_report FF core_clk: insertion 191.6 ps late, 118.3 ps early, skew 47.1 ps over 10779 sinks; 5622 port registers within 24.7 ps of their mean 150.5 ps
+    LANE SKEW PASS: 6_final.odb, every lane within +-40 ps at SS and FF
+    UTILIZATION PASS: 6_final.odb, 54.0% of the L, SLVT 26.6% of cells
+    OWN CHECKS PASS: reset-xcheck scan-flush clock-report lane-skew utilization
+
+.. list-table:: Misses by class, sign-off run 2 (run 9) and sign-off run 3 (run 10)
+   :header-rows: 1
+
+   * - Class
+     - Run 9
+     - Run 10
+   * - Routing, DRC and LVS at the fill pins
+     - 20 router markers (16 shorts), 2 LVS shorts, 6 M7 bends
+     - 11 M7 spacing markers; no short, DRC and LVS pass
+   * - Setup at SS
+     - -37.2 ps on 157 endpoints
+     - met, worst +6.3 ps
+   * - Hold
+     - -2.1 ps at FF on 21 ``fill_data`` inputs; 4,175 hold buffers after the tree
+     - met, worst +0.3 ps; 2,578 after the tree and 415 after global route
+   * - Lanes (window margin, own check)
+     - lanes 0 and 1 outside at SS (-9.0, -12.1 ps)
+     - every lane at least 6.0 ps inside at SS and FF
+   * - Lane clock-pin slew at TT
+     - 76.9 ps (60 allowed)
+     - met
+   * - Slew
+     - 73 to 125 pins, worst 0.411 ns
+     - 64 to 67 pins, worst 0.356 ns
+
+The slew and the 11 markers stay open. Both need a change that the routed layout does not take without a new
+detailed route: for slew, repair on wires closer to the routed ones before detailed routing, and for the markers,
+pins held off the M7 straps by the wide-metal spacing in the floorplan.

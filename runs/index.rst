@@ -111,3 +111,14 @@ standard cells, taps and SRAMs, and utilization is that area over the L's own co
      - 20 router markers, 2 LVS shorts, 6 DRC markers, all at fill pins under supply straps
      - 10,504 placed (51.1%), 54.0% of the L routed
      - ``09_frozen_rtl_route.rst``, ``signoff_run_2.rst``
+   * - 10
+     - e072f74 (lane clock buffers, setup margin through global route, repair after global routing, flavor-only
+       repair on the routed layout), RTL of eff4f8e
+     - GDS, with ``make signoff``
+     - +6.3 at sign-off (both modes, all corners)
+     - 0 at sign-off
+     - +0.3 at sign-off; lanes at least 6.0 inside their window
+     - 0 (26.2% usage)
+     - 11 router markers (M7 spacing at 8 fill pins); DRC and LVS pass beyond stock rules
+     - 54.0% of the L routed, SLVT 26.6%
+     - ``10_routed_repair.rst``, ``signoff_run_3.rst``

@@ -594,7 +594,7 @@ netlist with its SPEF and SDC), and fails if any view does not load or lacks a p
      - Timing models of the functional mode at each corner, with the clocks starting at the block's pins. Each
        ``wdclk[N]`` is an output of ``core_clk``, so define the lane clocks on the instance's ``wdclk`` pins. The
        arcs do not include the block's 5% on-chip variation. The header of each file lists the arcs that rest on
-       the typical-only SRAM views (none in run 9).
+       the typical-only SRAM views (none in run 10).
    * - ``shiraz_wdb_1_0.v``
      - Verilog of the routed block, with the scan chains stitched
    * - ``shiraz_wdb_1_0.spef``
@@ -609,20 +609,20 @@ netlist with its SPEF and SDC), and fails if any view does not load or lacks a p
    * - ``shiraz_wdb_1_0_model_check.txt``
      - The SS model's port timing against the routed block, as in the table below
 
-The model's ``area`` attribute is the sum of the cell areas (10,913 µm² in run 9), not the L. Take the block's
+The model's ``area`` attribute is the sum of the cell areas (10,913 µm² in run 9's model), not the L. Take the block's
 area from the abstract.
 
 Timing model accuracy
 ---------------------
 
-The table compares the SS model with the same arcs timed on the routed netlist with its SPEF at SS (run 9,
-commit d549228, views written by ``flow/handoff.tcl`` and compared by ``flow/handoff_check.tcl``). Both sides have
-no input driver, 5 fF on each output and the clocks starting at the pins. Setup and hold are taken with the input
-at 0 ps from its clock edge. Clock to output is the late arrival, and ``wdclk`` is taken on its falling edge. A
-negative difference means that the model is optimistic. The differences are close to the 5% on-chip variation
-that the routed timing includes and the model leaves out. Your derates apply to the model's clock-to-output arcs
-but not to its setup and hold, so add that margin at the top. The worst difference is -27.5 ps, on the
-``fill_ready`` clock to output.
+The table compares the SS model with the same arcs timed on the routed netlist with its SPEF at SS (run 10, the
+release layout; views written by ``flow/handoff.tcl`` and compared by ``flow/handoff_check.tcl`` in ``make
+handoff``). Both sides have no input driver, 5 fF on each output and the clocks starting at the pins. Setup and hold
+are taken with the input at 0 ps from its clock edge. Clock to output is the late arrival, and ``wdclk`` is taken on
+its falling edge. A negative difference means that the model is optimistic. The differences are close to the 5%
+on-chip variation that the routed timing includes and the model leaves out. Your derates apply to the model's
+clock-to-output arcs but not to its setup and hold, so add that margin at the top. The worst difference is
+-26.9 ps, on the ``fill_ready`` clock to output.
 
 .. list-table::
    :header-rows: 1
@@ -637,87 +637,87 @@ but not to its setup and hold, so add that margin at the top. The worst differen
    * - ``client0_data[0]``
      - client
      - setup / hold
-     - -52.1 / 131.6
-     - -35.8 / 146.0
-     - -16.3 / -14.4
+     - 53.7 / 43.2
+     - 75.0 / 60.9
+     - -21.3 / -17.7
    * - ``client0_valid``
      - client
      - setup / hold
-     - 138.9 / 113.9
-     - 165.5 / 128.9
-     - -26.6 / -15.0
+     - 112.0 / 111.5
+     - 136.7 / 127.4
+     - -24.6 / -15.9
    * - ``client3_strb[31]``
      - client
      - setup / hold
-     - 69.2 / 149.4
-     - 93.2 / 164.8
-     - -24.0 / -15.4
+     - 66.0 / 116.1
+     - 89.5 / 132.5
+     - -23.4 / -16.5
    * - ``client0_ready``
      - client
      - clock to output
-     - 490.7
-     - 515.7
-     - -25.0
+     - 505.0
+     - 530.7
+     - -25.6
    * - ``ahb_hwdata[0]``
      - AHB
      - setup / hold
-     - 66.7 / 4.1
-     - 74.6 / 9.3
-     - -7.9 / -5.2
+     - 64.3 / 7.1
+     - 72.4 / 12.6
+     - -8.0 / -5.5
    * - ``ahb_haddr[2]``
      - AHB
      - setup / hold
-     - 214.3 / 2.2
-     - 229.2 / 8.2
-     - -15.0 / -6.0
+     - 210.3 / 5.0
+     - 225.4 / 11.0
+     - -15.1 / -6.0
    * - ``ahb_hrdata[0]``
      - AHB
      - clock to output
-     - 178.3
-     - 188.4
+     - 182.3
+     - 192.4
      - -10.1
    * - ``fill_data[0]``
      - fill
      - setup / hold
-     - -79.0 / 130.8
-     - -63.9 / 145.2
-     - -15.0 / -14.4
+     - -4.7 / 75.9
+     - 14.1 / 92.5
+     - -18.9 / -16.6
    * - ``fill_valid``
      - fill
      - setup / hold
-     - 126.9 / 137.1
-     - 152.7 / 152.1
-     - -25.8 / -15.0
+     - 90.4 / 133.9
+     - 114.1 / 148.1
+     - -23.7 / -14.2
    * - ``fill_ready``
      - fill
      - clock to output
-     - 538.5
-     - 566.0
-     - -27.5
+     - 531.4
+     - 558.3
+     - -26.9
    * - ``lane0_data[0]``
      - lane
      - clock to output
-     - 300.8
-     - 316.5
-     - -15.7
+     - 306.0
+     - 322.2
+     - -16.2
    * - ``lane3_data[63]``
      - lane
      - clock to output
-     - 303.2
-     - 318.6
-     - -15.4
+     - 295.4
+     - 310.8
+     - -15.3
    * - ``wdclk[0]``
      - lane
      - clock to output (fall)
-     - 317.5
-     - 333.5
-     - -16.1
+     - 305.5
+     - 321.0
+     - -15.5
    * - ``wdclk[3]``
      - lane
      - clock to output (fall)
-     - 306.2
-     - 321.7
-     - -15.5
+     - 295.6
+     - 310.6
+     - -15.0
 
 Estimates
 =========

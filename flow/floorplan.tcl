@@ -83,3 +83,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Lane clock gates kept: $lane_gates"
+
+# Limit fanout for the flow's repairs
+# In run 10 one buffer of u_channel1's steering drove 139 pins: repair after global routing
+# estimated its slew inside 0.272 ns (the limit less 15%), and sign-off read 0.340 ns (SS) and
+# 0.356 ns (FF) on the routed wires, the only slew misses of sign-off run 3. No other routed
+# net over 64 pins (101 at most) missed. The limit is set in the flow's session only and
+# reaches the later stages through the constraints that the floorplan stage writes; the
+# project's constraints, which sign-off reads, set no fanout limit.
+set_max_fanout 64 [current_design]
+puts "Fanout limit for repair: 64"

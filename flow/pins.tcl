@@ -18,7 +18,6 @@ proc strap_spans { layer facing edge } {
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr { round(2.3 * $dbu) }]
   set edge [expr { round($edge * $dbu) }]
-  set spacing [$layer getSpacing]
   set spans {}
   foreach net [$block getNets] {
     if { [$net getSigType] != "POWER" && [$net getSigType] != "GROUND" } {
@@ -29,6 +28,12 @@ proc strap_spans { layer facing edge } {
         if { [$shape isVia] || [$shape getTechLayer] != $layer } {
           continue
         }
+        # A strap is wide metal: keep the spacing that the layer's table gives its width
+        # over a run as long as the strap (0.072 um on M5 and M7 for 0.544 um straps,
+        # against a minimum of 0.024 and 0.032 um).
+        set dx [expr { [$shape xMax] - [$shape xMin] }]
+        set dy [expr { [$shape yMax] - [$shape yMin] }]
+        set spacing [$layer getSpacing [expr { min($dx, $dy) }] [expr { max($dx, $dy) }]]
         if { $facing == "north" || $facing == "south" } {
           set near [expr { [$shape yMin] <= $edge + $reach && [$shape yMax] >= $edge - $reach }]
           set span [list [expr { [$shape xMin] - $spacing }] [expr { [$shape xMax] + $spacing }]]

@@ -80,6 +80,18 @@ proc worst_slack { inst delay } {
   return $worst
 }
 
+# Return the worst hold slack over a cell's input or output pins
+proc pin_min_slack { inst direction } {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==$direction"] {
+    set slack [get_property $pin slack_min]
+    if { $slack != "" && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Record the routed nets
 set wired {}
 foreach net [$block getNets] {
@@ -95,6 +107,8 @@ foreach inst [$block getInsts] {
 }
 
 # Return the cells that drive the pins of timing paths, read before any swap frees the paths
+# The cells are database instances: the database escapes the brackets of a flop's name,
+# so a lookup by the timer's name finds no flop.
 proc path_cells { paths } {
   set cells {}
   foreach path $paths {
@@ -103,7 +117,7 @@ proc path_cells { paths } {
       set pin [get_property $point pin]
       set cell [get_cells -quiet -of_objects $pin]
       if { [get_property $pin direction] == "output" && $cell != "" } {
-        lappend names [get_full_name $cell]
+        lappend names [sta::sta_to_db_inst $cell]
       }
     }
     lappend cells $names
@@ -126,8 +140,7 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
   puts "ECO setup pass $pass: [llength $paths] endpoints under $setup_margin ps"
   set swapped 0
   foreach names [path_cells $paths] {
-    foreach name $names {
-      set inst [$block findInst $name]
+    foreach inst $names {
       if { $inst == "NULL" || [[$inst getMaster] isSequential] || [string match "ICG*" [[$inst getMaster] getName]] } {
         continue
       }
@@ -154,7 +167,10 @@ puts "ECO: $setup_swaps cells moved to a faster flavor for setup"
 
 # Repair hold by flavor
 # Each cell on a failing hold path moves to a slower flavor (SL to L to R) while the setup
-# slack through it stays above the margin.
+# slack through it stays above the margin. The launch flop counts too, since a flop that
+# drives the next one's D directly has no other cell on the path: in run 10 the worst hold
+# at FF (+0.3 ps, u_channel1/u_commit mask_data to data_write_data) was such a path, and
+# no cell could change. The lanes' launch flops are left to the lane balancing below.
 set hold_swaps 0
 for { set pass 0 } { $pass < 4 } { incr pass } {
   set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 2000 -endpoint_path_count 1]
@@ -162,9 +178,15 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
 
   set swapped 0
   foreach names [path_cells $paths] {
-    foreach name $names {
-      set inst [$block findInst $name]
-      if { $inst == "NULL" || [[$inst getMaster] isSequential] || [string match "ICG*" [[$inst getMaster] getName]] } {
+    set position 0
+    foreach inst $names {
+      set name [$inst getName]
+      set launch [expr { $position == 0 }]
+      incr position
+      if { $inst == "NULL" || [string match "ICG*" [[$inst getMaster] getName]] } {
+        continue
+      }
+      if { [[$inst getMaster] isSequential] && (!$launch || [string match "u_lane*" $name]) } {
         continue
       }
       set flavor [next_flavor $inst 1]
@@ -172,12 +194,23 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
         continue
       }
       set master [[$inst getMaster] getName]
-      set hold_before [worst_slack $inst min]
-      swap_flavor $inst $flavor
-      if { [worst_slack $inst max] < $setup_margin || [worst_slack $inst min] <= $hold_before } {
+      if { [[$inst getMaster] isSequential] } {
+        # A flop's own D and SI keep their hold, and its outputs gain
+        set inputs_before [pin_min_slack $inst input]
+        set outputs_before [pin_min_slack $inst output]
+        swap_flavor $inst $flavor
+        set kept [expr { [pin_min_slack $inst input] >= min($inputs_before, $hold_margin) \
+          && [pin_min_slack $inst output] > $outputs_before }]
+      } else {
+        set hold_before [worst_slack $inst min]
+        swap_flavor $inst $flavor
+        set kept [expr { [worst_slack $inst min] > $hold_before }]
+      }
+      if { [worst_slack $inst max] < $setup_margin || !$kept } {
         swap_cell $inst $master
       } else {
         incr swapped
+        puts "ECO hold: $name $master -> $flavor"
       }
     }
   }
@@ -205,7 +238,7 @@ foreach line [split $text \n] {
     if { $cell == "" } {
       continue
     }
-    set inst [$block findInst [get_full_name $cell]]
+    set inst [sta::sta_to_db_inst $cell]
     if { $inst == "NULL" } {
       continue
     }

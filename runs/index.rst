@@ -122,3 +122,14 @@ standard cells, taps and SRAMs, and utilization is that area over the L's own co
      - 11 router markers (M7 spacing at 8 fill pins); DRC and LVS pass beyond stock rules
      - 54.0% of the L routed, SLVT 26.6%
      - ``10_routed_repair.rst``, ``signoff_run_3.rst``
+   * - 12
+     - 7f5a46e (fanout limit of 64, pins off the straps by the wide-metal spacing, launch flops in the routed-layout
+       hold repair), RTL of eff4f8e; one ``make signoff`` from a clean checkout that stayed at that commit
+     - GDS, with ``make signoff``
+     - +5.5 at sign-off (both modes, all corners)
+     - 0 at sign-off
+     - +2.6 at sign-off; lanes inside their window, lane 3 by 3.5 at SS
+     - 0 (26.2% usage)
+     - 0 router markers; DRC and LVS pass beyond stock rules
+     - 54.1% of the L routed, SLVT 26.5%
+     - ``12_fanout_spacing.rst`` (with sign-off run 4)

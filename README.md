@@ -6,72 +6,74 @@ through a fill port, and each released line is streamed to the PHY over four sou
 32 bytes per cycle. The block is one flat level, `shiraz_wdb`, on an L-shaped die whose southeast notch is left to
 the scheduler.
 
-![Routed layout of run 10](doc/images/shiraz_wdb_routed_run10.png)
+![Routed layout of run 12](doc/images/shiraz_wdb_routed_run12.png)
 
-*Routed layout of run 10: client FIFOs along the north edge (green), pseudo-channel 1 in the west (orange) and
+*Routed layout of run 12: client FIFOs along the north edge (green), pseudo-channel 1 in the west (orange) and
 pseudo-channel 0 in the east (blue) above their lanes, fill buffer at the notch (cyan), AHB registers at the west
 edge (yellow), pins in red. The southeast notch is left for the scheduler.*
 
-## Release 1.0
+## Status
 
-Release 1.0 is declared at the commit that carries this README. It is **not signed off**: sign-off run 3 gave
-SIGNOFF FAIL on the routed layout of run 10, with 23 groups passed, two misses open (slew and 11 router markers)
-and three groups failed only on rows of `signoff/pending` that nothing fails under any more. Run 10 is the
-`make signoff` of this release: it started from an empty build folder, its checkout moved forward while it ran,
-always ahead of the stage that read a changed file, and it was started four times on the same build folder,
-because its routed-layout stage first left nets open and then dropped the router's patch wires
-(`runs/10_routed_repair.rst` says what each start did). Every stage's inputs are those of commit e072f74, and the
-release commit differs from it in documents, `signoff/pending` and `runs/signoff.csv` only. `make handoff` built
-and read back every view from that database. RTL freeze stands at commit eff4f8e.
+The block is **not signed off**. The newest layout is that of run 12: one `make signoff` from a clean checkout of
+commit 7f5a46e (a worktree that stayed at that commit) and an empty build folder, at 8 threads. Its sign-off run
+(sign-off run 4) gave
 
-Every timing target of the specification is met at sign-off in both modes and all three corners: setup (+6.3 ps
-at worst), hold (+0.3 ps), the lane windows, and port skew, and the project's own checks pass on the same layout.
-What stays open is slew on 64 to 67 pins a little over its limit, and 11 router markers at `fill_data` pins near
-the ends of M7 supply straps.
+    SIGNOFF FAIL shiraz_wdb (not signed off): 26 passed; failed: routing; open: electrical
+
+Every check passed except two. Electrical is open on its pending row: slew is over 0.32 ns on 3 pins at SS and TT
+and 4 at FF (64 to 67 in run 10). Routing passed all of its own items (0 router markers, 0 shorts, 0 opens) and
+failed only because the commit of the run still carried the pending row of run 10's M7 markers, under which
+nothing fails any more; that row is removed in this commit. Of the project's own checks on the same layout, the
+clock report misses by 0.3 ps: the port registers lie within 30.3 ps of their mean at SS, against 30 allowed. The
+other four pass. `runs/12_fanout_spacing.rst` has the run.
+
+Release 1.0, declared at commit df71af7 from run 10's layout (the inputs of commit e072f74, sign-off run 3), is
+still the standing release, and `doc/integration.rst` describes that layout. Run 12 is not released: it fixes
+run 10's router markers and most of its slew misses, but misses the port-register spread by 0.3 ps, and its
+lane 3 is only 3.5 ps inside its window. RTL freeze stands at commit eff4f8e.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Sustained throughput at the lanes | 32 bytes per cycle | 32.000 | sign-off run 3 (`bench`) |
-| Release request to first lane data | at most 7 cycles | 7 on every release | sign-off run 3 (`bench`) |
-| core_clk setup at SS, 5% OCV, routed | no negative slack | met (`slack` 36 of 36) | sign-off run 3 |
-| Hold at SS and FF, routed, both modes | no negative slack | met | sign-off run 3 |
-| Lane data against its `wdclk` | within ±40 ps at SS and FF, 5 ps inside | every lane inside at SS and FF; least margin 6.0 ps (lane 0, hold side, SS) | `lane_skew`, run 10 |
-| core_clk insertion delay | at most 350 ps | 270.3 ps at SS, 191.6 ps at FF | `clock_report`, run 10 |
-| core_clk skew, SRAM clock pins included | at most 80 ps | 55.1 ps at SS, 47.1 ps at FF | `clock_report`, run 10 |
-| Port registers around their mean | within 30 ps | 29.5 ps at SS, 24.7 ps at FF | `clock_report`, run 10 |
-| Clock-pin slew at TT | at most 60 ps | met (76.9 ps on lane 1 in sign-off run 2) | sign-off run 3 |
-| Slew | at most 0.32 ns | 64 pins over at SS and TT, 67 at FF, worst 0.356 ns at FF | sign-off run 3 |
-| Routing, DRC and LVS | no marker, short or missing shape | 11 router markers, M7 spacing at 8 `fill_data` pins; DRC and LVS pass beyond the rules that stock blocks break | run 10, sign-off run 3 |
-| Outline | 224.64 × 112.32 µm box, held at RTL freeze | 25,231.6 µm² | sign-off run 3 |
-| Utilization over the L's core | 48% at the start | 54.0% routed | run 10 |
-| SLVT share | at most 35% of cells | 26.6% | `utilization`, run 10 |
-| Static IR drop, per rail | at most 2% | 1.72% on VDD, 1.44% on VSS (estimate: SRAM models) | sign-off run 3 |
-| Power in the sustained workload | (no limit) | 89.5 mW at TT (estimate: SRAM models) | sign-off run 3 |
-| Cells | about 50,000 (estimate) | 54,290 synthesized, 58,508 logic cells routed | run 10 |
+| Sustained throughput at the lanes | 32 bytes per cycle | 32.000 | sign-off run 4 (`bench`) |
+| Release request to first lane data | at most 7 cycles | 7 on every release | sign-off run 4 (`bench`) |
+| core_clk setup at SS, 5% OCV, routed | no negative slack | met, worst +5.5 ps (`slack` 36 of 36) | sign-off run 4 |
+| Hold at SS and FF, routed, both modes | no negative slack | met, worst +2.6 ps at FF | sign-off run 4 |
+| Lane data against its `wdclk` | within ±40 ps at SS and FF, 5 ps inside | every lane inside at SS and FF; lane 3 only 3.5 ps inside (hold side, SS), the others at least 6.0 ps | `lane_skew`, run 12 |
+| core_clk insertion delay | at most 350 ps | 273.1 ps at SS, 196.1 ps at FF | `clock_report`, run 12 |
+| core_clk skew, SRAM clock pins included | at most 80 ps | 49.3 ps at SS, 44.5 ps at FF | `clock_report`, run 12 |
+| Port registers around their mean | within 30 ps | **30.3 ps at SS (miss)**, 27.3 ps at FF | `clock_report`, run 12 |
+| Clock-pin slew at TT | at most 60 ps | 27.0 ps | sign-off run 4 |
+| Slew | at most 0.32 ns | **3 pins over at SS and TT, 4 at FF, worst 0.336 ns at FF (open)** | sign-off run 4 |
+| Routing, DRC and LVS | no marker, short or missing shape | 0 router markers, 0 shorts; DRC and LVS pass beyond the rules that stock blocks break | run 12, sign-off run 4 |
+| Outline | 224.64 × 112.32 µm box, held at RTL freeze | 25,231.6 µm² | sign-off run 4 |
+| Utilization over the L's core | 48% at the start | 54.1% routed | `utilization`, run 12 |
+| SLVT share | at most 35% of cells | 26.5% | `utilization`, run 12 |
+| Static IR drop, per rail | at most 2% | 1.72% on VDD, 1.45% on VSS (estimate: SRAM models) | sign-off run 4 |
+| Power in the sustained workload | (no limit) | 89.4 mW at TT (estimate: SRAM models) | sign-off run 4 |
+| Cells | about 50,000 (estimate) | 54,290 synthesized, 49,575 logic cells (buffers and ties aside) | sign-off run 4 |
 
 Timing and power figures that involve the SRAMs rest on their typical-only abstract views and are estimates. The
 IR figure feeds each supply where the top's M8 is assumed to cross the M7 straps, every 10.8 µm for each net
-(`flow/ir_sources.tcl`). Flat timing across a hierarchy does not apply, because the block is one flat level. The
-lane table, the integration notes and the hand-off views are in `doc/integration.rst` and `build/handoff`.
-CI (`.ci/run`) was rehearsed on a clean clone of commit cd7e151 with an empty `HOME` and passed in 35 minutes.
+(`flow/ir_sources.tcl`). Flat timing across a hierarchy does not apply, because the block is one flat level. CI
+(`.ci/run`) was rehearsed on a clean clone of commit 7f5a46e with an empty `HOME` and passed in 37 minutes.
 
 ## Open items
 
-Each row is a line of `signoff/pending`, with its figure in sign-off run 3 and its cause.
+Each row of `signoff/pending`, and each miss of the project's own checks, with its figure in run 12 and its cause.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Slew, both modes | 64 pins over 0.32 ns at SS and TT, 67 at FF; worst 0.340 ns at SS and 0.356 ns at FF at `u_channel1/u_steer/_5827_/A` | Repair after global routing saw 13 slew misses on estimated wires. On the routed layout only a flavor swap is made, since a larger driver or a buffer needs a new detailed route of the whole block. |
-| Routing rules, M7 | 11 metal-spacing markers on 8 `fill_data` pins of the notch's north edge | The pins keep off the M7 straps' tracks by the layer's minimum spacing only, and the route from a pin passes the end of a strap 0.544 µm wide at y = 50.85, which needs the wide-metal spacing. |
+| Slew, both modes (pending) | 3 pins over 0.32 ns at SS and TT, 4 at FF; worst 0.3255 ns at SS and 0.3363 ns at FF at `u_channel1/u_steer/place5827/A` | The far ends of `u_channel1/u_steer/net5830`: a BUFx10 in SL drives 60 sinks over 53 µm. Repair after global routing estimated its slew inside 0.272 ns (the limit less 15%); routed slews came out 20 to 25% over that estimate in runs 10 and 12. |
+| Port registers around their mean (own check) | 30.3 ps at SS (30 allowed); sign-off's own port-skew item passes at 29.2 ps against its 41.65 ps | The latest port registers are `u_channel1/u_commit/data_write_data[*]`; the tree is not yet balanced for port registers, and run 10 had 29.5 ps. No fix has been tried. |
+| Lane window margin (closure plan) | lane 3 3.5 ps inside at SS on the hold side, 5 ps asked | The routed-layout stage balanced lane 3 for all 40 of its steps and stopped at the limit. |
 
 Other weaknesses that no check fails:
 
-- Port registers sit within 29.5 ps of their mean at SS, against 30 ps allowed.
-- Hold at FF has 0.3 ps to spare. About 1,500 of the 2,578 hold buffers placed after the tree serve only the flow's
-  10 ps margin, and the input-port and scan classes keep their cause (`runs/10_routed_repair.rst`).
+- Hold at FF has 2.6 ps to spare at sign-off; flat timing at a top can read hold inside a block a few ps worse than
+  the block alone.
+- About 1,700 of the 2,806 hold buffers placed after the tree serve only the flow's 10 ps margin, and the
+  input-port and scan classes keep their cause (`runs/12_fanout_spacing.rst`).
 - The routed-layout repair stage changes flavors only. It cannot fix a miss that needs a new size or a buffer.
-- `flow/config.mk` does not yet list `flow/eco_extract.tcl` among the inputs of the routed-layout stage, so a change
-  to that script alone does not make the stage again.
 
 ## Layout of the repository
 

@@ -61,10 +61,12 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/reset_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/supplies.tcl
 
-# Repair slews to 15% inside the Liberty limit
+# Repair slews to 25% inside the Liberty limit
 # Routing adds wire that placement estimates miss, and at the limit itself sign-off found
-# 43 pins over 0.32 ns on high-fanout nets of the first routed layout.
-export SLEW_MARGIN = 15
+# 43 pins over 0.32 ns on high-fanout nets of the first routed layout. With 15%, repair after
+# global routing passed nets whose routed slew came out 20 to 25% higher: 0.340 ns on 139
+# sinks in run 10, and 0.326 ns at the far end of a 60-sink net 53 um long in run 12.
+export SLEW_MARGIN = 25
 
 # Clock tree
 # Timing repair runs in the post-tree hook, after the constraints are read again with the

@@ -308,7 +308,8 @@ proc lane_limit { lane } {
 # Balance the data bits of each lane by flavor
 # The bit that limits the lane moves one flavor faster when setup limits and one slower when
 # hold limits, one cell at a time from the pin back to its launch flop, while the lane's
-# worst window slack grows or the limit passes to another bit.
+# worst window slack grows or the limit passes to another bit. Each lane takes at most 120 steps:
+# in run 12 lane 3 used all 40 of the earlier limit and ended 3.5 ps inside its window.
 proc balance_lane_bits { target steps } {
   foreach lane {0 1 2 3} {
     set swaps 0
@@ -343,7 +344,7 @@ proc balance_lane_bits { target steps } {
 
 lane_measure_mode 1
 choose_wdclk_flavors
-balance_lane_bits 6.0 40
+balance_lane_bits 6.0 120
 choose_wdclk_flavors
 lane_measure_mode 0
 report_lanes

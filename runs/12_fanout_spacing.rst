@@ -227,5 +227,14 @@ inside its window at SS and FF, lane 3 by 3.5 ps at SS on the hold side.
 Next
 ----
 
-The pending row at ``routing:rules`` is removed. Slew needs repair that covers a long net's routed wire before
-detailed routing, the port registers need balancing as a set in the tree, and lane 3 ran out of balancing steps.
+The pending row at ``routing:rules`` is removed. Three things remain for the next full run:
+
+* Slew needs repair that covers a long net's routed wire before detailed routing. A slew margin of 25% was taken
+  through global routing in run 13 (``13_slew_margin_grt.rst``), where repair split this net.
+* The port registers' spread is set by one flop, ``u_channel1/u_commit/data_write_data[127]``, at +30.3 ps from
+  the mean at SS; the next latest is at +23.9 ps. Its clock comes through ``clkbuf_4_1_0_core_clk``, a
+  fourth-level buffer of the tree that drives 12 buffers over 62 fF at 70 ps of slew (the buffers above it on
+  that path drive 10 to 24 fF), and then ``clkbuf_6_5_0_core_clk`` (53 ps of delay at SS). In run 10 the clock of
+  ``data_write_data[102]`` came through a buffer of the same name at 74 fF (FF). The tree's fourth level needs
+  that load split, or the port registers balanced in the post-tree hook.
+* Lane 3 ran out of balancing steps; the limit is now 120, not yet tried on a routed layout.

@@ -133,3 +133,13 @@ standard cells, taps and SRAMs, and utilization is that area over the L's own co
      - 0 router markers; DRC and LVS pass beyond stock rules
      - 54.1% of the L routed, SLVT 26.5%
      - ``12_fanout_spacing.rst`` (with sign-off run 4)
+   * - 13
+     - 841d72e (``SLEW_MARGIN`` 25, up to 120 lane balancing steps), RTL of eff4f8e
+     - global route (trial)
+     - +20.1 after repair at global route (-50.2 before)
+     - not kept
+     - not measured (386 hold buffers at global route)
+     - 0 (26.26% usage)
+     - not routed
+     - not measured
+     - ``13_slew_margin_grt.rst``

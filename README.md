@@ -50,7 +50,7 @@ lane 3 is only 3.5 ps inside its window. RTL freeze stands at commit eff4f8e.
 | SLVT share | at most 35% of cells | 26.5% | `utilization`, run 12 |
 | Static IR drop, per rail | at most 2% | 1.72% on VDD, 1.45% on VSS (estimate: SRAM models) | sign-off run 4 |
 | Power in the sustained workload | (no limit) | 89.4 mW at TT (estimate: SRAM models) | sign-off run 4 |
-| Cells | about 50,000 (estimate) | 54,290 synthesized, 49,575 logic cells (buffers and ties aside) | sign-off run 4 |
+| Cells | about 50,000 (estimate) | 54,290 synthesized; sign-off counts 49,575, buffers and ties aside | sign-off run 4 |
 
 Timing and power figures that involve the SRAMs rest on their typical-only abstract views and are estimates. The
 IR figure feeds each supply where the top's M8 is assumed to cross the M7 straps, every 10.8 µm for each net
@@ -64,7 +64,7 @@ Each row of `signoff/pending`, and each miss of the project's own checks, with i
 | Item | Figure | Cause |
 |---|---|---|
 | Slew, both modes (pending) | 3 pins over 0.32 ns at SS and TT, 4 at FF; worst 0.3255 ns at SS and 0.3363 ns at FF at `u_channel1/u_steer/place5827/A` | The far ends of `u_channel1/u_steer/net5830`: a BUFx10 in SL drives 60 sinks over 53 µm. Repair after global routing estimated its slew inside 0.272 ns (the limit less 15%); routed slews came out 20 to 25% over that estimate in runs 10 and 12. |
-| Port registers around their mean (own check) | 30.3 ps at SS (30 allowed); sign-off's own port-skew item passes at 29.2 ps against its 41.65 ps | The latest port registers are `u_channel1/u_commit/data_write_data[*]`; the tree is not yet balanced for port registers, and run 10 had 29.5 ps. No fix has been tried. |
+| Port registers around their mean (own check) | 30.3 ps at SS (30 allowed); sign-off's own port-skew item passes at 29.2 ps against its 41.65 ps | One flop, `u_channel1/u_commit/data_write_data[127]`, sets it (the next latest is at +23.9 ps). Its clock comes through `clkbuf_4_1_0_core_clk`, a fourth-level tree buffer that drives 12 buffers over 62 fF at 70 ps of slew, where the buffers above it on that path drive 10 to 24 fF; in run 10 the clock of `data_write_data[102]` came through a buffer of the same name at 74 fF (FF). No fix has been tried. |
 | Lane window margin (closure plan) | lane 3 3.5 ps inside at SS on the hold side, 5 ps asked | The routed-layout stage balanced lane 3 for all 40 of its steps and stopped at the limit. |
 
 Other weaknesses that no check fails:
@@ -74,6 +74,12 @@ Other weaknesses that no check fails:
 - About 1,700 of the 2,806 hold buffers placed after the tree serve only the flow's 10 ps margin, and the
   input-port and scan classes keep their cause (`runs/12_fanout_spacing.rst`).
 - The routed-layout repair stage changes flavors only. It cannot fix a miss that needs a new size or a buffer.
+
+Changes since run 12, not yet on a routed layout: a slew margin of 25% for the flow's repairs, and up to 120
+balancing steps for each lane in the routed-layout stage (commit 841d72e). Run 13 took them through global
+routing: repair there split the net of run 12's slew misses, setup recovered to +20.1 ps, with no overflow, and
+the placed database passed `check-floorplan` and `signoff run --early` (`runs/13_slew_margin_grt.rst`). The
+figures above are all run 12's.
 
 ## Layout of the repository
 

@@ -232,9 +232,13 @@ The pending row at ``routing:rules`` is removed. Three things remain for the nex
 * Slew needs repair that covers a long net's routed wire before detailed routing. A slew margin of 25% was taken
   through global routing in run 13 (``13_slew_margin_grt.rst``), where repair split this net.
 * The port registers' spread is set by one flop, ``u_channel1/u_commit/data_write_data[127]``, at +30.3 ps from
-  the mean at SS; the next latest is at +23.9 ps. Its clock comes through ``clkbuf_4_1_0_core_clk``, a
-  fourth-level buffer of the tree that drives 12 buffers over 62 fF at 70 ps of slew (the buffers above it on
-  that path drive 10 to 24 fF), and then ``clkbuf_6_5_0_core_clk`` (53 ps of delay at SS). In run 10 the clock of
-  ``data_write_data[102]`` came through a buffer of the same name at 74 fF (FF). The tree's fourth level needs
-  that load split, or the port registers balanced in the post-tree hook.
+  the mean at SS; the next latest is at +23.9 ps. Its clock comes through ``clkbuf_4_1_0_core_clk`` (62 fF at
+  70 ps of slew, where the buffers above it on that path drive 10 to 24 fF) and then ``clkbuf_6_5_0_core_clk``
+  (53 ps of delay at SS). That fourth-level buffer drives 12 pins over 39 um, where the other fifteen drive 4 to
+  8: four tree buffers and the eight clock gates of ``u_channel1``'s data SRAMs, which ``flow/clock_gates.tcl``
+  hangs one level above the leaf because that brings the SRAM clocks within 4 ps of the median (the gates that
+  it leaves at the leaf, such as the mask SRAMs', read 16 to 18 ps late). The choice weighs each gate's own arrival, not what the
+  gates' wires do to the registers below the net they load. In run 10 the clock of ``data_write_data[102]``
+  came through a buffer of the same name at 74 fF (FF). A fix would weigh that load in the choice, or give the
+  gates of one net a buffer of their own; neither has been tried.
 * Lane 3 ran out of balancing steps; the limit is now 120, not yet tried on a routed layout.

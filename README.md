@@ -64,7 +64,7 @@ Each row of `signoff/pending`, and each miss of the project's own checks, with i
 | Item | Figure | Cause |
 |---|---|---|
 | Slew, both modes (pending) | 3 pins over 0.32 ns at SS and TT, 4 at FF; worst 0.3255 ns at SS and 0.3363 ns at FF at `u_channel1/u_steer/place5827/A` | The far ends of `u_channel1/u_steer/net5830`: a BUFx10 in SL drives 60 sinks over 53 µm. Repair after global routing estimated its slew inside 0.272 ns (the limit less 15%); routed slews came out 20 to 25% over that estimate in runs 10 and 12. |
-| Port registers around their mean (own check) | 30.3 ps at SS (30 allowed); sign-off's own port-skew item passes at 29.2 ps against its 41.65 ps | One flop, `u_channel1/u_commit/data_write_data[127]`, sets it (the next latest is at +23.9 ps). Its clock comes through `clkbuf_4_1_0_core_clk`, a fourth-level tree buffer that drives 12 buffers over 62 fF at 70 ps of slew, where the buffers above it on that path drive 10 to 24 fF; in run 10 the clock of `data_write_data[102]` came through a buffer of the same name at 74 fF (FF). No fix has been tried. |
+| Port registers around their mean (own check) | 30.3 ps at SS (30 allowed); sign-off's own port-skew item passes at 29.2 ps against its 41.65 ps | One flop, `u_channel1/u_commit/data_write_data[127]`, sets it (the next latest is at +23.9 ps). Its clock comes through `clkbuf_4_1_0_core_clk`, which drives 12 pins over 39 µm at 70 ps of slew, where the other fourth-level buffers drive 4 to 8: `flow/clock_gates.tcl` hangs all eight clock gates of `u_channel1`'s data SRAMs on that net, one level above the leaf, which brings the SRAM clocks within 4 ps of the median. The choice weighs each gate's own arrival, not what the gates' load does to the registers below that net. No fix has been tried. |
 | Lane window margin (closure plan) | lane 3 3.5 ps inside at SS on the hold side, 5 ps asked | The routed-layout stage balanced lane 3 for all 40 of its steps and stopped at the limit. |
 
 Other weaknesses that no check fails:

@@ -17,6 +17,10 @@ run 9, the routed layout of commit d549228, and sign-off figures from sign-off r
 Run 10 has the same outline, supply straps and SRAM placement as run 9, but some of its pins sit elsewhere (section
 *Pins*).
 
+These notes describe release 1.0, the layout of run 10. A newer layout, run 12 (commit 7f5a46e), is not released:
+it keeps pins off the supply straps by the wide-metal spacing of their layer, so 207 of the 1,905 signal pins
+stand off their even spacing there (175 in run 10), and its figures are in the README and the run records.
+
 .. list-table:: Outline (run 10)
    :header-rows: 1
    :widths: 24 76

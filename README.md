@@ -55,7 +55,8 @@ lane 3 is only 3.5 ps inside its window. RTL freeze stands at commit eff4f8e.
 Timing and power figures that involve the SRAMs rest on their typical-only abstract views and are estimates. The
 IR figure feeds each supply where the top's M8 is assumed to cross the M7 straps, every 10.8 µm for each net
 (`flow/ir_sources.tcl`). Flat timing across a hierarchy does not apply, because the block is one flat level. CI
-(`.ci/run`) was rehearsed on a clean clone of commit 7f5a46e with an empty `HOME` and passed in 37 minutes.
+(`.ci/run`) was rehearsed on clean clones with an empty `HOME`: of commit 7f5a46e, passed in 37 minutes, and of
+commit b8e49ab, which carries the flow changes since run 12, passed in 23 minutes.
 
 ## Open items
 

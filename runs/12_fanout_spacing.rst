@@ -2,7 +2,8 @@ Run 12: fanout limit, wide-metal pin spacing and launch-flop hold repair
 =====================================================================
 
 This run is one ``make signoff`` from a clean checkout of commit 7f5a46e (a git worktree that stayed at that
-commit throughout) and an empty build folder, at 8 threads. It started at 23:59:47 UTC on 2026-12-20. It carries
+commit throughout) and an empty build folder, at 8 threads. It started at 23:59:47 UTC on 2026-12-20 and ended
+at 03:44:43 UTC, with the flow, sign-off, the project's own checks and the hand-off views. It carries
 three changes to the flow of run 10 and no RTL change (the RTL is that of the freeze, eff4f8e), one for each miss
 that sign-off run 3 left and one for the thinnest margin:
 
@@ -191,6 +192,14 @@ tree's skew fell (65.9, 55.1, 49.3 ps at SS). The latest port registers are ``u_
 ``data_write_data[127]`` at 248.9 ps against a mean of 219.7 ps). The flow does nothing yet to balance the port
 registers as a set, and no fix has been tried. The lane table (``runs/reports/run12_lanes.txt``) has every lane
 inside its window at SS and FF, lane 3 by 3.5 ps at SS on the hold side.
+
+``make handoff`` then wrote the views of this layout (named for release 1_0, the ``RELEASE`` of the run's commit;
+they are not released) and read each back::
+
+    handoff_check: worst difference -25.1 ps, client0_ready clock_to_output
+    HANDOFF CHECK PASS: shiraz_wdb_1_0, abstract, Liberty SS TT FF, netlist with SPEF in both modes
+
+The SS model's comparison with the routed block is in ``runs/reports/run12_model_check.txt``.
 
 .. list-table:: Misses by class, sign-off runs 2, 3 and 4
    :header-rows: 1

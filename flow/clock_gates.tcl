@@ -111,55 +111,126 @@ foreach buffer [$block getInsts] {
 }
 puts "Registers moved off trunk nets: $moved"
 
-# Hang each open clock gate on the tree net that brings its sinks nearest the median
-# The candidates are the inputs of the leaf buffer nearest the gate and of the buffer
-# above it, so that the gate's own delay takes the place of one or two tree buffers and the
-# SRAM clock pins and the lane flops arrive with the registers. Higher nets span the block,
-# and a gate's wire there slowed every register below them. Every gate tries the same
+# Hang the open clock gates on the tree, each group through a feeder buffer of its own
+# A gate takes the place of tree buffers in its sink's path: it is fed from the input net
+# of the tree buffer above the leaf buffer nearest the gate (level 0), or from the input net
+# of the buffer above that one (level 1), whichever brings its sink nearer the median
+# register arrival. Higher nets span the block, and a gate's wire there slowed every
+# register below them.
+# The gates are not hung on that net itself but on a feeder: a buffer of the same master as
+# the tree buffer that it stands in for, with its input on the same net, standing on that
+# buffer. So the tree nets carry no gate load. In run 12 the eight pseudo-channel 1 data SRAM
+# gates hung straight on one fourth-level net gave it 12 loads over 39 um and a 70 ps
+# slew, and a port register below it arrived 30.3 ps after the port registers' mean at SS.
+# Gates that stand in for the same tree buffer share one feeder. Every gate tries the same
 # level at once, because a newly connected pin reads right only after the parasitics are
-# estimated again.
+# estimated again. The final figures are read again after the choice, since a feeder that
+# serves fewer gates than when tried is faster.
+
+# Return the tree buffers above the leaf buffer nearest a gate, nearest first
+proc tree_drivers { gate } {
+  upvar leaf_buffers leaf_buffers
+  lassign [$gate getLocation] x y
+  set buffer [nearest_leaf $x $y]
+  set drivers {}
+  while { [llength $drivers] < 2 } {
+    set driver [net_driver [[$buffer findITerm A] getNet]]
+    if { $driver == "NULL" || [lsearch -exact $::env(CTS_BUF_LIST) [[$driver getMaster] getName]] < 0 } {
+      break
+    }
+    lappend drivers $driver
+    set buffer $driver
+  }
+  if { [llength $drivers] == 0 } {
+    utl::error FLW 973 "No tree buffer above the leaf buffer nearest [$gate getName]."
+  }
+  return $drivers
+}
+
+# Build the feeders for a choice of tree buffer per gate and return them
+# Each feeder stands on the tree buffer that it stands in for, so that the net above gains
+# one input pin and no wire; detailed placement moves it to the nearest free site. Its own
+# net then runs to the gates as that buffer's net did when the gates hung on it.
+proc build_feeders { choice } {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  dict for {gate driver} $choice {
+    dict lappend groups $driver $gate
+  }
+  set feeders {}
+  dict for {driver gates} $groups {
+    set site [$driver getLocation]
+    set name "clkfeed_[$driver getName]"
+    set feeder [odb::dbInst_create $block [$driver getMaster] $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$feeder findITerm A] connect [[$driver findITerm A] getNet]
+    [$feeder findITerm Y] connect $net
+    $feeder setLocation {*}$site
+    $feeder setPlacementStatus PLACED
+    foreach gate $gates {
+      [$gate findITerm CLK] connect $net
+    }
+    lappend feeders $feeder
+  }
+  return $feeders
+}
+
+# Remove feeders and their nets, leaving their gates open
+proc remove_feeders { feeders } {
+  foreach feeder $feeders {
+    set net [[$feeder findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    [$feeder findITerm A] disconnect
+    odb::dbInst_destroy $feeder
+    odb::dbNet_destroy $net
+  }
+}
+
 set candidates [dict create]
 foreach gate [$block getInsts] {
   if { ![string match "ICG*" [[$gate getMaster] getName]] || [[$gate findITerm CLK] getNet] != "NULL" } {
     continue
   }
-  lassign [$gate getLocation] x y
-  set buffer [nearest_leaf $x $y]
-  set nets {}
-  while { $buffer != "NULL" && [llength $nets] < 2 } {
-    set net [[$buffer findITerm A] getNet]
-    lappend nets $net
-    set buffer [net_driver $net]
-    if { $buffer != "NULL" && [lsearch -exact $::env(CTS_BUF_LIST) [[$buffer getMaster] getName]] < 0 } {
-      set buffer "NULL"
-    }
-  }
-  dict set candidates $gate $nets
+  dict set candidates $gate [tree_drivers $gate]
 }
 set errors [dict create]
 for { set level 0 } { $level < 2 } { incr level } {
-  dict for {gate nets} $candidates {
-    [$gate findITerm CLK] connect [lindex $nets [expr { min($level, [llength $nets] - 1) }]]
+  set choice [dict create]
+  dict for {gate drivers} $candidates {
+    dict set choice $gate [lindex $drivers [expr { min($level, [llength $drivers] - 1) }]]
   }
+  set feeders [build_feeders $choice]
   estimate_parasitics -placement
   report_wns
-  dict for {gate nets} $candidates {
+  dict for {gate drivers} $candidates {
     set arrival [get_property [get_pins [gate_sink $gate]] arrival_max_rise]
     dict lappend errors $gate [expr { $arrival == "" ? 1e6 : $arrival - $median }]
   }
-  dict for {gate nets} $candidates {
-    [$gate findITerm CLK] disconnect
-  }
+  remove_feeders $feeders
 }
-dict for {gate nets} $candidates {
+set choice [dict create]
+set levels [dict create]
+dict for {gate drivers} $candidates {
   set best 0
   set level_errors [dict get $errors $gate]
-  for { set level 1 } { $level < [llength $nets] } { incr level } {
+  for { set level 1 } { $level < [llength $drivers] } { incr level } {
     if { abs([lindex $level_errors $level]) < abs([lindex $level_errors $best]) } {
       set best $level
     }
   }
-  [$gate findITerm CLK] connect [lindex $nets $best]
-  puts [format "%s: clock from %s, %d levels above the leaf, %s %+.1f ps from the median" \
-    [$gate getName] [[lindex $nets $best] getName] $best [gate_sink $gate] [lindex $level_errors $best]]
+  dict set choice $gate [lindex $drivers $best]
+  dict set levels $gate $best
 }
+set feeders [build_feeders $choice]
+estimate_parasitics -placement
+report_wns
+dict for {gate driver} $choice {
+  set arrival [get_property [get_pins [gate_sink $gate]] arrival_max_rise]
+  puts [format "%s: clock from %s, in place of %s, level %d, %s %+.1f ps from the median (%+.1f ps when tried)" \
+    [$gate getName] [[[$gate findITerm CLK] getNet] getName] [$driver getName] [dict get $levels $gate] \
+    [gate_sink $gate] [expr { $arrival - $median }] [lindex [dict get $errors $gate] [dict get $levels $gate]]]
+}
+puts "Clock gate feeders: [llength $feeders]"

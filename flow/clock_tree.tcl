@@ -6,9 +6,11 @@
 # clock pins included. Port registers stay within 30 ps of their mean at SS and FF.
 #
 # Each SRAM wrapper gate (ICGx8DC) stands beside its SRAM's clock pin and drives only that
-# pin. Like the lane gates, it is kept off the tree builder and then hung on the input of
-# the nearest leaf buffer, or of the buffer above it, whichever brings its sink nearer the
-# median register arrival, so that the gate's own delay takes the place of tree buffers.
+# pin. Like the lane gates, it is kept off the tree builder and then fed by a buffer of its
+# own (a feeder, shared by the gates that stand in for the same tree buffer) from the input
+# net of the tree buffer above the nearest leaf buffer, or of the one above that, whichever
+# brings its sink nearer the median register arrival. So the gate's own delay takes the
+# place of tree buffers, and no tree net above registers carries a gate's load.
 #
 # Each lane gate (ICGx8DC) stands at the middle of its lane's 30 um of edge, above its
 # wdclk pin and among its 64 launch flops, with its wdclk inverter beside it. The gate

@@ -143,3 +143,14 @@ standard cells, taps and SRAMs, and utilization is that area over the L's own co
      - not routed
      - not measured
      - ``13_slew_margin_grt.rst``
+   * - 14
+     - fa38806 (clock gates fed through buffers of their own, ``SLEW_MARGIN`` 25, up to 120 lane balancing steps,
+       empty pending list), RTL of eff4f8e; one ``make signoff`` from a clean checkout that stayed at that commit
+     - GDS, with ``make signoff``; SIGNOFF PASS
+     - +6.5 at sign-off (both modes, all corners)
+     - 0 at sign-off
+     - +5.7 at sign-off; lanes at least 6.0 inside their window
+     - 0 (26.29% usage)
+     - 0 router markers; DRC and LVS pass beyond stock rules
+     - 54.2% of the L routed, SLVT 26.3%
+     - ``14_clock_gate_feeders.rst`` (with sign-off run 5)

@@ -6,81 +6,73 @@ through a fill port, and each released line is streamed to the PHY over four sou
 32 bytes per cycle. The block is one flat level, `shiraz_wdb`, on an L-shaped die whose southeast notch is left to
 the scheduler.
 
-![Routed layout of run 12](doc/images/shiraz_wdb_routed_run12.png)
+![Routed layout of run 14](doc/images/shiraz_wdb_routed_run14.png)
 
-*Routed layout of run 12: client FIFOs along the north edge (green), pseudo-channel 1 in the west (orange) and
+*Routed layout of run 14: client FIFOs along the north edge (green), pseudo-channel 1 in the west (orange) and
 pseudo-channel 0 in the east (blue) above their lanes, fill buffer at the notch (cyan), AHB registers at the west
 edge (yellow), pins in red. The southeast notch is left for the scheduler.*
 
 ## Status
 
-The block is **not signed off**. The newest layout is that of run 12: one `make signoff` from a clean checkout of
-commit 7f5a46e (a worktree that stayed at that commit) and an empty build folder, at 8 threads. Its sign-off run
-(sign-off run 4) gave
+The block is **signed off** at run 14: one `make signoff` from a clean checkout of commit fa38806 (a worktree that
+stayed at that commit) and an empty build folder, at 8 threads, from 05:18 to 09:16 UTC on 2026-12-21. Its sign-off
+run (sign-off run 5) gave
 
-    SIGNOFF FAIL shiraz_wdb (not signed off): 26 passed; failed: routing; open: electrical
+    SIGNOFF PASS shiraz_wdb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Every check passed except two. Electrical is open on its pending row: slew is over 0.32 ns on 3 pins at SS and TT
-and 4 at FF (64 to 67 in run 10). Routing passed all of its own items (0 router markers, 0 shorts, 0 opens) and
-failed only because the commit of the run still carried the pending row of run 10's M7 markers, under which
-nothing fails any more; that row is removed in this commit. Of the project's own checks on the same layout, the
-clock report misses by 0.3 ps: the port registers lie within 30.3 ps of their mean at SS, against 30 allowed. The
-other four pass. `runs/12_fanout_spacing.rst` has the run.
+in both modes (`func`, `shift`) at SS, TT and FF, with an empty pending list. The project's own checks passed on the
+same layout (`OWN CHECKS PASS: reset-xcheck scan-flush clock-report lane-skew utilization`), and so did the
+hand-off views' check (`HANDOFF CHECK PASS`, the Liberty model within 26.7 ps of the routed block). `runs/14_clock_gate_feeders.rst` has the run; the figures below are all its own.
+RTL freeze stands at commit eff4f8e.
 
-Release 1.0, declared at commit df71af7 from run 10's layout (the inputs of commit e072f74, sign-off run 3), is
-still the standing release, and `doc/integration.rst` describes that layout. Run 12 is not released: it fixes
-run 10's router markers and most of its slew misses, but misses the port-register spread by 0.3 ps, and its
-lane 3 is only 3.5 ps inside its window. RTL freeze stands at commit eff4f8e.
+Run 14 is not released. Release 1.0, declared at commit df71af7 from run 10's layout (sign-off run 3, SIGNOFF FAIL
+with two pending misses), is still the standing release, and `doc/integration.rst` describes that layout. Run 14's
+hand-off views carry the release name 1_0, which the run's commit still sets in `flow/flow.mk`; they are not
+release 1.0's views.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Sustained throughput at the lanes | 32 bytes per cycle | 32.000 | sign-off run 4 (`bench`) |
-| Release request to first lane data | at most 7 cycles | 7 on every release | sign-off run 4 (`bench`) |
-| core_clk setup at SS, 5% OCV, routed | no negative slack | met, worst +5.5 ps (`slack` 36 of 36) | sign-off run 4 |
-| Hold at SS and FF, routed, both modes | no negative slack | met, worst +2.6 ps at FF | sign-off run 4 |
-| Lane data against its `wdclk` | within ±40 ps at SS and FF, 5 ps inside | every lane inside at SS and FF; lane 3 only 3.5 ps inside (hold side, SS), the others at least 6.0 ps | `lane_skew`, run 12 |
-| core_clk insertion delay | at most 350 ps | 273.1 ps at SS, 196.1 ps at FF | `clock_report`, run 12 |
-| core_clk skew, SRAM clock pins included | at most 80 ps | 49.3 ps at SS, 44.5 ps at FF | `clock_report`, run 12 |
-| Port registers around their mean | within 30 ps | **30.3 ps at SS (miss)**, 27.3 ps at FF | `clock_report`, run 12 |
-| Clock-pin slew at TT | at most 60 ps | 27.0 ps | sign-off run 4 |
-| Slew | at most 0.32 ns | **3 pins over at SS and TT, 4 at FF, worst 0.336 ns at FF (open)** | sign-off run 4 |
-| Routing, DRC and LVS | no marker, short or missing shape | 0 router markers, 0 shorts; DRC and LVS pass beyond the rules that stock blocks break | run 12, sign-off run 4 |
-| Outline | 224.64 × 112.32 µm box, held at RTL freeze | 25,231.6 µm² | sign-off run 4 |
-| Utilization over the L's core | 48% at the start | 54.1% routed | `utilization`, run 12 |
-| SLVT share | at most 35% of cells | 26.5% | `utilization`, run 12 |
-| Static IR drop, per rail | at most 2% | 1.72% on VDD, 1.45% on VSS (estimate: SRAM models) | sign-off run 4 |
-| Power in the sustained workload | (no limit) | 89.4 mW at TT (estimate: SRAM models) | sign-off run 4 |
-| Cells | about 50,000 (estimate) | 54,290 synthesized; sign-off counts 49,575, buffers and ties aside | sign-off run 4 |
+| Sustained throughput at the lanes | 32 bytes per cycle | 32.000 | sign-off run 5 (`bench`) |
+| Release request to first lane data | at most 7 cycles | 7 on every release | sign-off run 5 (`bench`) |
+| core_clk setup at SS, 5% OCV, routed | no negative slack | met, worst +6.5 ps (lane 0 output); registers +12.5 ps (`slack` 36 of 36) | sign-off run 5 |
+| Hold at SS and FF, routed, both modes | no negative slack | met, worst +5.7 ps at FF | sign-off run 5 |
+| Lane data against its `wdclk` | within ±40 ps at SS and FF, 5 ps inside | every lane at least 6.0 ps inside at SS and FF | `lane_skew`, run 14 |
+| core_clk insertion delay | at most 350 ps | 251.9 ps at SS, 178.1 ps at FF | `clock_report`, run 14 |
+| core_clk skew, SRAM clock pins included | at most 80 ps | 31.3 ps at SS, 28.4 ps at FF | `clock_report`, run 14 |
+| Port registers around their mean | within 30 ps | 17.7 ps at SS, 13.8 ps at FF | `clock_report`, run 14 |
+| Clock-pin slew at TT | at most 60 ps | 28.1 ps | sign-off run 5 |
+| Slew | at most 0.32 ns | 0 pins over, worst 0.294 ns at SS | sign-off run 5 |
+| Routing, DRC and LVS | no marker, short or missing shape | 0 router markers, 0 shorts, 0 opens; DRC and LVS pass beyond the rules that stock blocks break | run 14, sign-off run 5 |
+| Outline | 224.64 × 112.32 µm box, held at RTL freeze | 25,231.6 µm² | sign-off run 5 |
+| Utilization over the L's core | 48% at the start | 54.2% routed | `utilization`, run 14 |
+| SLVT share | at most 35% of cells | 26.3% | `utilization`, run 14 |
+| Static IR drop, per rail | at most 2% | 1.72% on VDD, 1.45% on VSS (estimate: SRAM models) | sign-off run 5 |
+| Power in the sustained workload | (no limit) | 89.6 mW at TT (estimate: SRAM models) | sign-off run 5 |
+| Cells | about 50,000 (estimate) | 54,290 synthesized; sign-off counts 49,575, buffers and ties aside | sign-off run 5 |
 
 Timing and power figures that involve the SRAMs rest on their typical-only abstract views and are estimates. The
 IR figure feeds each supply where the top's M8 is assumed to cross the M7 straps, every 10.8 µm for each net
-(`flow/ir_sources.tcl`). Flat timing across a hierarchy does not apply, because the block is one flat level. CI
-(`.ci/run`) was rehearsed on clean clones with an empty `HOME`: of commit 7f5a46e, passed in 37 minutes, and of
-commit b8e49ab, which carries the flow changes since run 12, passed in 23 minutes.
+(`flow/ir_sources.tcl`). Sign-off's DRC deck ran on 56 of the die's 276 windows, which it draws itself; the rest
+were not checked in this run. LVS on ASAP7 traces metal and vias to the cells' pins and extracts no device, since
+the kit has no LVS deck. Flat timing across a hierarchy does not apply, because the block is one flat level. CI
+(`.ci/run`) was last rehearsed on a clean clone of commit b8e49ab with an empty `HOME`, and passed in 23 minutes;
+its steps stop at placement, which fa38806 leaves as it was.
 
 ## Open items
 
-Each row of `signoff/pending`, and each miss of the project's own checks, with its figure in run 12 and its cause.
+`signoff/pending` is empty, and every own check passes on run 14. What no check fails but is still weak:
 
-| Item | Figure | Cause |
-|---|---|---|
-| Slew, both modes (pending) | 3 pins over 0.32 ns at SS and TT, 4 at FF; worst 0.3255 ns at SS and 0.3363 ns at FF at `u_channel1/u_steer/place5827/A` | The far ends of `u_channel1/u_steer/net5830`: a BUFx10 in SL drives 60 sinks over 53 µm. Repair after global routing estimated its slew inside 0.272 ns (the limit less 15%); routed slews came out 20 to 25% over that estimate in runs 10 and 12. |
-| Port registers around their mean (own check) | 30.3 ps at SS (30 allowed); sign-off's own port-skew item passes at 29.2 ps against its 41.65 ps | One flop, `u_channel1/u_commit/data_write_data[127]`, sets it (the next latest is at +23.9 ps). Its clock comes through `clkbuf_4_1_0_core_clk`, which drives 12 pins over 39 µm at 70 ps of slew, where the other fourth-level buffers drive 4 to 8: `flow/clock_gates.tcl` hangs all eight clock gates of `u_channel1`'s data SRAMs on that net, one level above the leaf, which brings the SRAM clocks within 4 ps of the median. The choice weighs each gate's own arrival, not what the gates' load does to the registers below that net. No fix has been tried. |
-| Lane window margin (closure plan) | lane 3 3.5 ps inside at SS on the hold side, 5 ps asked | The routed-layout stage balanced lane 3 for all 40 of its steps and stopped at the limit. |
-
-Other weaknesses that no check fails:
-
-- Hold at FF has 2.6 ps to spare at sign-off; flat timing at a top can read hold inside a block a few ps worse than
-  the block alone.
-- About 1,700 of the 2,806 hold buffers placed after the tree serve only the flow's 10 ps margin, and the
-  input-port and scan classes keep their cause (`runs/12_fanout_spacing.rst`).
+- The one surviving mutant (29 of 30 caught) drives a data SRAM's `ren_in` pin high. By the reasoning in sign-off
+  run 1's record it is equivalent, since the pin is sampled only on an edge of its gated read clock, when the design
+  drives it high too; sign-off did not prove it.
+- Hold buffers after the tree: 2,660, of which 927 are needed at FF (none at SS alone), 1,172 serve only the flow's
+  10 ps margin, and 561, nearly all on input ports, serve endpoints that keep 10 ps at both corners even with every
+  hold buffer bypassed (`scripts/hold_classes.tcl` on the tree's database). Hold repair saw those endpoints under its
+  margin and the classification after the stage does not; the cause is not yet found. Run 12 had 30 such.
+- Margins are thin but positive: setup +6.5 ps at SS on a lane output, hold +5.7 ps at FF, and the lanes 6.0 ps
+  inside their windows. Flat timing at a top can read hold inside a block a few ps worse than the block alone.
 - The routed-layout repair stage changes flavors only. It cannot fix a miss that needs a new size or a buffer.
-
-Changes since run 12, not yet on a routed layout: a slew margin of 25% for the flow's repairs, and up to 120
-balancing steps for each lane in the routed-layout stage (commit 841d72e). Run 13 took them through global
-routing: repair there split the net of run 12's slew misses, setup recovered to +20.1 ps, with no overflow, and
-the placed database passed `check-floorplan` and `signoff run --early` (`runs/13_slew_margin_grt.rst`). The
-figures above are all run 12's.
+- Run 14 is not released, and the integration notes still describe release 1.0 (run 10).
 
 ## Layout of the repository
 

@@ -87,7 +87,7 @@ ir-sources: floorplan
 # LEF come from flow/handoff.tcl, the lane table from scripts/lane_skew.tcl whether or not every lane passes.
 # flow/handoff_check.tcl then reads every view back and compares the SS model with the routed block.
 HANDOFF_DIR = $(CURDIR)/build/handoff
-RELEASE = 1_0
+RELEASE = 1_1
 RELEASE_NAME = shiraz_wdb_$(RELEASE)
 
 .PHONY: handoff

@@ -11,17 +11,18 @@ SRAMs, and streams each released line to the PHY over four lanes with forwarded 
 behaviour are in *Shiraz-WDB interface*, and the floorplan and budgets are derived in *Shiraz-WDB specification*.
 Your scheduler and clients must follow *Shiraz-WDB interface*, section *Rules for clients and the scheduler*.
 
-Coordinates in this guide are in µm from the southwest corner of the bounding box. The outline, pin and supply strap
-figures come from run 10, the routed layout of ``make signoff`` at commit e072f74. Other layout figures come from
-run 9, the routed layout of commit d549228, and sign-off figures from sign-off run 2, which judged that layout.
-Run 10 has the same outline, supply straps and SRAM placement as run 9, but some of its pins sit elsewhere (section
-*Pins*).
+Coordinates in this guide are in µm from the southwest corner of the bounding box. The figures come from run 14,
+the routed layout of one ``make signoff`` from a clean checkout of commit fa38806, and from sign-off run 5, which
+judged that layout in the same ``make signoff``. Run 14 has the outline, supply straps and SRAM placement of run 10,
+but it keeps pins off the supply straps by the wide-metal spacing of their layer, so 207 of the 1,905 signal pins
+stand off their even spacing there (175 in run 10, section *Pins*).
 
-These notes describe release 1.0, the layout of run 10. A newer layout, run 12 (commit 7f5a46e), is not released:
-it keeps pins off the supply straps by the wide-metal spacing of their layer, so 207 of the 1,905 signal pins
-stand off their even spacing there (175 in run 10), and its figures are in the README and the run records.
+These notes describe release 1.1, the layout of run 14, which is signed off. Its views were written by
+``make handoff`` at commit ecd7628 from run 14's routed database (section *Hand-off views*). Release 1.0, the
+layout of run 10 (declared at commit df71af7), was not signed off, and its figures are in these notes as they
+stand at that commit.
 
-.. list-table:: Outline (run 10)
+.. list-table:: Outline (run 14, unchanged from run 10)
    :header-rows: 1
    :widths: 24 76
 
@@ -54,25 +55,40 @@ obstructs M1 to M7 over the L only.
 Sign-off status
 ---------------
 
-The block is **not signed off**. Sign-off run 3 gave SIGNOFF FAIL on run 10, the layout of release 1.0, and the
-items below remain open. Setup and hold pass in both modes at SS, TT and FF (worst +6.3 and +0.3 ps), the lanes
-and the clock tree meet their targets, and DRC and LVS pass beyond the rules that stock blocks break. The third
-column says where each open item reaches your side.
+The block is **signed off** at run 14, with no open item. Sign-off run 5 judged run 14 in both modes (``func`` and
+``shift``) at SS, TT and FF and gave SIGNOFF PASS, with 28 checks passed. Six checks did not apply. Five of them
+(frozen, antenna, rebuilt, levels and faults) have nothing to judge in this block, since it freezes no file, the kit
+has no antenna rules, and the block lists no rebuilt view, hardened sub-block or known fault. The sixth, record,
+only writes the run's figures. The project's own checks (reset, scan flush, clock report, lane skew and utilization)
+and the check of the hand-off views passed on the same layout.
 
-.. list-table:: Open items of sign-off run 3 (run 10)
+.. list-table:: Main figures of sign-off run 5 (run 14)
    :header-rows: 1
-   :widths: 26 34 40
+   :widths: 40 40 20
 
    * - Item
      - Figure
-     - Effect at the top
-   * - Slew
-     - 64 pins over 0.32 ns at SS and TT, 67 at FF, worst 0.356 ns at FF
-     - Inside the block, in the west steering unit
-   * - Routing rules on M7
-     - 11 metal-spacing markers at 8 ``fill_data`` pins
-     - At the notch's north edge (y = 50.49), between the pins' wires and the ends of M7 supply straps at
-       y = 50.85. Your router sees no change in the pins, but the block's GDS breaks the M7 spacing rule there.
+     - Limit
+   * - Setup, both modes, SS, TT and FF
+     - +6.5 ps (``lane0_data[5]`` output at SS), registers +12.5 ps at SS
+     - at least 0
+   * - Hold, both modes, SS, TT and FF
+     - +5.7 ps (``client2_strb[21]`` input at FF)
+     - at least 0
+   * - Slew, both modes
+     - 0 pins over, worst 0.294 ns at SS
+     - 0.32 ns
+   * - Router markers, shorts and opens
+     - 0, 0 and 0 over 60,261 signal nets
+     - 0
+   * - DRC beyond the 16 rules that stock blocks break
+     - 0
+     - 0
+
+Sign-off's DRC deck ran on 56 of the die's 276 windows, which it draws itself, and the other 220 windows were not
+checked. LVS traces the GDS's metal and vias to the cells' pins and extracts no device, because the kit has no LVS
+deck. In both checks the SRAMs are black boxes with the pins of their abstracts. The floorplan check and the early
+sign-off run were not repeated on run 14, whose placement is that of run 13, where both passed.
 
 Pins
 ====
@@ -81,9 +97,9 @@ Every signal pin is 0.288 deep from its edge and as wide as its layer's minimum 
 M6 and M7), and sits on a routing track. On an edge with two layers the pins alternate between them, starting with
 the first layer named. Within each group the pins are spread evenly in the order listed, lowest bit first, apart
 from the few that a supply strap pushes aside (see the end of this section). The positions are pin centres in run
-10's database.
+14's database.
 
-.. list-table:: Signal pins (run 10)
+.. list-table:: Signal pins (run 14)
    :header-rows: 1
    :widths: 16 12 30 42
 
@@ -93,14 +109,14 @@ from the few that a supply strap pushes aside (see the end of this section). The
      - Order
    * - North (y = 112.32)
      - M5, M7
-     - Client 0 x = 1.164 to 56.592, client 1 56.720 to 112.208, client 2 112.428 to 167.824, client 3 168.012
+     - Client 0 x = 1.164 to 56.592, client 1 56.656 to 112.272, client 2 112.428 to 167.824, client 3 168.012
        to 223.440
      - Clients 0 to 3 west to east, 306 pins each. In each: ``valid``, ``ready``, ``slot``, ``version``,
        ``sector``, ``offset``, ``resp_valid``, ``resp_stale``, then for each byte b the strobe bit b followed by
        data bits 8b to 8b+7.
    * - South of the long leg (y = 0)
      - M5
-     - Lane 3 x = 4.284 to 33.660, lane 2 40.236 to 69.804, lane 1 76.236 to 105.756, lane 0 112.188 to 141.660
+     - Lane 3 x = 4.284 to 33.612, lane 2 40.236 to 69.804, lane 1 76.236 to 105.756, lane 0 112.188 to 141.612
      - Lanes 3, 2, 1, 0 west to east, as in the table below
    * - West edge of the notch (x = 146.016)
      - M4, M6
@@ -127,7 +143,7 @@ The lanes are in the PHY's order, lane 3 at the west and lane 0 at the east besi
 pins and its ``wdclk[N]`` form one group of 65 pins that no pin of another lane interrupts, so you can route each
 lane to its PHY slice as one matched bundle.
 
-.. list-table:: Lanes at the south edge (run 10)
+.. list-table:: Lanes at the south edge (run 14)
    :header-rows: 1
    :widths: 10 18 24 48
 
@@ -156,52 +172,67 @@ The single pins of the west edge are at y = 62.316 (``scan_en``, M4), 62.864 (``
 (``core_clk``, M4), 63.888 (``hclk``, M6) and 64.428 (``hrst_n``, M4). The west edge of the long leg holds no pins,
 because the SRAM there obstructs M4. The notch pins face the scheduler.
 
-Run 10 placed the pins after the power grid, and a pin whose track a supply strap of its layer blocks near the edge
-moved to the nearest free track, at most 12 tracks away. Run 9 had no such rule and put every pin on the track
-nearest its even spacing. As a result, 175 of the 1,905 signal pins lie elsewhere in run 10, none more than 0.704
-from its run 9 position.
+The pins are placed after the power grid. A pin keeps the wide-metal spacing of its layer from every supply strap of
+that layer that reaches its edge (0.072 on M5 and M7), and a pin whose track such a strap blocks moves to the
+nearest free track, at most 12 tracks away. Run 10 kept pins only off the straps' own tracks. As a result, 207 of
+the 1,905 signal pins stand off their even spacing in run 14, against 175 in run 10, and none lies more than 0.768
+from the track nearest its even spacing. In run 14 no pin lies closer than 0.072 to a strap of its layer that
+reaches its edge.
 
-.. list-table:: Pins that moved from run 9 to run 10
+.. list-table:: Pins off their even spacing
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 14 14 14 15 15
 
    * - Edge
      - Pins on the edge
-     - Moved
-     - Largest move
+     - Off, run 10
+     - Off, run 14
+     - Largest offset, run 10
+     - Largest offset, run 14
    * - North
      - 1,224
      - 122
+     - 140
      - 0.704
+     - 0.768
    * - South of the long leg
      - 260
      - 15
+     - 23
      - 0.192
+     - 0.240
    * - West edge of the notch
      - 41
      - 4
+     - 4
      - 0.320
+     - 0.384
    * - North edge of the notch
      - 271
      - 26
+     - 31
      - 0.640
+     - 0.704
    * - West
      - 109
      - 8
+     - 9
      - 0.384
+     - 0.448
 
-The 26 fill pins include those of run 9's shorts, and no pin of run 10 lies on the track of a strap of its layer
-that reaches its edge. On the south edge, the notch's west edge and the west edge the pins keep the order listed. On
-the north edge and the notch's north edge a moved pin can pass a neighbour, mostly on M7, so 48 and 7 adjacent pairs
-there lie swapped, and no pin is more than three places from its listed position. Each group still keeps to its own
-span, and the edges and layers stay as above.
+On the south edge, the notch's west edge and the west edge the pins keep the order listed. On the north edge and
+the notch's north edge a pin that stands off can pass a neighbour, so 83 and 11 adjacent pairs there lie swapped in
+run 14 (48 and 7 in run 10), and no pin is more than three places from its listed position. Each group still keeps
+to its own span, and the edges and layers stay as above. Sign-off run 5 found no routing-rule violation at the
+notch's north edge, where run 10 broke the M7 spacing rule between 8 ``fill_data`` pins' wires and the ends of the
+M7 supply straps at y = 50.85.
 
 Power
 =====
 
 The block's supply pins are its M7 straps, which run north to south. Your M8 crosses them and lands on them.
 
-.. list-table:: M7 supply straps (run 10)
+.. list-table:: M7 supply straps (run 14, unchanged from run 10)
    :header-rows: 1
    :widths: 24 76
 
@@ -226,7 +257,7 @@ cross them. The assumption is an M8 strap of each net every 10.8 µm, VDD at y =
 it, which gives 175 feed points on each net over the 21 straps. ``flow/ir_sources.tcl`` writes these points from
 the floorplan into the sign-off configuration.
 
-.. list-table:: Static IR drop at the sustained workload's power, TT (sign-off run 2 on run 9)
+.. list-table:: Static IR drop at the sustained workload's power, TT (sign-off run 5 on run 14)
    :header-rows: 1
    :widths: 20 26 26 28
 
@@ -239,8 +270,8 @@ the floorplan into the sign-off configuration.
      - 0.28%
      - 2%
    * - VSS
-     - 1.58% (11.1 mV)
-     - 0.42%
+     - 1.45% (10.1 mV)
+     - 0.55%
      - 2%
 
 The middle column is what remains if your chip holds the cells to the same 2% in total. Your drop from the bumps to
@@ -253,11 +284,11 @@ include the SRAMs' power from their typical models, so both figures are estimate
 Power at the sustained workload
 -------------------------------
 
-Sign-off run 2 measured 90.0 mW at TT on run 9, with the activity of the testbench's sustained workload
-(``test=workload``, 32 bytes per cycle at the lanes). Of this, 70.5 mW is internal power, 18.0 mW switching and
+Sign-off run 5 measured 89.6 mW at TT on run 14, with the activity of the testbench's sustained workload
+(``test=workload``, 32 bytes per cycle at the lanes). Of this, 69.9 mW is internal power, 18.2 mW switching and
 1.5 mW leakage.
 
-.. list-table:: Power by group at TT (sign-off run 2 on run 9)
+.. list-table:: Power by group at TT (sign-off run 5 on run 14)
    :header-rows: 1
    :widths: 50 20 30
 
@@ -271,21 +302,22 @@ Sign-off run 2 measured 90.0 mW at TT on run 9, with the activity of the testben
      - 10.5 mW
      - 5.24 and 5.22 mW, estimate
    * - Flops (10,904)
-     - 20.3 mW
+     - 20.2 mW
      - Clock pins included
-   * - Clock tree buffers and clock gates
-     - 16.3 mW
+   * - Clock tree buffers, feeders and clock gates
+     - 16.4 mW
      -
    * - Other standard cells
-     - 16.5 mW
+     - 16.1 mW
      -
    * - Total
-     - 90.0 mW
+     - 89.6 mW
      - Estimate, because of the SRAMs
 
-The groups are sums over the instance power report of the same run. The activity comes from a simulation without
-cell delays, so glitch power is left out. Each SRAM's typical Liberty already gives more than the 3 mW that the
-requirements assume per SRAM, so no power was added for them.
+The groups are sums over the instance power report of the same run, with the clock group taken as the 1,752 cells
+that the power analysis places in the clock network. The activity comes from a simulation without cell delays, so
+glitch power is left out. Each SRAM's typical Liberty already gives more than the 3 mW that the requirements assume
+per SRAM, so no power was added for them.
 
 Clocks
 ======
@@ -321,7 +353,7 @@ deliver the edge at the block's pin that much earlier than at the registers of y
 The Liberty views start the clocks at the block's pins and carry this delay in their arcs, so timing the top with
 them needs no latency of your own.
 
-.. list-table:: Clock arrivals inside the block (run 10, the project's clock report, extracted parasitics)
+.. list-table:: Clock arrivals inside the block (run 14, the project's clock report, extracted parasitics)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -329,41 +361,42 @@ them needs no latency of your own.
      - SS
      - FF
      - Target
-   * - ``core_clk`` mean arrival at the 5,622 port registers
-     - 218.1 ps
-     - 150.5 ps
+   * - ``core_clk`` mean arrival at the 5,623 port registers
+     - 221.1 ps
+     - 153.6 ps
      -
    * - ``core_clk`` port registers around that mean
-     - within 29.5 ps
-     - within 24.7 ps
+     - within 17.7 ps
+     - within 13.8 ps
      - 30 ps
    * - ``core_clk`` insertion, latest arrival
-     - 270.3 ps
-     - 191.6 ps
+     - 251.9 ps
+     - 178.1 ps
      - 350 ps
    * - ``core_clk`` earliest arrival
-     - 177.9 ps
-     - 118.3 ps
+     - 189.3 ps
+     - 128.1 ps
      -
    * - ``core_clk`` skew over 10,779 sinks, SRAM clock pins included
-     - 55.1 ps
-     - 47.1 ps
+     - 31.3 ps
+     - 28.4 ps
      - 80 ps
    * - ``hclk`` mean arrival at the 51 port registers
-     - 68.8 ps
-     - 45.0 ps
+     - 66.1 ps
+     - 43.3 ps
      -
    * - ``hclk`` port registers around that mean
-     - within 4.0 ps
-     - within 4.3 ps
+     - within 2.7 ps
+     - within 3.0 ps
      - 30 ps
    * - ``hclk`` insertion, latest arrival
-     - 77.8 ps
-     - 52.1 ps
+     - 74.8 ps
+     - 49.4 ps
      -
 
-The ``core_clk`` tree meets its three targets at SS and FF on run 10, with 0.5 ps to spare on the port registers
-at SS. Sign-off run 3 also passed port skew and clock-pin slew in every corner.
+The ``core_clk`` tree meets its three targets at SS and FF on run 14, with 12.3 ps to spare on the port registers
+at SS. Sign-off run 5 also passed port skew in every mode and corner, and clock-pin slew at TT (28.1 ps against
+60 ps).
 
 Forwarded lane clocks
 ---------------------
@@ -380,7 +413,7 @@ Route each lane's 65 nets to the PHY as one matched group. With the data inside 
 leaves 266.7 ps and its 90 ps hold leaves 286.7 ps for duty-cycle error and your wiring (*Shiraz-WDB specification*,
 section *Lane skew*). Where a lane lies outside the window, your margin shrinks by the same amount.
 
-.. list-table:: Data against ``wdclk`` at the pins, margin to the ±40 ps window after 8 ps uncertainty (run 10)
+.. list-table:: Data against ``wdclk`` at the pins, margin to the ±40 ps window after 8 ps uncertainty (run 14)
    :header-rows: 1
    :widths: 12 15 15 15 15 14 14
 
@@ -392,42 +425,42 @@ section *Lane skew*). Where a lane lies outside the window, your margin shrinks 
      - OCV, SS
      - OCV, FF
    * - 0
-     - 6.3 ps
-     - 6.0 ps
-     - 11.3 ps
-     - 26.8 ps
-     - 25.2 ps
-     - 13.2 ps
+     - 6.5 ps
+     - 6.1 ps
+     - 9.9 ps
+     - 27.0 ps
+     - 25.8 ps
+     - 13.4 ps
    * - 1
-     - 6.7 ps
-     - 7.0 ps
-     - 10.9 ps
-     - 27.5 ps
+     - 12.2 ps
+     - 6.0 ps
+     - 15.4 ps
+     - 25.6 ps
      - 24.9 ps
      - 12.9 ps
    * - 2
-     - 11.0 ps
-     - 7.7 ps
-     - 19.6 ps
-     - 20.2 ps
-     - 24.1 ps
-     - 13.1 ps
+     - 8.5 ps
+     - 14.3 ps
+     - 15.8 ps
+     - 26.8 ps
+     - 23.2 ps
+     - 12.5 ps
    * - 3
-     - 12.6 ps
-     - 9.4 ps
-     - 19.4 ps
+     - 11.6 ps
+     - 9.7 ps
+     - 18.3 ps
      - 22.4 ps
-     - 23.9 ps
-     - 12.9 ps
+     - 23.8 ps
+     - 13.0 ps
 
-Every lane is at least 6.0 ps inside its window at SS and FF (``scripts/lane_skew.tcl`` on run 10, sign-off run 3's
-timing of the same layout passed every lane output). Data and ``wdclk`` share the path from ``core_clk`` to the
+Every lane is at least 6.0 ps inside its window at SS and FF (``scripts/lane_skew.tcl`` on run 14). Sign-off run 5
+timed the same layout and passed every lane output. Data and ``wdclk`` share the path from ``core_clk`` to the
 lane's clock gate output. After it, the gate drives four BUFx4f, one under each quarter of the lane's flops, and the
 ``wdclk`` inverter hangs on the buffer nearest the gate. The OCV columns give the part of the 80 ps window that the
 5% derate takes on the paths after the gate, which are not shared: about 24 ps at SS and 13 ps at FF. At the PHY,
-which samples at the ``wdclk`` rising edge half a period (416.7 ps) after the launch, the measured skew (data at most
-25.7 ps late and 26.0 ps early, both on lane 0 at SS) leaves at least 281.0 ps to its 110 ps setup and 300.7 ps to
-its 90 ps hold for your wiring and the clock's duty-cycle error.
+which samples at the ``wdclk`` rising edge half a period (416.7 ps) after the launch, the measured skew (data at
+most 25.5 ps late on lane 0 and 26.0 ps early on lane 1, both at SS) leaves at least 281.2 ps to its 110 ps setup
+and 300.7 ps to its 90 ps hold for your wiring and the clock's duty-cycle error.
 
 Resets
 ======
@@ -469,7 +502,7 @@ You may reset one domain while the other keeps running. The table gives what eac
 which testbench run checks it. The bench's ``test=resets`` resets each domain alone in mid-traffic with every port
 presenting, and makes an access in the first cycle after each reset. ``test=registers`` reads the counters back to
 back through a core reset and holds transfers through an ``hclk`` reset. Both pass on the RTL and, in sign-off run
-2, on the synthesized and routed netlists of run 9 (gatesim, 24 of 24).
+5, on the synthesized and routed netlists of run 14 (gatesim, 24 of 24).
 
 .. list-table:: Core reset alone, ``hclk`` running
    :header-rows: 1
@@ -523,7 +556,7 @@ back through a core reset and holds transfers through an ``hclk`` reset. Both pa
    * - The core side of the crossing is not reset
      - RTL only
 
-Both resets together at power-up are checked by the project's four-state reset check. On run 9 it found all 31
+Both resets together at power-up are checked by the project's four-state reset check. On run 14 it found all 31
 control output fields known after minimum-length resets, on the RTL and on the routed netlist.
 
 Scan
@@ -533,7 +566,7 @@ Scan uses ``SDFHx1`` flops in nine chains, stitched by location after placement.
 and one on ``hclk``. The synchronizers, the 256 lane launch flops, the SRAMs and the clock gates are not on the
 chains. Each scan flop has only an inverted output, so a chain of odd length inverts the shifted data.
 
-.. list-table:: Scan chains (run 9)
+.. list-table:: Scan chains (run 14)
    :header-rows: 1
    :widths: 14 14 30 16 26
 
@@ -558,15 +591,16 @@ chains. Each scan flop has only an inverted output, so a chain of odd length inv
      - 141
      - inverted
 
-The chains hold all 10,630 scan flops of run 9. The scan flush check shifted all nine chains intact over 1,360
-cycles on run 9, with the lanes and ``wdclk`` held.
+The chains hold all 10,630 scan flops of run 14. The scan flush check shifted all nine chains intact over 1,360
+cycles on run 14, with the lanes and ``wdclk`` held.
 
 Hold ``scan_en`` low in functional mode. For shift, hold ``scan_en`` high for the whole shift and run both clocks at
 100 MHz. With ``scan_en`` high the four lane clock gates are closed, so the lane outputs hold their values and
 ``wdclk`` stays high. The shift constraints give every input and output 3,000 ps outside, 30% of the 10 ns period,
 counted from the mean arrival of its clock at the port registers, and bound the crossing from ``hclk`` to
-``core_clk`` to 833 ps. In functional mode, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` take 250 ps outside on
-``core_clk``, and ``scan_in[8]`` and ``scan_out[8]`` take 600 ps on ``hclk``. Hold in shift passes at every corner in sign-off run 3.
+``core_clk`` to 833 ps. In functional mode, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` take 250 ps outside
+on ``core_clk``, and ``scan_in[8]`` and ``scan_out[8]`` take 600 ps on ``hclk``. Hold in shift passes at every
+corner in sign-off run 5.
 
 Shift corrupts the slot tables and the SRAM contents, and the ``hclk`` chain runs through CONTROL and the ``hclk``
 copy of the counters, so you must apply both resets after shift.
@@ -574,12 +608,17 @@ copy of the counters, so you must apply both resets after shift.
 Hand-off views
 ==============
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff``, after the flow has reached GDS,
-and names the GDS, netlist and SPEF for the release (``RELEASE`` in ``flow/flow.mk``, now 1_0). The timing views
-are written from the routed database with its extracted parasitics, one corner in each timing session, because
-a session with several corners mixes their latencies on the forwarded clocks. ``make handoff`` then reads every
-view back with the tools that you would use (OpenROAD for the abstract, OpenSTA for the models and for the
-netlist with its SPEF and SDC), and fails if any view does not load or lacks a port of the netlist.
+``make handoff`` builds every view from a clean checkout into ``build/handoff``, after the flow has reached GDS, and
+names the GDS, netlist and SPEF for the release (``RELEASE`` in ``flow/flow.mk``, 1_1 from commit ecd7628). The timing
+views are written from the routed database with its extracted parasitics, one corner in each timing session, because
+a session with several corners mixes their latencies on the forwarded clocks. ``make handoff`` then reads every view
+back with the tools that you would use (OpenROAD for the abstract, OpenSTA for the models and for the netlist with
+its SPEF and SDC), and fails if any view does not load or lacks a port of the netlist. On run 14 the check passed
+for the abstract, the Liberty views at SS, TT and FF, and the netlist with its SPEF in both modes, both inside run
+14's ``make signoff`` and when release 1.1's views were written again at commit ecd7628. That second
+``make handoff`` merged the GDS again from the same routed database, so ``shiraz_wdb_1_1.gds`` differs from the GDS
+that sign-off run 5 read only in the dates of its library and structure records. The other views equal those of
+the first write, apart from the order of two derate lines in each SDC.
 
 .. list-table::
    :header-rows: 1
@@ -587,7 +626,7 @@ netlist with its SPEF and SDC), and fails if any view does not load or lacks a p
 
    * - View
      - Contents
-   * - ``shiraz_wdb_1_0.gds``
+   * - ``shiraz_wdb_1_1.gds``
      - Layout of the block. The SRAM cells are empty, because the kit's ``fakeregfile`` views have no layout, so
        your GDS merge must accept them as empty cells.
    * - ``shiraz_wdb.lef``
@@ -598,10 +637,10 @@ netlist with its SPEF and SDC), and fails if any view does not load or lacks a p
      - Timing models of the functional mode at each corner, with the clocks starting at the block's pins. Each
        ``wdclk[N]`` is an output of ``core_clk``, so define the lane clocks on the instance's ``wdclk`` pins. The
        arcs do not include the block's 5% on-chip variation. The header of each file lists the arcs that rest on
-       the typical-only SRAM views (none in run 10).
-   * - ``shiraz_wdb_1_0.v``
+       the typical-only SRAM views (none in run 14).
+   * - ``shiraz_wdb_1_1.v``
      - Verilog of the routed block, with the scan chains stitched
-   * - ``shiraz_wdb_1_0.spef``
+   * - ``shiraz_wdb_1_1.spef``
      - Parasitics of the routed block, extracted once with the kit's single set of rules. Use it at both SS and
        FF, as the flow and sign-off do.
    * - ``shiraz_wdb_func.sdc``, ``shiraz_wdb_shift.sdc``
@@ -610,23 +649,23 @@ netlist with its SPEF and SDC), and fails if any view does not load or lacks a p
        SDC files source, which put the budgets at the mean arrival when they are read.
    * - ``shiraz_wdb_lanes.txt``
      - Worst data-to-``wdclk`` skew of each lane at SS and FF
-   * - ``shiraz_wdb_1_0_model_check.txt``
+   * - ``shiraz_wdb_1_1_model_check.txt``
      - The SS model's port timing against the routed block, as in the table below
 
-The model's ``area`` attribute is the sum of the cell areas (10,913 µm² in run 9's model), not the L. Take the block's
-area from the abstract.
+The model's ``area`` attribute is the sum of the cell areas (10,942 µm² in run 14's model), not the L. Take the
+block's area from the abstract.
 
 Timing model accuracy
 ---------------------
 
-The table compares the SS model with the same arcs timed on the routed netlist with its SPEF at SS (run 10, the
-release layout; views written by ``flow/handoff.tcl`` and compared by ``flow/handoff_check.tcl`` in ``make
-handoff``). Both sides have no input driver, 5 fF on each output and the clocks starting at the pins. Setup and hold
-are taken with the input at 0 ps from its clock edge. Clock to output is the late arrival, and ``wdclk`` is taken on
-its falling edge. A negative difference means that the model is optimistic. The differences are close to the 5%
-on-chip variation that the routed timing includes and the model leaves out. Your derates apply to the model's
-clock-to-output arcs but not to its setup and hold, so add that margin at the top. The worst difference is
--26.9 ps, on the ``fill_ready`` clock to output.
+The table compares the SS model with the same arcs timed on the routed netlist with its SPEF at SS (run 14, views
+written by ``flow/handoff.tcl`` and compared by ``flow/handoff_check.tcl`` in ``make handoff``). Both sides have
+no input driver, 5 fF on each output and the clocks starting at the pins. Setup and hold are taken with the input
+at 0 ps from its clock edge. Clock to output is the late arrival, and ``wdclk`` is taken on its falling edge. A
+negative difference means that the model is optimistic. The differences are close to the 5% on-chip variation that
+the routed timing includes and the model leaves out. Your derates apply to the model's clock-to-output arcs but
+not to its setup and hold, so add that margin at the top. The worst difference is -26.7 ps, on the
+``client0_ready`` clock to output.
 
 .. list-table::
    :header-rows: 1
@@ -641,86 +680,86 @@ clock-to-output arcs but not to its setup and hold, so add that margin at the to
    * - ``client0_data[0]``
      - client
      - setup / hold
-     - 53.7 / 43.2
-     - 75.0 / 60.9
-     - -21.3 / -17.7
+     - 38.1 / 58.6
+     - 59.4 / 76.4
+     - -21.3 / -17.8
    * - ``client0_valid``
      - client
      - setup / hold
-     - 112.0 / 111.5
-     - 136.7 / 127.4
-     - -24.6 / -15.9
+     - 109.0 / 119.2
+     - 133.8 / 134.7
+     - -24.8 / -15.5
    * - ``client3_strb[31]``
      - client
      - setup / hold
-     - 66.0 / 116.1
-     - 89.5 / 132.5
+     - 69.5 / 116.5
+     - 92.9 / 133.0
      - -23.4 / -16.5
    * - ``client0_ready``
      - client
      - clock to output
-     - 505.0
-     - 530.7
-     - -25.6
+     - 522.1
+     - 548.8
+     - -26.7
    * - ``ahb_hwdata[0]``
      - AHB
      - setup / hold
-     - 64.3 / 7.1
-     - 72.4 / 12.6
-     - -8.0 / -5.5
+     - 68.6 / 3.5
+     - 76.8 / 8.7
+     - -8.2 / -5.2
    * - ``ahb_haddr[2]``
      - AHB
      - setup / hold
-     - 210.3 / 5.0
-     - 225.4 / 11.0
-     - -15.1 / -6.0
+     - 199.4 / 0.5
+     - 213.7 / 6.5
+     - -14.2 / -6.0
    * - ``ahb_hrdata[0]``
      - AHB
      - clock to output
-     - 182.3
-     - 192.4
-     - -10.1
+     - 196.0
+     - 206.2
+     - -10.2
    * - ``fill_data[0]``
      - fill
      - setup / hold
-     - -4.7 / 75.9
-     - 14.1 / 92.5
-     - -18.9 / -16.6
+     - 9.0 / 61.3
+     - 28.3 / 78.3
+     - -19.3 / -17.0
    * - ``fill_valid``
      - fill
      - setup / hold
-     - 90.4 / 133.9
-     - 114.1 / 148.1
-     - -23.7 / -14.2
+     - 88.7 / 106.5
+     - 111.5 / 121.7
+     - -22.8 / -15.2
    * - ``fill_ready``
      - fill
      - clock to output
-     - 531.4
-     - 558.3
-     - -26.9
+     - 501.8
+     - 527.1
+     - -25.4
    * - ``lane0_data[0]``
      - lane
      - clock to output
-     - 306.0
-     - 322.2
-     - -16.2
+     - 309.2
+     - 325.6
+     - -16.4
    * - ``lane3_data[63]``
      - lane
      - clock to output
-     - 295.4
-     - 310.8
-     - -15.3
+     - 296.3
+     - 311.4
+     - -15.1
    * - ``wdclk[0]``
      - lane
      - clock to output (fall)
-     - 305.5
-     - 321.0
-     - -15.5
+     - 303.7
+     - 319.1
+     - -15.4
    * - ``wdclk[3]``
      - lane
      - clock to output (fall)
-     - 295.6
-     - 310.6
+     - 297.0
+     - 312.0
      - -15.0
 
 Estimates
@@ -739,14 +778,14 @@ abstract and no layout. Every figure that rests on them is an estimate.
      - The SRAM delays come from the typical view at every corner, with a 10% derate either way in place of the 5%
        OCV of the cells. This covers the SRAM read path (about 350 ps, *Shiraz-WDB specification*, section *Clock
        tree*) and the hold buffers at the SRAM inputs.
-   * - SRAM power, 37.0 of the 90.0 mW
-     - Taken from the typical view's power tables (sign-off run 2)
-   * - Static IR drop, 1.72% and 1.58%
-     - Its currents include the SRAM power above (sign-off run 2)
+   * - SRAM power, 37.0 of the 89.6 mW
+     - Taken from the typical view's power tables (sign-off run 5)
+   * - Static IR drop, 1.72% and 1.45%
+     - Its currents include the SRAM power above (sign-off run 5)
    * - SRAM sizes and the row in the long leg
      - Taken from the abstracts
    * - LVS and DRC around the SRAMs
-     - The checks take each SRAM as a black box with its abstract's pins (sign-off run 2)
+     - The checks take each SRAM as a black box with its abstract's pins (sign-off run 5)
 
 No port path passes through an SRAM, because every input ends at a register and every output comes from a flop
 through at most one gate. The interface timing of the Liberty views therefore does not rest on the SRAM views. The

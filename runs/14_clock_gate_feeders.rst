@@ -263,8 +263,8 @@ where they passed (77 of 77, and lock, placement, exceptions, constrained and sd
 Hand-off views
 --------------
 
-``make handoff``, the last step of the same ``make signoff``, wrote the views of this layout (named for release
-1_0, the ``RELEASE`` that the run's commit still sets, although run 14 is not released) and read them back::
+``make handoff``, the last step of the same ``make signoff``, wrote the views of this layout (named 1_0, the
+``RELEASE`` that the run's commit still set) and read them back::
 
     handoff_check: func, worst setup slack 6.5 ps, worst hold slack 6.0 ps
     handoff_check: shift, worst setup slack 701.6 ps, worst hold slack 27.2 ps
@@ -274,6 +274,13 @@ Hand-off views
 The SS model's comparison with the routed block is in ``runs/reports/run14_model_check.txt``. As in run 12, the
 model reads every arc 5 to 27 ps optimistic against the routed netlist (run 12: -25.1 ps at worst).
 
+Release 1.1 is this layout. Commit ecd7628 sets its name, and ``make handoff`` at that commit, in the same worktree
+and build folder, wrote the views again as ``shiraz_wdb_1_1`` (09:19 to 09:35 UTC) with ``HANDOFF CHECK PASS`` and
+the same worst difference. The flow's stages were up to date, but the GDS merge ran again from the same routed
+database. Compared record by record outside the repository, that GDS differs from the one that sign-off run 5 read
+only in the dates of its library and structure records. The netlist, SPEF, abstract, Liberty views, lane table and
+model check equal the first write byte for byte, and each mode's SDC differs only in the order of two derate lines.
+
 The layout picture ``doc/images/shiraz_wdb_routed_run14.png`` was drawn by ``flow/layout_image.py`` from this
 run's ``6_final.odb``.
 
@@ -282,5 +289,3 @@ Next
 
 * Find why 561 hold buffers after the tree serve endpoints that the classification finds 10 ps clear at both
   corners without them, and lower the tree's 10 ps hold margin now that the routed layout repairs hold itself.
-* Declare a release from this layout: set the release name in ``flow/flow.mk``, write the views again, and bring the
-  integration notes' pin tables to this layout.

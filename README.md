@@ -22,13 +22,15 @@ run (sign-off run 5) gave
 
 in both modes (`func`, `shift`) at SS, TT and FF, with an empty pending list. The project's own checks passed on the
 same layout (`OWN CHECKS PASS: reset-xcheck scan-flush clock-report lane-skew utilization`), and so did the
-hand-off views' check (`HANDOFF CHECK PASS`, the Liberty model within 26.7 ps of the routed block). `runs/14_clock_gate_feeders.rst` has the run; the figures below are all its own.
-RTL freeze stands at commit eff4f8e.
+hand-off views' check (`HANDOFF CHECK PASS`, the Liberty model within 26.7 ps of the routed block).
+`runs/14_clock_gate_feeders.rst` has the run, and the figures below are all its own. RTL freeze stands at commit
+eff4f8e.
 
-Run 14 is not released. Release 1.0, declared at commit df71af7 from run 10's layout (sign-off run 3, SIGNOFF FAIL
-with two pending misses), is still the standing release, and `doc/integration.rst` describes that layout. Run 14's
-hand-off views carry the release name 1_0, which the run's commit still sets in `flow/flow.mk`; they are not
-release 1.0's views.
+Release 1.1 is run 14's layout. Its views (`shiraz_wdb_1_1` GDS, netlist and SPEF, abstract, Liberty at SS, TT and
+FF, SDC of each mode, lane table) were written by `make handoff` at commit ecd7628 from run 14's routed database,
+and read back with `HANDOFF CHECK PASS`. That GDS was merged again from the same database and differs from the one
+that sign-off run 5 read only in its record dates. `doc/integration.rst` describes this release. Release 1.0 (run
+10, commit df71af7) was not signed off and is replaced.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
@@ -55,8 +57,8 @@ IR figure feeds each supply where the top's M8 is assumed to cross the M7 straps
 (`flow/ir_sources.tcl`). Sign-off's DRC deck ran on 56 of the die's 276 windows, which it draws itself; the rest
 were not checked in this run. LVS on ASAP7 traces metal and vias to the cells' pins and extracts no device, since
 the kit has no LVS deck. Flat timing across a hierarchy does not apply, because the block is one flat level. CI
-(`.ci/run`) was last rehearsed on a clean clone of commit b8e49ab with an empty `HOME`, and passed in 23 minutes;
-its steps stop at placement, which fa38806 leaves as it was.
+(`.ci/run`) was rehearsed on a clean clone of commit fa38806 with an empty `HOME`, and passed in 31 minutes. The
+rehearsal's clone had no locked limits beside it, so its `lock` check had nothing to compare (N/A).
 
 ## Open items
 
@@ -72,7 +74,6 @@ its steps stop at placement, which fa38806 leaves as it was.
 - Margins are thin but positive: setup +6.5 ps at SS on a lane output, hold +5.7 ps at FF, and the lanes 6.0 ps
   inside their windows. Flat timing at a top can read hold inside a block a few ps worse than the block alone.
 - The routed-layout repair stage changes flavors only. It cannot fix a miss that needs a new size or a buffer.
-- Run 14 is not released, and the integration notes still describe release 1.0 (run 10).
 
 ## Layout of the repository
 

@@ -88,7 +88,7 @@ and the check of the hand-off views passed on the same layout.
 Sign-off's DRC deck ran on 56 of the die's 276 windows, which it draws itself, and the other 220 windows were not
 checked. LVS traces the GDS's metal and vias to the cells' pins and extracts no device, because the kit has no LVS
 deck. In both checks the SRAMs are black boxes with the pins of their abstracts. The floorplan check and the early
-sign-off run were not repeated on run 14, whose placement is that of run 13, where both passed.
+sign-off run passed on the same placement, built again by a rehearsal of the project's CI at commit fa38806.
 
 Pins
 ====

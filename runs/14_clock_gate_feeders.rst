@@ -257,8 +257,10 @@ The reset check ran on the RTL and on the final netlist (the line above twice in
 run 12's miss at 30.3 ps, now lie within 17.7 ps of their mean at SS; insertion fell from 273.1 to 251.9 ps and
 skew from 49.3 to 31.3 ps. The lane table (``runs/reports/run14_lanes.txt``) has every lane at least 6.0 ps inside
 its window at SS and FF: lane 1's hold side at SS is the thinnest (run 12: lane 3 at 3.5 ps).
-``scripts/check_floorplan.tcl`` and ``signoff run --early`` were not run on this placement, which is run 13's,
-where they passed (77 of 77, and lock, placement, exceptions, constrained and sdc).
+``make signoff`` does not run ``scripts/check_floorplan.tcl`` or ``signoff run --early``. The CI rehearsal of
+fa38806 (a clean clone, empty ``HOME``, 8 threads) built the same placement, with the same digest of the
+detailed-placement database, and there the floorplan check passed 77 of 77 items and the early sign-off passed
+placement, exceptions, constrained and sdc (lock had no locked limits beside the clone to compare).
 
 Hand-off views
 --------------
@@ -288,4 +290,7 @@ Next
 ----
 
 * Find why 561 hold buffers after the tree serve endpoints that the classification finds 10 ps clear at both
-  corners without them, and lower the tree's 10 ps hold margin now that the routed layout repairs hold itself.
+  corners without them, and lower the tree's 10 ps hold margin now that the routed layout repairs hold itself. One
+  lead, not yet checked: ``flow/clock_tree_repair.tcl`` reads the constraints, and with them the port budgets'
+  reference to the mean clock arrival, before it estimates the placement parasitics again and before the gates are
+  hung, and reads them again only after hold repair.

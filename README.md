@@ -57,8 +57,10 @@ IR figure feeds each supply where the top's M8 is assumed to cross the M7 straps
 (`flow/ir_sources.tcl`). Sign-off's DRC deck ran on 56 of the die's 276 windows, which it draws itself; the rest
 were not checked in this run. LVS on ASAP7 traces metal and vias to the cells' pins and extracts no device, since
 the kit has no LVS deck. Flat timing across a hierarchy does not apply, because the block is one flat level. CI
-(`.ci/run`) was rehearsed on a clean clone of commit fa38806 with an empty `HOME`, and passed in 31 minutes. The
-rehearsal's clone had no locked limits beside it, so its `lock` check had nothing to compare (N/A).
+(`.ci/run`) was rehearsed on a clean clone of commit fa38806 with an empty `HOME`, and passed in 31 minutes. It
+built run 14's placement again (the same database digest), on which `check-floorplan` passed 77 of 77 items and
+`signoff run --early` passed. The rehearsal's clone had no locked limits beside it, so its `lock` check had nothing
+to compare (N/A).
 
 ## Open items
 

@@ -177,7 +177,10 @@ if { $logged == "" } {
 } elseif { $logged == $found_buffers } {
   set count_note "as many as 4_1_cts.log reports inserted ($logged)"
 } else {
-  set count_note "4_1_cts.log reports $logged inserted, so [expr { $logged - $found_buffers }] are gone or renamed"
+  # This OpenROAD's RSZ-0032 line is no total: run 14's tree stage printed "Inserted 1 hold
+  # buffers" after a repair that left 2,660, since the buffer column of its repair table
+  # starts again during the repair.
+  set count_note "4_1_cts.log's RSZ-0032 line reports $logged, which this OpenROAD does not give as a total, so the count is of the instances named hold<N>"
 }
 puts "hold_classes: $found_buffers hold buffers found, $count_note"
 

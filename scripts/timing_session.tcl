@@ -124,6 +124,7 @@ proc open_corner { database corner spef { mode func } } {
     error "routed database without parasitics"
   }
   read_parasitics $spef
+  estimate_unrouted $spef
 
   # Tell whether the clock tree is built
   # Before the tree, the core_clk port drives every register directly.
@@ -151,14 +152,27 @@ proc open_corner { database corner spef { mode func } } {
   if { $spef != "" } {
     set ::parasitics extracted
   } else {
-    if { ![info exists ::env(PLATFORM_DIR)] } {
-      set ::env(PLATFORM_DIR) $::platform
-    }
-    source $::project/flow/parasitics.tcl
-    estimate_parasitics -placement
+    estimate_unrouted $spef
     puts "timing: parasitics estimated from placement"
     set ::parasitics estimated
   }
+}
+
+# Estimate an unrouted database's wires from its placement
+# This runs before the constraints are read as well as after. The port budgets count from the
+# register whose clock arrives nearest the mean, and the constraints choose that register when
+# they are read: chosen without wire parasitics, it arrived 7.7 ps after the mean at FF and 4.2 ps
+# at SS on run 14's tree database once the wires were estimated, which made every input port's
+# hold slack that much too large.
+proc estimate_unrouted { spef } {
+  if { $spef != "" } {
+    return
+  }
+  if { ![info exists ::env(PLATFORM_DIR)] } {
+    set ::env(PLATFORM_DIR) $::platform
+  }
+  source $::project/flow/parasitics.tcl
+  estimate_parasitics -placement
 }
 
 # Read a SPEF file with its own hierarchy divider

@@ -4,24 +4,16 @@
 source [file join [file dirname [info script]] clock_roots.tcl]
 
 # Time with the built tree
-# The port budgets count from the register whose clock arrives nearest the mean, which the
-# constraints choose from the tree when they are read with clock_tree_built set. They are read
-# with the wires estimated, since the root buffers have just moved. Read before the estimate,
-# as up to run 14, the choice fell on a register whose clock arrived 3.9 ps after the mean at
-# both corners by the time of repair: repair read every input port's hold 3.9 ps better and
-# its setup 3.9 ps worse than a fresh reading of the constraints, and left 247 input endpoints
-# under the 10 ps hold margin at FF to global-route repair (run 15).
+# The port budgets count from the mean clock arrival, which the constraints read from the
+# tree once clock_tree_built is set, so they are read again here.
 set ::clock_tree_built 1
-estimate_parasitics -placement
 source $::env(TIMING_SDC)
+estimate_parasitics -placement
 source [file join [file dirname [info script]] lanes.tcl]
 
 # Hang the clock gates on the tree
-# The gates and the registers moved off trunk nets change the arrivals, so the constraints are
-# read again on the finished tree before repair.
 source [file join [file dirname [info script]] clock_gates.tcl]
 estimate_parasitics -placement
-source $::env(TIMING_SDC)
 
 # Keep the lanes out of repair
 # The wdclk stage is matched to the data after repair, so no cell or net between the lane

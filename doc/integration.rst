@@ -62,6 +62,10 @@ has no antenna rules, and the block lists no rebuilt view, hardened sub-block or
 only writes the run's figures. The project's own checks (reset, scan flush, clock report, lane skew and utilization)
 and the check of the hand-off views passed on the same layout.
 
+The release run came later: the same layout was built again from a clean checkout of commit 00666e9, which has run
+14's flow files, and ``signoff run --release``, which holds every figure to run 14's record, gave SIGNOFF PASS with
+29 checks passed and record 22 of 22 (sign-off run 6, 2026-12-21). These notes give run 14's own figures.
+
 .. list-table:: Main figures of sign-off run 5 (run 14)
    :header-rows: 1
    :widths: 40 40 20

@@ -116,6 +116,14 @@ with every hold buffer bypassed (run 12: 30). Hold repair inserted them, so it s
 margin, and the classification after the stage does not; the cause of that difference has not been found. The
 10 ps margin of the tree still accounts for 1,172 buffers. Neither was changed in this run.
 
+The 561 were the classification's own error, found after this run (``15_port_budget_reference.rst``). Its timing
+sessions read the constraints before they estimated the wires, so the port budgets counted from a register whose
+clock, once the wires were estimated, arrived 7.7 ps after the mean at FF and 4.2 ps at SS, and every input port's
+hold slack read that much too large. ``scripts/hold_classes.tcl`` at fd1751f, on this run's tree database built
+again from a clean worktree of 00666e9 (the earlier script gives this table on it row for row), classes the same
+2,660 buffers as 1,253 needed at FF (4 of them at both corners), 1,378 for the margin only and 29 needed by
+neither, 20 of which serve endpoints within 2 ps of the margin (``reports/run14_hold_classes.txt``).
+
 Global route
 ------------
 
@@ -289,8 +297,9 @@ run's ``6_final.odb``.
 Next
 ----
 
-* Find why 561 hold buffers after the tree serve endpoints that the classification finds 10 ps clear at both
-  corners without them, and lower the tree's 10 ps hold margin now that the routed layout repairs hold itself. One
-  lead, not yet checked: ``flow/clock_tree_repair.tcl`` reads the constraints, and with them the port budgets'
+* (The cause is in run 15's record: the classification's error, and the lead below, which held; the margin was not
+  lowered.) Find why 561 hold buffers after the tree serve endpoints that the classification finds 10 ps clear at
+  both corners without them, and lower the tree's 10 ps hold margin now that the routed layout repairs hold itself.
+  One lead, not yet checked: ``flow/clock_tree_repair.tcl`` reads the constraints, and with them the port budgets'
   reference to the mean clock arrival, before it estimates the placement parasitics again and before the gates are
   hung, and reads them again only after hold repair.

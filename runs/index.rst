@@ -154,3 +154,25 @@ standard cells, taps and SRAMs, and utilization is that area over the L's own co
      - 0 router markers; DRC and LVS pass beyond stock rules
      - 54.2% of the L routed, SLVT 26.3%
      - ``14_clock_gate_feeders.rst`` (with sign-off run 5)
+   * - 14R
+     - 00666e9 (run 14's flow files), RTL of eff4f8e; ``make signoff`` from a clean checkout, then
+       ``signoff run --release``
+     - GDS; the release run gave SIGNOFF PASS with ``record`` 22 of 22
+     - +6.5 at sign-off (both modes, all corners)
+     - 0 at sign-off
+     - +5.7 at sign-off
+     - 0 (26.29% usage)
+     - 0 router markers; DRC and LVS pass beyond stock rules
+     - as run 14
+     - ``15_port_budget_reference.rst`` (with sign-off run 6)
+   * - 15
+     - ef61a57 (tree stage reads the port budgets on estimated wires), RTL of eff4f8e; trial from run 14R's
+       placement, not a clean run
+     - GDS, with ``make signoff`` in the trial worktree; SIGNOFF FAIL on one routing marker; taken back in e27ffec
+     - +6.4 at sign-off (both modes, all corners)
+     - 0 at sign-off
+     - +6.0 at sign-off
+     - 0 (26.27% usage)
+     - 0 router markers; sign-off's routing check 1 (M3 corner spacing); DRC and LVS pass beyond stock rules
+     - cell area 8,282.5 um2 at sign-off (run 14: 8,278.9)
+     - ``15_port_budget_reference.rst``

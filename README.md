@@ -32,6 +32,22 @@ and read back with `HANDOFF CHECK PASS`. That GDS was merged again from the same
 that sign-off run 5 read only in its record dates. `doc/integration.rst` describes this release. Release 1.0 (run
 10, commit df71af7) was not signed off and is replaced.
 
+Run 14's layout was built again on 2026-12-21 from a clean worktree of commit 00666e9, whose flow files are
+fa38806's, with an empty build folder at 8 threads (run 14R: the flow from 10:08 to 13:17 UTC). Its placement has
+run 14's digest, and the routed-layout stage printed run 14's slacks. The release run on it, `signoff run
+--release` (sign-off run 6, 13:22 to 14:12 UTC), which holds the figures to run 14's record in `runs/signoff.csv`,
+gave
+
+    SIGNOFF PASS shiraz_wdb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with `record` 22 of 22 (`runs/reports/run14R_release.txt`).
+
+Since run 14 the flow files differ only in `flow/clock_report.tcl`, a printed report (commit fd1751f, which also
+mends the project's own timing sessions on unrouted databases). Commit ef61a57 made the tree stage read the port
+budgets on estimated wires, and was taken back in e27ffec: its trial from run 14's placement (run 15, not a clean
+run) met setup (+6.4 ps) and hold (+6.0 ps) but gave `SIGNOFF FAIL` on one M3 corner-spacing marker in
+sign-off's routing check (`runs/15_port_budget_reference.rst`). It waits for a closing run of its own.
+
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
 | Sustained throughput at the lanes | 32 bytes per cycle | 32.000 | sign-off run 5 (`bench`) |
@@ -52,15 +68,15 @@ that sign-off run 5 read only in its record dates. `doc/integration.rst` describ
 | Power in the sustained workload | (no limit) | 89.6 mW at TT (estimate: SRAM models) | sign-off run 5 |
 | Cells | about 50,000 (estimate) | 54,290 synthesized; sign-off counts 49,575, buffers and ties aside | sign-off run 5 |
 
-Timing and power figures that involve the SRAMs rest on their typical-only abstract views and are estimates. The
-IR figure feeds each supply where the top's M8 is assumed to cross the M7 straps, every 10.8 µm for each net
+Timing and power figures that involve the SRAMs rest on their typical-only abstract views and are estimates. The IR
+figure feeds each supply where the top's M8 is assumed to cross the M7 straps, every 10.8 µm for each net
 (`flow/ir_sources.tcl`). Sign-off's DRC deck ran on 56 of the die's 276 windows, which it draws itself; the rest
 were not checked in this run. LVS on ASAP7 traces metal and vias to the cells' pins and extracts no device, since
 the kit has no LVS deck. Flat timing across a hierarchy does not apply, because the block is one flat level. CI
-(`.ci/run`) was rehearsed on a clean clone of commit fa38806 with an empty `HOME`, and passed in 31 minutes. It
-built run 14's placement again (the same database digest), on which `check-floorplan` passed 77 of 77 items and
-`signoff run --early` passed. The rehearsal's clone had no locked limits beside it, so its `lock` check had nothing
-to compare (N/A).
+(`.ci/run`) was rehearsed on a clean clone of commit ef61a57 with an empty `HOME` and the locked limits beside it
+(14:33 to 15:10 UTC on 2026-12-21, 37 minutes, with other runs on the machine), and passed: `lock` compared the
+limits, the placement had run 14's digest, `check-floorplan` passed 77 of 77 items and `signoff run --early` passed.
+The commits after it change the tree stage's file back, which CI does not reach, and records and documents.
 
 ## Open items
 
@@ -69,10 +85,19 @@ to compare (N/A).
 - The one surviving mutant (29 of 30 caught) drives a data SRAM's `ren_in` pin high. By the reasoning in sign-off
   run 1's record it is equivalent, since the pin is sampled only on an edge of its gated read clock, when the design
   drives it high too; sign-off did not prove it.
-- Hold buffers after the tree: 2,660, of which 927 are needed at FF (none at SS alone), 1,172 serve only the flow's
-  10 ps margin, and 561, nearly all on input ports, serve endpoints that keep 10 ps at both corners even with every
-  hold buffer bypassed (`scripts/hold_classes.tcl` on the tree's database). Hold repair saw those endpoints under its
-  margin and the classification after the stage does not; the cause is not yet found. Run 12 had 30 such.
+- Hold buffers after the tree: run 14's 2,660 are 1,253 needed at FF (4 of them at both corners, none at SS alone),
+  1,378 that serve only the flow's 10 ps margin, and 29 needed by neither, 20 of them within 2 ps of the margin
+  (`scripts/hold_classes.tcl` at fd1751f on run 14's tree database, built again). The 561 "needed by neither" in
+  run 14's record were the classification's own error: its sessions read the port budgets before estimating the
+  wires (`runs/15_port_budget_reference.rst`). The 10 ps margin of the tree still takes about half the buffers, and
+  was not lowered.
+- The tree stage reads the port budgets before it estimates the wires of the moved root buffers, so its repair
+  counts them from a register 3.9 ps after the mean (run 14's placement): input-port hold reads 3.9 ps too good
+  there and setup 3.9 ps too bad, and global-route repair takes up the hold that it leaves (447 hold buffers
+  there in run 14, 268 in the trial with the fix). The fix (ef61a57) was taken back after its trial failed
+  sign-off on one routing marker (run 15), and needs a closing run of its own.
+- Sign-off's routing check can find a marker that the router's own check does not: run 15's trial had one M3
+  corner-spacing marker after the router ended with none. The flow has no stage that repairs such a marker.
 - Margins are thin but positive: setup +6.5 ps at SS on a lane output, hold +5.7 ps at FF, and the lanes 6.0 ps
   inside their windows. Flat timing at a top can read hold inside a block a few ps worse than the block alone.
 - The routed-layout repair stage changes flavors only. It cannot fix a miss that needs a new size or a buffer.

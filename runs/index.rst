@@ -174,5 +174,5 @@ standard cells, taps and SRAMs, and utilization is that area over the L's own co
      - +6.0 at sign-off
      - 0 (26.27% usage)
      - 0 router markers; sign-off's routing check 1 (M3 corner spacing); DRC and LVS pass beyond stock rules
-     - cell area 8,282.5 um2 at sign-off (run 14: 8,278.9)
+     - 54.2% of the L routed, SLVT 26.3%
      - ``15_port_budget_reference.rst``

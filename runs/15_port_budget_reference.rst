@@ -179,15 +179,17 @@ that worktree) gave::
 Every other check passed: setup +6.4 ps and hold +6.0 ps (run 14: +6.5 and +5.7), power 89.56 mW, DRC and LVS
 passed. The router had ended its eighth pass with no marker, and the routed-layout stage changes flavors only,
 which keeps every wire, so the marker is one that sign-off's own check of the routes finds and the router's does
-not; it was not looked into further here. The project's own checks passed on the trial's layout (core_clk insertion 251.0 ps at SS and 176.7 ps at FF, skew
+not; it was not looked into further here.
+
+The project's own checks passed on the trial's layout (core_clk insertion 251.0 ps at SS and 176.7 ps at FF, skew
 30.0 and 26.9 ps, port registers within 16.8 and 13.0 ps of their mean, every lane at least 6.0 ps inside its
 window, 54.2% of the L, SLVT 26.3%)::
 
     OWN CHECKS PASS: reset-xcheck scan-flush clock-report lane-skew utilization
 
-Since the change failed its trial, it was taken back (e27ffec), and the
-flow stays at the files that run 14R signed off again. Carrying it needs a closing run of its own, at the flow's 8
-threads, and a scripted repair of any such marker if one comes back.
+Since the change failed its trial, it was taken back (e27ffec), and the flow stays at the files that run 14R
+signed off again. Carrying it needs a closing run of its own, at the flow's 8 threads, and a scripted repair of any
+such marker if one comes back.
 
 Run 14R
 -------

@@ -29,6 +29,7 @@ model:
 
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # Sign-off groups that CI runs on every landing
 signoff-ci:

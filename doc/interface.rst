@@ -365,7 +365,7 @@ Registers
 
 The registers are read and written over AHB-Lite with no wait states outside an ``hclk`` reset. The word address
 is ``ahb_haddr[11:2]``. Reads of unmapped addresses return 0, and writes to read-only or unmapped addresses are
-ignored. Unused bits read as 0. A write's data is taken in its data phase and the register changes at the end of
+ignored. Release 1.2 makes the ERROR_CAUSE bits write-one-to-clear (RW1C); in release 1.1 they are read-only. Unused bits read as 0. A write's data is taken in its data phase and the register changes at the end of
 it. A read whose data phase follows a write to CONTROL returns the written value.
 
 .. list-table:: Register map
@@ -399,9 +399,9 @@ it. A read whose data phase follows a write to CONTROL returns the written value
      - Malformed beats and illegal releases
    * - 0x010
      - ERROR_CAUSE
-     - RO
+     - RW1C
      - 0
-     - Causes seen since the last core reset
+     - Causes seen since the last core reset or clear
 
 .. list-table:: CONTROL (0x000)
    :header-rows: 1
@@ -475,19 +475,19 @@ it. A read whose data phase follows a write to CONTROL returns the written value
      - Reset
      - Meaning
    * - 0
-     - RO
+     - RW1C
      - 0
      - A malformed beat was received
    * - 1
-     - RO
+     - RW1C
      - 0
      - A release named a slot that was not open at its version
    * - 2
-     - RO
+     - RW1C
      - 0
      - A release named a slot with a sector that was not full
    * - 3
-     - RO
+     - RW1C
      - 0
      - A release came while its pseudo-channel was busy
    * - 31:4
@@ -495,10 +495,47 @@ it. A read whose data phase follows a write to CONTROL returns the written value
      - 0
      - Reserved
 
-The cause bits are sticky and only a core reset clears them.
+A cause bit stays set until a core reset or until you clear it. A write to ERROR_CAUSE with bit N of
+``ahb_hwdata`` set clears cause bit N, and a 0 leaves it. Bits 31:4 of the write are ignored. The write takes no
+wait state, and reads still return the ``hclk`` copy, so a read soon after the write can still show the bit set.
 
-The four read-only registers are counted on ``core_clk`` and read through an ``hclk`` copy that is reloaded
-continuously, so a read never waits. The values of one reload are taken in one ``core_clk`` cycle, but two reads can
+The clear reaches the core with the next snapshot request. Clears written before the request is sent are merged,
+so back-to-back writes act as one write of their OR. The core applies the clear one ``core_clk`` cycle after it
+copies the snapshot. A cause event that sets the bit in the cycle in which the clear is applied wins, and the bit
+stays set. The copy taken with the request still holds the bit, so the cleared value reaches the ``hclk`` copy one
+round later. The bounds below take W as the ``hclk`` edge at which the write's data phase completes, with
+Tc = 0.833 ns and Th = 2 ns, and with one extra edge of metastability allowed in each synchronizer.
+
+.. list-table:: ERROR_CAUSE clear bounds
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - Bound
+   * - Clear in the core
+     - The bit is cleared on a ``core_clk`` edge more than 3·Tc (2.5 ns) and at most 4·Th + 6·Tc (13.0 ns) after W
+       (3·Th + 5·Tc, 10.2 ns, without metastability).
+   * - Read returns the bit clear
+     - Every read whose address phase ends 15·Th (30 ns) or more after W returns the bit clear (12·Th, 24 ns,
+       without metastability), unless a cause event of that bit falls in the window below or after it.
+   * - Cause event and clear
+     - A cause event whose cycle starts no later than W + Tc is cleared. One whose cycle starts 4·Th + 4·Tc
+       (11.3 ns) or more after W leaves the bit set (3·Th + 3·Tc, 8.5 ns, without metastability). Between the two
+       the bit may end set or clear. The event's cycle is the one defined for *Event to read* in the
+       *Snapshot bounds* table. ERROR_COUNT counts every event whatever the outcome.
+   * - ``hclk`` reset
+     - A clear whose data phase completed before ``ahb_reset`` rose is applied if the core copied its request
+       before the reset reached it. Otherwise each of its bits may be cleared or left. Write it again after the
+       reset. A write held during the reset completes in the first cycle after it and is applied normally.
+   * - Core reset
+     - The core's cause bits and any clear it holds are reset to 0. A clear whose data phase completes less than
+       4·Th + 6·Tc (13.0 ns) before ``core_reset`` falls, or at any time after, may be applied after the reset, and
+       then also clears a cause set since the reset. ``core_reset`` falls 2 to 3 ``core_clk`` cycles after
+       ``core_rst_n`` rises.
+
+
+OCCUPANCY, STALE_COUNT, ERROR_COUNT and ERROR_CAUSE are counted on ``core_clk`` and read through an ``hclk`` copy
+that is reloaded continuously, so a read never waits. The values of one reload are taken in one ``core_clk`` cycle, but two reads can
 come from different reloads. The copy gives the bounds below, with Tc = 0.833 ns and Th = 2 ns, and with one extra
 edge of metastability allowed in each synchronizer. *Shiraz-WDB specification*, section *Crossings*, derives them.
 
@@ -521,7 +558,7 @@ edge of metastability allowed in each synchronizer. *Shiraz-WDB specification*, 
        falls return no value from before the reset. With the minimum reset of 8 ``core_clk`` cycles, that is within
        8 ``hclk`` cycles after ``core_rst_n`` rises.
    * - ``hclk`` reset
-     - CONTROL reads 0x1F from the first cycle after the reset. The four RO registers read 0 until the first reload
+     - CONTROL reads 0x1F from the first cycle after the reset. The other four registers read 0 until the first reload
        and are correct again from the 7th ``hclk`` edge after ``ahb_reset`` falls, at most 10 ``hclk`` cycles after
        ``hrst_n`` rises.
 
@@ -685,13 +722,15 @@ Register accesses
    * - AHB read while counters change
      - Returns a snapshot within the bounds of the *Snapshot bounds* table. Every event is counted, at most 2 stale
        and 3 errors per ``core_clk`` cycle.
-   * - Reads of two RO registers in a row
+   * - Reads of two counted registers in a row
      - May come from different reloads, so they need not agree with each other
    * - CONTROL write while beats are offered
      - Beats already accepted are answered. The ready outputs follow as given in *Cycle relations*, and enable bits
        written together may take effect one ``core_clk`` cycle apart.
    * - Read of CONTROL right after a write to it
      - Returns the written value
+   * - Read of ERROR_CAUSE right after a clear
+     - Can still return the bit set, as given in the *ERROR_CAUSE clear bounds* table
 
 Resets
 ------
@@ -717,6 +756,9 @@ Resets
      - Captured, and its data phase is held as above
    * - No transfer pending during an ``hclk`` reset
      - ``ahb_hreadyout`` high, ``ahb_hrdata`` 0
+   * - ERROR_CAUSE clear in flight across a reset
+     - As given in the *ERROR_CAUSE clear bounds* table. After a core reset, a clear written shortly before it can
+       also clear a cause that an access in the first cycles after the reset sets.
    * - Access in the first cycle after a reset ends
      - Accepted normally. ``clientN_ready`` and ``fill_ready`` are high in that cycle if their enables are set.
 

@@ -507,7 +507,8 @@ A core reset alone does the following, while ``hclk`` and the AHB block go on wo
 * The ingress FIFOs, the fill buffer, both commit pipelines and both release pipelines are emptied. Responses,
   status words and lane beats in flight are lost.
 * Every slot becomes free at version 0 with clear flags, and occupancy is 0.
-* STALE_COUNT, ERROR_COUNT and ERROR_CAUSE are cleared on the core side. The RO registers read the new values
+* STALE_COUNT, ERROR_COUNT and ERROR_CAUSE are cleared on the core side, with any ERROR_CAUSE clear that the core
+  holds. A clear written shortly before the reset ends can still arrive after it and clear a cause set since. The RO registers read the new values
   within the bounds of the *Snapshot bounds* table in *Shiraz-WDB interface*.
 * The lanes carry zero by the end of the reset.
 * ``clientN_ready`` and ``fill_ready`` are low in every cycle in which ``core_reset`` is high, so no beat or fill is
@@ -518,6 +519,7 @@ An ``hclk`` reset alone does the following, while the core keeps running its tra
 
 * CONTROL returns to 0x1F. The core sees the restored enables 2 to 3 ``core_clk`` cycles later.
 * The ``hclk`` copy of the snapshot is cleared, so the RO registers read 0 until the first reload after the reset.
+* ERROR_CAUSE clears that were collected or sent and not yet copied by the core are dropped, each bit on its own.
 * The AHB address phase is captured in every cycle, in reset or not. A data phase whose transfer was captured is
   held with ``ahb_hreadyout`` low while ``ahb_reset`` is high and completes normally in the first cycle after it.
   No write is lost. With no transfer pending, ``ahb_hreadyout`` is high and ``ahb_hrdata`` is 0.
@@ -526,7 +528,7 @@ An ``hclk`` reset alone does the following, while the core keeps running its tra
 Crossings
 =========
 
-Only the port enables and the counter snapshot cross between the two clocks. Every crossing path is bounded to one
+Only the port enables, the counter snapshot and the ERROR_CAUSE clears cross between the two clocks. Every crossing path is bounded to one
 ``core_clk`` period (0.833 ns), the specification's limit for crossings, with no hold check.
 
 .. list-table:: Clock-domain crossings
@@ -552,6 +554,13 @@ Only the port enables and the counter snapshot cross between the two clocks. Eve
        toggle as acknowledge. The ``hclk`` side loads the copy when the acknowledge equals its request, then flips
        the request. The copy is loaded on the edge that sends the acknowledge and is then stable until the next
        request arrives.
+   * - ERROR_CAUSE clear (``cause_clear_sent``, 4 bits)
+     - ``hclk`` to ``core_clk``
+     - Held data, qualified by the synchronized request. The ``hclk`` side loads it only on the edge on which the
+       request toggles, and the core captures it in ``cause_clear_held`` when it sees that request, at least two
+       ``core_clk`` edges after it changed. The exception is an ``hclk`` reset, which empties it on any edge of a
+       round. The capture register then gives a mask that may resolve late, and it has one cycle to settle before
+       the counters use it.
    * - ``core_rst_n``, ``hrst_n``
      - Pin to own clock
      - Two-flop reset synchronizer, both edges
@@ -562,6 +571,20 @@ With Tc = 0.833 ns and Th = 2 ns, and with one extra edge allowed for metastabil
 that the core side took 2 to 4 ``hclk`` cycles earlier (2 to 3 without). A read returns the copy of the last reload
 before its address phase ends. The counters add one register for the summed increments and one for the count. The
 bounds that follow at the AHB port are listed in *Shiraz-WDB interface*, section *Registers*.
+
+ERROR_CAUSE clears ride on the same loop (release 1.2). The AHB block ORs the data of every ERROR_CAUSE write into
+``cause_clear_collect``. On the ``hclk`` edge on which the request toggles, ``cause_clear_sent`` takes the collected
+bits together with a write that completes on that edge, and the collection is emptied. When the core sees the
+request, ``cause_clear_held`` captures ``cause_clear_sent`` on the refresh edge, the counters apply
+``error_cause <= (error_cause & ~cause_clear_held) | cause_increment`` on the next edge, and ``cause_clear_held``
+returns to 0. A write completing at ``hclk`` edge W waits up to 4·Th for the toggle (3·Th without metastability),
+the toggle takes up to 2·Tc to reach the first synchronizer flop and one more edge for metastability, and the
+refresh and the update add 3·Tc. That gives the clear-to-core bound of 4·Th + 6·Tc, and the lower bound of 3·Tc.
+The copy taken on the refresh edge still holds the old bit, so the first reload that carries the clear is the
+second after the toggle, and a read returns it from one ``hclk`` cycle after that reload, 15·Th after W at most.
+An ``hclk`` reset empties the collection and ``cause_clear_sent`` together with the forced request, and a core
+reset clears ``error_cause`` and ``cause_clear_held``. *Shiraz-WDB interface*, section *Registers*, lists the bounds
+at the pins.
 
 The core side of the crossing, the copy and its acknowledge flop, has no reset, because clearing it at an arbitrary
 moment could tear a value that ``hclk`` is sampling. A core reset zeroes the counters instead, and the next

@@ -40,13 +40,19 @@ signoff-early: place
 
 ci: lint signoff-ci place check-floorplan signoff-early
 
-# Every level from a clean checkout to GDS, the whole sign-off, the project's own checks, then the hand-off views
-# The sign-off run writes its figures to runs/signoff.csv.
+# Every level from a clean checkout to GDS, the ECO, both sign-off runs side by side, the project's own checks
+# on the ECO's layout, then the hand-off views of release 1.2
+# Only the ECO's run writes its figures to runs/signoff.csv, so that the two runs never write the file together.
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_JOBS ?= 6
 
-signoff: final ir-sources
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+signoff: final ir-sources eco eco-synth
+	mkdir -p $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/shiraz_wdb.log 2>&1 & release=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/shiraz_wdb_eco1.log 2>&1 || status=$$?; \
+	wait $$release || status=$$?; \
+	tail -n 40 $(BUILD)/signoff/shiraz_wdb.log $(BUILD)/signoff/shiraz_wdb_eco1.log; \
+	$(MAKE) --no-print-directory own-checks DATABASE=$(ECO_ODB) SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $${status:-0}
 

@@ -85,22 +85,25 @@ ir-sources: floorplan
 # parasitics once with the kit's single set of rules and time every corner on them, so one SPEF serves SS and
 # FF, and the timing views are written on it. The Liberty models (SS, TT, FF), each mode's SDC and the abstract
 # LEF come from flow/handoff.tcl, the lane table from scripts/lane_skew.tcl whether or not every lane passes.
-# flow/handoff_check.tcl then reads every view back and compares the SS model with the routed block.
+# flow/handoff_check.tcl then reads every view back and compares the models with the routed block.
+# Release 1.2 is the ECO's layout; RELEASE=1_1 writes release 1.1's views from the flow's own final stage.
 HANDOFF_DIR = $(CURDIR)/build/handoff
-RELEASE = 1_1
+RELEASE ?= 1_2
 RELEASE_NAME = shiraz_wdb_$(RELEASE)
+HANDOFF_STAGE = $(if $(filter 1_1,$(RELEASE)),final,eco)
+HANDOFF_RESULTS = $(if $(filter 1_1,$(RELEASE)),$(FLOW_RESULTS),$(FLOW_BUILD)/results/asap7/shiraz_wdb/eco1)
 
 .PHONY: handoff
-handoff: final
+handoff: $(HANDOFF_STAGE)
 	rm -rf $(HANDOFF_DIR) build/scripts/lane_skew.txt
 	mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(RELEASE_NAME).gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/$(RELEASE_NAME).v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/$(RELEASE_NAME).spef
-	HANDOFF=$(HANDOFF_DIR) DATABASE=$(FINAL_ODB) SPEF=$(FLOW_RESULTS)/6_final.spef \
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(RELEASE_NAME).gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_DIR)/$(RELEASE_NAME).v
+	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_DIR)/$(RELEASE_NAME).spef
+	HANDOFF=$(HANDOFF_DIR) DATABASE=$(HANDOFF_RESULTS)/6_final.odb SPEF=$(HANDOFF_RESULTS)/6_final.spef \
 	  openroad -exit -no_init -threads 4 flow/handoff.tcl
-	-$(MAKE) --no-print-directory lane-skew DATABASE=$(FINAL_ODB)
+	-$(MAKE) --no-print-directory lane-skew DATABASE=$(HANDOFF_RESULTS)/6_final.odb SPEF=$(HANDOFF_RESULTS)/6_final.spef
 	cp build/scripts/lane_skew.txt $(HANDOFF_DIR)/shiraz_wdb_lanes.txt
-	HANDOFF=$(HANDOFF_DIR) RELEASE=$(RELEASE) DATABASE=$(FINAL_ODB) \
+	HANDOFF=$(HANDOFF_DIR) RELEASE=$(RELEASE) DATABASE=$(HANDOFF_RESULTS)/6_final.odb \
 	  openroad -exit -no_init -threads 4 flow/handoff_check.tcl
 	ls -l $(HANDOFF_DIR)

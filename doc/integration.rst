@@ -640,8 +640,10 @@ the first write, apart from the order of two derate lines in each SDC.
    * - ``shiraz_wdb_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Timing models of the functional mode at each corner, with the clocks starting at the block's pins. Each
        ``wdclk[N]`` is an output of ``core_clk``, so define the lane clocks on the instance's ``wdclk`` pins. The
-       arcs do not include the block's 5% on-chip variation. The header of each file lists the arcs that rest on
-       the typical-only SRAM views (none in run 14).
+       setup and hold arcs include the block's 5% on-chip variation. The clock-to-output arcs do not, so derate
+       them at the top as your own cells, and each has an early copy for your hold analysis (section *Timing
+       model accuracy*). The header of each file lists the arcs that rest on the typical-only SRAM views (none in
+       run 14).
    * - ``shiraz_wdb_1_1.v``
      - Verilog of the routed block, with the scan chains stitched
    * - ``shiraz_wdb_1_1.spef``
@@ -654,7 +656,7 @@ the first write, apart from the order of two derate lines in each SDC.
    * - ``shiraz_wdb_lanes.txt``
      - Worst data-to-``wdclk`` skew of each lane at SS and FF
    * - ``shiraz_wdb_1_1_model_check.txt``
-     - The SS model's port timing against the routed block, as in the table below
+     - The SS and FF models' port timing against the routed block, as in the tables below
 
 The model's ``area`` attribute is the sum of the cell areas (10,942 µm² in run 14's model), not the L. Take the
 block's area from the abstract.
@@ -662,16 +664,41 @@ block's area from the abstract.
 Timing model accuracy
 ---------------------
 
-The table compares the SS model with the same arcs timed on the routed netlist with its SPEF at SS (run 14, views
-written by ``flow/handoff.tcl`` and compared by ``flow/handoff_check.tcl`` in ``make handoff``). Both sides have
-no input driver, 5 fF on each output and the clocks starting at the pins. Setup and hold are taken with the input
-at 0 ps from its clock edge. Clock to output is the late arrival, and ``wdclk`` is taken on its falling edge. A
-negative difference means that the model is optimistic. The differences are close to the 5% on-chip variation that
-the routed timing includes and the model leaves out. Your derates apply to the model's clock-to-output arcs but
-not to its setup and hold, so add that margin at the top. The worst difference is -26.7 ps, on the
-``client0_ready`` clock to output.
+Each model is written in its corner's own session, from the routed database with its extracted parasitics, and
+joins two timings of the block. ``write_timing_model`` sets the constraints' timing derates aside, so the model that
+it writes holds the block's plain delays. For the setup and hold arcs, every cell and net delay of the block is
+scaled by the block's derates (0.95 early and 1.05 late, 0.90 and 1.10 on the SRAMs) and annotated back, and a
+second model is written, whose setup and hold arcs replace those of the first. The setup and hold arcs therefore
+include the block's 5% on-chip variation, and the clock-to-output and clock tree arcs hold plain delays.
 
-.. list-table::
+Each clock-to-output arc holds the latest path from its clock edge. A timer would take that one delay in its early
+analysis too, so each arc has an early copy, marked ``sdf_cond : "early"``, that holds the earliest path. Of two
+arcs between the same pins, a timer takes the larger delay in its late analysis and the smaller in its early
+analysis. The two paths can differ widely. On ``fill_ready`` at SS, for example, the latest path starts at the core
+reset synchronizer and arrives at 527.1 ps, and the earliest starts at the port's own ready register and arrives at
+308.8 ps.
+
+Derate the models at the top as follows:
+
+* Derate the model's cell delays by 0.95 early and 1.05 late. A global ``set_timing_derate -early 0.95`` and
+  ``set_timing_derate -late 1.05``, as in the block's own constraints, already does this. If your own factors
+  differ, set these two with ``-cell_delay`` on the library cell ``shiraz_wdb`` of each model, which takes
+  precedence over the global ones.
+* Do not derate the model's checks, and add no margin of your own for the block's on-chip variation to its setup
+  and hold, because they already include it. If you derate checks with ``-cell_check``, set that factor to 1.0 on
+  ``shiraz_wdb``.
+* Apply your own derates, clock uncertainty and wire delays to your side of the pins as usual.
+
+The tables compare the SS and FF models, derated as above, with the same arcs timed on the routed netlist with its
+SPEF and the functional SDC, derates included, at each corner. The figures come from release 1.1's routed layout
+(run 14R build), with views written by ``flow/handoff.tcl`` at the working tree of 2026-12-21 and compared by
+``flow/handoff_check.tcl``. Both sides have no input driver, 5 fF on each output and the clocks starting at the
+pins. Setup and hold are taken with the input at 0 ps from its clock edge. Clock to output is the late and the
+early arrival, and ``wdclk`` is taken on its falling edge. A model is optimistic where its setup, hold or late clock
+to output is below the routed figure, or where its early clock to output is above it. ``make handoff`` fails if any
+compared arc is more than 5 ps optimistic. The TT model is written in the same way and is not compared.
+
+.. list-table:: SS model against the routed block at SS
    :header-rows: 1
    :widths: 22 12 22 14 14 16
 
@@ -684,87 +711,188 @@ not to its setup and hold, so add that margin at the top. The worst difference i
    * - ``client0_data[0]``
      - client
      - setup / hold
-     - 38.1 / 58.6
      - 59.4 / 76.4
-     - -21.3 / -17.8
+     - 59.4 / 76.4
+     - 0.0 / 0.0
    * - ``client0_valid``
      - client
      - setup / hold
-     - 109.0 / 119.2
      - 133.8 / 134.7
-     - -24.8 / -15.5
+     - 133.8 / 134.7
+     - 0.0 / 0.0
    * - ``client3_strb[31]``
      - client
      - setup / hold
-     - 69.5 / 116.5
      - 92.9 / 133.0
-     - -23.4 / -16.5
+     - 92.9 / 133.0
+     - 0.0 / 0.0
    * - ``client0_ready``
      - client
-     - clock to output
-     - 522.1
-     - 548.8
-     - -26.7
+     - clock to output, late / early
+     - 548.2 / 350.8
+     - 548.8 / 351.3
+     - -0.6 / -0.5
    * - ``ahb_hwdata[0]``
      - AHB
      - setup / hold
-     - 68.6 / 3.5
      - 76.8 / 8.7
-     - -8.2 / -5.2
+     - 76.8 / 8.7
+     - 0.0 / 0.0
    * - ``ahb_haddr[2]``
      - AHB
      - setup / hold
-     - 199.4 / 0.5
      - 213.7 / 6.5
-     - -14.2 / -6.0
+     - 213.7 / 6.5
+     - 0.0 / 0.0
    * - ``ahb_hrdata[0]``
      - AHB
-     - clock to output
-     - 196.0
-     - 206.2
-     - -10.2
+     - clock to output, late / early
+     - 205.8 / 176.8
+     - 206.2 / 177.1
+     - -0.4 / -0.3
    * - ``fill_data[0]``
      - fill
      - setup / hold
-     - 9.0 / 61.3
      - 28.3 / 78.3
-     - -19.3 / -17.0
+     - 28.3 / 78.3
+     - 0.0 / 0.0
    * - ``fill_valid``
      - fill
      - setup / hold
-     - 88.7 / 106.5
      - 111.5 / 121.7
-     - -22.8 / -15.2
+     - 111.5 / 121.7
+     - 0.0 / 0.0
    * - ``fill_ready``
      - fill
-     - clock to output
-     - 501.8
-     - 527.1
-     - -25.4
+     - clock to output, late / early
+     - 526.8 / 308.6
+     - 527.1 / 308.8
+     - -0.3 / -0.2
    * - ``lane0_data[0]``
      - lane
-     - clock to output
-     - 309.2
-     - 325.6
-     - -16.4
+     - clock to output, late / early
+     - 324.6 / 277.5
+     - 325.6 / 278.2
+     - -1.0 / -0.8
    * - ``lane3_data[63]``
      - lane
-     - clock to output
-     - 296.3
-     - 311.4
-     - -15.1
+     - clock to output, late / early
+     - 311.1 / 267.0
+     - 311.4 / 267.2
+     - -0.2 / -0.2
    * - ``wdclk[0]``
      - lane
-     - clock to output (fall)
-     - 303.7
-     - 319.1
-     - -15.4
+     - clock to output (fall), late / early
+     - 318.9 / 277.4
+     - 319.1 / 277.6
+     - -0.2 / -0.2
    * - ``wdclk[3]``
      - lane
-     - clock to output (fall)
-     - 297.0
-     - 312.0
-     - -15.0
+     - clock to output (fall), late / early
+     - 311.8 / 268.4
+     - 312.0 / 268.6
+     - -0.2 / -0.2
+
+.. list-table:: FF model against the routed block at FF
+   :header-rows: 1
+   :widths: 22 12 22 14 14 16
+
+   * - Port
+     - Interface
+     - Arc
+     - Model (ps)
+     - Routed (ps)
+     - Difference (ps)
+   * - ``client0_data[0]``
+     - client
+     - setup / hold
+     - -15.4 / 81.1
+     - -15.4 / 81.1
+     - 0.0 / 0.0
+   * - ``client0_valid``
+     - client
+     - setup / hold
+     - 95.9 / 111.0
+     - 95.9 / 111.0
+     - 0.0 / 0.0
+   * - ``client3_strb[31]``
+     - client
+     - setup / hold
+     - 20.8 / 115.0
+     - 20.8 / 115.0
+     - 0.0 / 0.0
+   * - ``client0_ready``
+     - client
+     - clock to output, late / early
+     - 335.4 / 215.3
+     - 336.0 / 215.8
+     - -0.6 / -0.5
+   * - ``ahb_hwdata[0]``
+     - AHB
+     - setup / hold
+     - 33.8 / 14.2
+     - 33.8 / 14.2
+     - 0.0 / 0.0
+   * - ``ahb_haddr[2]``
+     - AHB
+     - setup / hold
+     - 113.2 / 15.2
+     - 113.2 / 15.2
+     - 0.0 / 0.0
+   * - ``ahb_hrdata[0]``
+     - AHB
+     - clock to output, late / early
+     - 115.2 / 99.8
+     - 115.5 / 100.2
+     - -0.4 / -0.3
+   * - ``fill_data[0]``
+     - fill
+     - setup / hold
+     - -25.9 / 78.9
+     - -25.9 / 78.9
+     - 0.0 / 0.0
+   * - ``fill_valid``
+     - fill
+     - setup / hold
+     - 60.8 / 97.8
+     - 60.8 / 97.8
+     - 0.0 / 0.0
+   * - ``fill_ready``
+     - fill
+     - clock to output, late / early
+     - 318.3 / 191.3
+     - 318.6 / 191.6
+     - -0.3 / -0.2
+   * - ``lane0_data[0]``
+     - lane
+     - clock to output, late / early
+     - 206.6 / 179.2
+     - 207.4 / 179.9
+     - -0.8 / -0.8
+   * - ``lane3_data[63]``
+     - lane
+     - clock to output, late / early
+     - 198.9 / 170.9
+     - 199.1 / 171.1
+     - -0.2 / -0.2
+   * - ``wdclk[0]``
+     - lane
+     - clock to output (fall), late / early
+     - 194.9 / 170.1
+     - 195.1 / 170.3
+     - -0.2 / -0.2
+   * - ``wdclk[3]``
+     - lane
+     - clock to output (fall), late / early
+     - 196.4 / 169.9
+     - 196.6 / 170.1
+     - -0.2 / -0.2
+
+Setup and hold equal the routed figures at both corners. The late clock to output is at most 1.0 ps optimistic
+(``lane0_data[0]`` at SS), and every early clock to output is slightly pessimistic. The release 1.1 models written
+at commit ecd7628 had no on-chip variation and no early copies. Compared in the same way, they are up to 24.8 ps
+optimistic in setup (``client0_valid``) and 17.8 ps in hold (``client0_data[0]``) at SS, and up to 154.4 ps in
+early clock to output (``fill_ready`` at SS, 94.6 ps at FF).
 
 Estimates
 =========

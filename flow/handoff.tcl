@@ -215,41 +215,215 @@ set sram_outputs [port_names [get_fanout -from [get_pins -of_objects $srams -fil
   -endpoints_only -flat]]
 puts "handoff: [llength $srams] SRAMs, [llength $sram_inputs] inputs and [llength $sram_outputs] outputs time through them"
 
-set library $out/shiraz_wdb_$corner.lib
-write_timing_model -library_name shiraz_wdb_$corner -cell_name shiraz_wdb $library
-
-# Say in the header which arcs are estimates
-if { $sram_inputs == {} && $sram_outputs == {} } {
-  set estimates "No arc of this model runs through an SRAM, so none rests on their typical-only views."
-  set listed {}
-} else {
-  set estimates "The arcs of the ports listed above run through an SRAM and are estimates, because the SRAMs\
-    have typical-only views."
-  set listed [list " * Setup and hold through an SRAM: [join $sram_inputs { }]" \
-    " * Clock to output through an SRAM: [join $sram_outputs { }]"]
-}
-set header [list \
-  "/*" \
-  " * Timing model of shiraz_wdb, functional mode, at $corner" \
-  " * Written by flow/handoff.tcl from [file tail $database] and [file tail $::env(SPEF)]." \
-  " * The SRAMs (fakeregfile_128x64, fakeregfile_64x64) have typical-only views, timed at every corner." \
-  {*}$listed \
-  " * $estimates" \
-  " * The arcs carry none of the block's 5% on-chip variation, and each wdclk is an output of core_clk." \
-  " */"]
-set file [open $library]
-set text [read $file]
+# Read the block's derates from the constraints
+# Each factor is kept by side, under * for every cell and net or under the library cell that it names.
+set file [open $out/shiraz_wdb_model.sdc]
+set lines [split [read $file] \n]
 close $file
-set comment "comment : \"[string map {\" '} $estimates]\";"
-if { [regsub {comment\s*:\s*"";} $text $comment text] != 1 } {
-  puts "handoff: no comment attribute in [file tail $library]"
+set derates [dict create]
+foreach line [lsearch -all -inline -regexp $lines {^set_timing_derate\s}] {
+  if { [regexp {^set_timing_derate -(early|late) ([0-9.]+)$} $line -> side factor] } {
+    dict set derates * $side $factor
+  } elseif { [regexp {^set_timing_derate -cell_delay -(early|late) ([0-9.]+) \[get_lib_cells \{\w+/(\w+)\}\]$} \
+               $line -> side factor cell] } {
+    dict set derates $cell $side $factor
+  } else {
+    puts "handoff: no rule to carry this derate into the model: $line"
+    exit 1
+  }
+}
+if { ![dict exists $derates * early] || ![dict exists $derates * late] } {
+  puts "handoff: shiraz_wdb_model.sdc sets no early and late derate for the whole block"
   exit 1
 }
+dict for {name factors} $derates {
+  puts "handoff: derate of $name, early [dict get $factors early], late [dict get $factors late]"
+}
 
-# Keep each wdclk arc to the transition that its core_clk edge drives
-# wdclk falls after a rising core_clk edge and rises after a falling one. The writer fills in the other
-# transition of each arc from the opposite edge, which a top would read as a wdclk fall close to the falling
-# core_clk edge, so those tables are removed.
+# Write the model of the plain delays
+# write_timing_model sets the derates aside while it times the block, so this model has none of them.
+set library $out/shiraz_wdb_$corner.lib
+set plain_library $out/shiraz_wdb_${corner}_plain.lib
+set derated_library $out/shiraz_wdb_${corner}_derated.lib
+file delete $library
+write_timing_model -library_name shiraz_wdb_$corner -cell_name shiraz_wdb $plain_library
+
+# Measure the latest and the earliest path to each output
+# write_timing_model gives each clock-to-output arc the latest path only, which a top would take in its hold
+# analysis too. The plain arrivals of both paths are kept here by launching clock edge and output transition,
+# in ps, so that each arc can get an early copy below.
+unset_timing_derate
+unset_output_delay [all_outputs]
+foreach clock [all_clocks] {
+  set_output_delay 0 -clock $clock -add_delay [all_outputs]
+}
+set arrivals [dict create]
+foreach clock [all_clocks] {
+  foreach edge {rise fall} {
+    foreach transition {rise fall} {
+      foreach delay {max min} {
+        foreach end [find_timing_paths -${edge}_from $clock -${transition}_to [all_outputs] -path_delay $delay \
+                       -group_path_count 100000 -endpoint_path_count 1] {
+          dict set arrivals [get_name $clock] $edge $transition [get_full_name [$end pin]] $delay \
+            [expr { [$end data_arrival_time] * 1e12 }]
+        }
+      }
+    }
+  }
+}
+puts "handoff: latest and earliest paths measured to [llength [all_outputs]] outputs"
+
+# Annotate the derated delays
+# Every cell and net delay goes out as SDF, is scaled by its early factor in the minimum and by its late factor
+# in the maximum, and comes back as an annotation, which the model writer keeps. The timing checks are left out
+# of the copy, so that the flops' setup and hold times are computed as in the routed timing.
+# read_sdf finds none of the hierarchical instances whose dividers write_sdf escapes, so the copy drops the
+# escapes. It also fails to match some conditions of the kit's AO and OA cells and gives those arcs the delay
+# without condition, the worst one, which would make their early delay too late. The copy's delay without
+# condition is therefore the smallest minimum and the largest maximum of every condition of its arc.
+proc derate_triples { line early late } {
+  set pattern {\(([-+0-9.eE]+):[-+0-9.eE]*:([-+0-9.eE]+)\)|\(\)}
+  set found [regexp -all -indices -inline $pattern $line]
+  if { $found == {} } {
+    error "handoff: no delay in the SDF line $line"
+  }
+  set triples {}
+  set written ""
+  set next 0
+  foreach {match minimum maximum} $found {
+    append written [string range $line $next [expr { [lindex $match 0] - 1 }]]
+    set next [expr { [lindex $match 1] + 1 }]
+    if { [lindex $minimum 0] < 0 } {
+      lappend triples {}
+      append written "()"
+      continue
+    }
+    set values [list [expr { [string range $line {*}$minimum] * $early }] \
+      [expr { [string range $line {*}$maximum] * $late }]]
+    lappend triples $values
+    append written [format "(%.4f::%.4f)" {*}$values]
+  }
+  append written [string range $line $next end]
+  set arc [string trim [string range $line 0 [expr { [lindex $found 0 0 0] - 1 }]]]
+  return [list $arc $triples $written]
+}
+proc merge_triples { kept added } {
+  if { [llength $kept] != [llength $added] } {
+    error "handoff: the conditions of one SDF arc have different numbers of delays"
+  }
+  set merged {}
+  foreach old $kept new $added {
+    if { $old == {} || $new == {} } {
+      lappend merged [concat $old $new]
+    } else {
+      lappend merged [list [expr { min([lindex $old 0], [lindex $new 0]) }] \
+        [expr { max([lindex $old 1], [lindex $new 1]) }]]
+    }
+  }
+  return $merged
+}
+proc derate_sdf { source target derates } {
+  set input [open $source]
+  set output [open $target w]
+  set whole [dict get $derates *]
+  set factors $whole
+  set depth 0
+  set block 0
+  set scaled 0
+  while { [gets $input line] >= 0 } {
+    set line [string map {"\\/" /} $line]
+    set opened [regexp -all {\(} $line]
+    set closed [regexp -all {\)} $line]
+    if { $depth > 0 } {
+      incr depth [expr { $opened - $closed }]
+      continue
+    }
+    if { [regexp {^\s*\(TIMINGCHECK} $line] } {
+      set depth [expr { $opened - $closed }]
+      continue
+    }
+    if { [regexp {^\s*\(CELLTYPE "([^"]+)"\)} $line -> type] } {
+      set factors $whole
+      if { [dict exists $derates $type] } {
+        set factors [dict merge $whole [dict get $derates $type]]
+      }
+    }
+
+    # Gather the delays of one cell or of the nets
+    if { [regexp {^(\s*)\(ABSOLUTE\s*$} $line -> indent] } {
+      set block 1
+      set merged [dict create]
+      set conditional {}
+      set condition ""
+      puts $output $line
+      continue
+    }
+    if { $block && [regexp {^\s*\(COND\s} $line] } {
+      set condition $line
+      continue
+    }
+    if { $block && [regexp {^\s*\((IOPATH|INTERCONNECT)\s} $line -> kind] } {
+      set pair [expr { $kind == "IOPATH" ? $factors : $whole }]
+      lassign [derate_triples $line [dict get $pair early] [dict get $pair late]] arc triples written
+      if { [dict exists $merged $arc] } {
+        set triples [merge_triples [dict get $merged $arc] $triples]
+      }
+      dict set merged $arc $triples
+      if { $condition != "" } {
+        lappend conditional $condition $written
+        set condition ""
+      }
+      incr scaled
+      continue
+    }
+    if { $block && [regexp {^\s*\)\s*$} $line] } {
+      dict for {arc triples} $merged {
+        set values {}
+        foreach triple $triples {
+          lappend values [expr { $triple == {} ? "()" : [format "(%.4f::%.4f)" {*}$triple] }]
+        }
+        puts $output "$indent $arc [join $values { }])"
+      }
+      foreach {condition written} $conditional {
+        puts $output $condition
+        puts $output $written
+      }
+      set block 0
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  return $scaled
+}
+
+# Scale a copy of the delays and read it back
+set plain_sdf $out/shiraz_wdb_$corner.sdf
+set derated_sdf $out/shiraz_wdb_${corner}_derated.sdf
+write_sdf -no_timestamp -no_version -digits 4 $plain_sdf
+puts "handoff: scaled [derate_sdf $plain_sdf $derated_sdf $derates] delays of [file tail $plain_sdf]"
+
+# Leave out the warning for each unmatched condition, which the delay without condition covers
+suppress_message STA 191
+read_sdf $derated_sdf
+file delete $plain_sdf $derated_sdf
+
+# Check that every delay took its annotation
+# An arc left out would keep its plain delay and make the model optimistic.
+with_output_to_variable annotation { report_annotated_delay -cell -net }
+if { ![regexp -line {^-+\n\s+(\d+)\s+(\d+)\s+(\d+)\s*$} [string trimright $annotation] -> total annotated missed] } {
+  puts "handoff: no total in the delay annotation report"
+  puts $annotation
+  exit 1
+}
+puts "handoff: $annotated of $total delays annotated"
+if { $missed != 0 } {
+  puts $annotation
+  exit 1
+}
+write_timing_model -library_name shiraz_wdb_$corner -cell_name shiraz_wdb $derated_library
+
+# Give the end of the group that starts at a character of a Liberty text
 proc group_end { text start } {
   set depth 0
   for { set i [string first "\{" $text $start] } { $i < [string length $text] } { incr i } {
@@ -264,6 +438,95 @@ proc group_end { text start } {
   }
   error "handoff: unbalanced group at character $start"
 }
+
+# Give the timing groups of a Liberty text as {start end type outline}
+# The outline is the group without its numbers, so that the groups of two models can be matched.
+proc timing_groups { text } {
+  set groups {}
+  foreach match [regexp -all -indices -inline {timing\(\) \{} $text] {
+    set start [lindex $match 0]
+    set end [group_end $text $start]
+    set group [string range $text $start $end]
+    regexp {timing_type : (\w+);} $group -> type
+    regsub -all {[-+]?[0-9][0-9.eE+-]*} $group {} outline
+    lappend groups [list $start $end $type $outline]
+  }
+  return $groups
+}
+
+# Take the checks from the derated model
+# A top derates a model's delay arcs as it derates its own cells and leaves the model's setup and hold as they
+# are, so only the checks carry the block's derates.
+set file [open $plain_library]
+set text [read $file]
+close $file
+set file [open $derated_library]
+set derated_text [read $file]
+close $file
+file delete $plain_library $derated_library
+set plain_groups [timing_groups $text]
+set derated_groups [timing_groups $derated_text]
+if { [llength $plain_groups] != [llength $derated_groups] } {
+  puts "handoff: [llength $plain_groups] timing groups in the plain model, [llength $derated_groups] in the derated one"
+  exit 1
+}
+set pieces {}
+set next 0
+set checks 0
+foreach plain $plain_groups derated $derated_groups {
+  lassign $plain start end type outline
+  if { $outline != [lindex $derated 3] } {
+    puts "handoff: the two models differ in more than their values near character $start"
+    exit 1
+  }
+  if { [regexp {^(setup|hold|recovery|removal)_} $type] } {
+    lappend pieces [string range $text $next [expr { $start - 1 }]] \
+      [string range $derated_text [lindex $derated 0] [lindex $derated 1]]
+    set next [expr { $end + 1 }]
+    incr checks
+  }
+}
+lappend pieces [string range $text $next end]
+set text [join $pieces ""]
+puts "handoff: $checks check groups of [llength $plain_groups] taken from the derated model"
+if { $checks == 0 } {
+  exit 1
+}
+
+# Say in the header which arcs are estimates, and which carry the derates
+if { $sram_inputs == {} && $sram_outputs == {} } {
+  set estimates "No arc of this model runs through an SRAM, so none rests on their typical-only views."
+  set listed {}
+} else {
+  set estimates "The arcs of the ports listed above run through an SRAM and are estimates, because the SRAMs\
+    have typical-only views."
+  set listed [list " * Setup and hold through an SRAM: [join $sram_inputs { }]" \
+    " * Clock to output through an SRAM: [join $sram_outputs { }]"]
+}
+set whole [dict get $derates *]
+set header [list \
+  "/*" \
+  " * Timing model of shiraz_wdb, functional mode, at $corner" \
+  " * Written by flow/handoff.tcl from [file tail $database] and [file tail $::env(SPEF)]." \
+  " * The SRAMs (fakeregfile_128x64, fakeregfile_64x64) have typical-only views, timed at every corner." \
+  {*}$listed \
+  " * $estimates" \
+  " * Setup and hold include the block's on-chip variation (early [dict get $whole early], late\
+[dict get $whole late] on cells and nets)." \
+  " * The clock-to-output and clock tree arcs do not. Derate them at the top as your own cells." \
+  " * Each clock-to-output arc holds the latest path, and its copy with sdf_cond \"early\" the earliest." \
+  " * Each wdclk is an output of core_clk." \
+  " */"]
+set comment "comment : \"[string map {\" '} $estimates]\";"
+if { [regsub {comment\s*:\s*"";} $text $comment text] != 1 } {
+  puts "handoff: no comment attribute in [file tail $library]"
+  exit 1
+}
+
+# Keep each wdclk arc to the transition that its core_clk edge drives
+# wdclk falls after a rising core_clk edge and rises after a falling one. The writer fills in the other
+# transition of each arc from the opposite edge, which a top would read as a wdclk fall close to the falling
+# core_clk edge, so those tables are removed.
 set removed 0
 foreach lane {0 1 2 3} {
   set start [string first "pin(\"wdclk\[$lane\]\")" $text]
@@ -291,6 +554,63 @@ if { $removed != 16 } {
   puts "handoff: removed $removed wdclk tables from [file tail $library], not 16"
   exit 1
 }
+
+# Add an early copy of each clock-to-output arc
+# The copy holds the earliest path, the arc's tables less the difference between the latest and the earliest
+# arrival of its transition. Without a label the Liberty reader merges two arcs of one pin pair, so the copy
+# carries sdf_cond "early", which a timer ignores outside SDF. It takes the copy's smaller delay in its early
+# analysis and the arc's larger one in its late analysis.
+proc early_copy { text start end arrivals } {
+  set group [string range $text $start $end]
+  set at [string last "pin(\"" $text $start]
+  set head [string range $text $at [expr { $at + 100 }]]
+  if { ![regexp {^pin\("([^"]+)"\)} $head -> port] || ![regexp {related_pin : "([^"]+)";} $group -> clock] } {
+    error "handoff: no pin or related pin for the arc at character $start"
+  }
+  set edge [expr { [string match "*timing_type : rising_edge;*" $group] ? "rise" : "fall" }]
+  set tables {}
+  foreach {table named} [regexp -all -indices -inline {cell_(rise|fall)\(\w+\) \{[^{}]*\}} $group] {
+    set tables [linsert $tables 0 $table $named]
+  }
+  if { $tables == {} } {
+    error "handoff: no delay table for $port"
+  }
+  foreach {table named} $tables {
+    set transition [string range $group {*}$named]
+    set key [list $clock $edge $transition $port]
+    if { ![dict exists $arrivals {*}$key max] || ![dict exists $arrivals {*}$key min] } {
+      error "handoff: no latest and earliest path to $port $transition from the $edge of $clock"
+    }
+    set difference [expr { [dict get $arrivals {*}$key max] - [dict get $arrivals {*}$key min] }]
+    if { $difference < 0 } {
+      error "handoff: the earliest path to $port $transition arrives after the latest"
+    }
+    set body [string range $group {*}$table]
+    regexp {values\("([^"]*)"\)} $body -> values
+    set shifted {}
+    foreach value [split $values ,] {
+      lappend shifted [format %.5f [expr { $value - $difference }]]
+    }
+    regsub {values\("[^"]*"\)} $body "values(\"[join $shifted ,]\")" body
+    set group [string replace $group {*}$table $body]
+  }
+  regsub {(timing_type : \w+;)} $group "\\1\n        sdf_cond : \"early\";" group
+  return $group
+}
+set pieces {}
+set next 0
+set copies 0
+foreach group [timing_groups $text] {
+  lassign $group start end type
+  if { $type == "rising_edge" || $type == "falling_edge" } {
+    lappend pieces [string range $text $next $end] "\n      " [early_copy $text $start $end $arrivals]
+    set next [expr { $end + 1 }]
+    incr copies
+  }
+}
+lappend pieces [string range $text $next end]
+set text [join $pieces ""]
+puts "handoff: $copies clock-to-output arcs copied for the earliest path"
 
 set file [open $library w]
 puts $file [join $header \n]

@@ -36,9 +36,9 @@ proc netlist_ports { netlist } {
   return $ports
 }
 
-# Ports compared between the SS model and the routed block
-# Inputs give setup and hold, outputs the late clock to output. wdclk is taken on its falling edge, the one
-# that the rising core_clk edge launches together with the lane data.
+# Ports compared between the models and the routed block
+# Inputs give setup and hold, outputs the late and early clock to output. wdclk is taken on its falling edge, the
+# one that the rising core_clk edge launches together with the lane data.
 set compared {
   client0_data[0] core_clk client  client0_valid core_clk client  client3_strb[31] core_clk client
   client0_ready core_clk client
@@ -61,7 +61,7 @@ if { ![info exists ::env(HANDOFF_STEP)] } {
   set figures [dict create]
   set sessions {
     abstract openroad  liberty_SS sta  liberty_TT sta  liberty_FF sta  netlist_func sta  netlist_shift sta
-    routed_SS sta  model_SS sta
+    routed_SS sta  model_SS sta  routed_FF sta  model_FF sta
   }
   foreach {step tool} $sessions {
     puts "handoff_check: $step session"
@@ -73,8 +73,8 @@ if { ![info exists ::env(HANDOFF_STEP)] } {
     set channel [open "|$command 2>@1" r]
     set warned 0
     while { [gets $channel line] >= 0 } {
-      if { [regexp {^handoff_check figure (\S+) (\S+) (\S+) (\S+)} $line -> side port arc value] } {
-        dict set figures $port $arc $side $value
+      if { [regexp {^handoff_check figure (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> corner side port arc value] } {
+        dict set figures $corner $port $arc $side $value
         continue
       }
       if { [regexp {^(handoff_check|Error|\[ERROR)} $line] } {
@@ -92,25 +92,42 @@ if { ![info exists ::env(HANDOFF_STEP)] } {
     }
   }
 
-  # Tabulate the model against the routed block
-  set layout "%-18s %-7s %-15s %9s %9s %9s"
+  # Tabulate each model against the routed block, and judge it
+  # A model's setup, hold or late clock to output below the routed figure is optimistic, and so is its early
+  # clock to output above it. An arc more than 5 ps optimistic fails.
+  set allowed 5.0
+  set layout "%-6s %-18s %-9s %-21s %9s %9s %10s  %s"
   set rows {}
+  set optimistic {}
   set worst ""
-  foreach {port clock interface} $compared {
-    set arcs [expr { [dict get $directions $port] == "input" ? {setup hold} : {clock_to_output} }]
-    foreach arc $arcs {
-      if { ![dict exists $figures $port $arc model] || ![dict exists $figures $port $arc routed] } {
-        lappend failed "$port $arc"
-        continue
+  foreach corner {SS FF} {
+    foreach {port clock interface} $compared {
+      set arcs {clock_to_output_late clock_to_output_early}
+      if { [dict get $directions $port] == "input" } {
+        set arcs {setup hold}
       }
-      set pair [dict get $figures $port $arc]
-      set model [dict get $pair model]
-      set routed [dict get $pair routed]
-      set difference [expr { $model - $routed }]
-      lappend rows [format $layout $port $interface $arc [format %.1f $model] [format %.1f $routed] \
-        [format %+.1f $difference]]
-      if { $worst == "" || abs($difference) > abs([lindex $worst 0]) } {
-        set worst [list $difference $port $arc]
+      foreach arc $arcs {
+        if { ![dict exists $figures $corner $port $arc model] || ![dict exists $figures $corner $port $arc routed] } {
+          lappend failed "no $corner $arc figure for $port"
+          continue
+        }
+        set model [dict get $figures $corner $port $arc model]
+        set routed [dict get $figures $corner $port $arc routed]
+        set difference [expr { $model - $routed }]
+        set optimism [expr { $arc == "clock_to_output_early" ? $difference : -$difference }]
+        if { $optimism > $allowed } {
+          set verdict FAIL
+          lappend optimistic [format "%s %s %s %.1f ps" $corner $port $arc $optimism]
+        } elseif { $optimism > 0 } {
+          set verdict "optimistic, within [format %.0f $allowed] ps"
+        } else {
+          set verdict "not optimistic"
+        }
+        lappend rows [format $layout $corner $port $interface $arc [format %.1f $model] [format %.1f $routed] \
+          [format %+.1f $difference] $verdict]
+        if { $worst == "" || $optimism > [lindex $worst 0] } {
+          set worst [list $optimism $corner $port $arc]
+        }
       }
     }
   }
@@ -118,24 +135,37 @@ if { ![info exists ::env(HANDOFF_STEP)] } {
     lappend failed "model comparison"
   } else {
     set table [list \
-      "# SS Liberty model of $release against the routed block, written by flow/handoff_check.tcl" \
-      "# Routed: $release.v with $release.spef and the functional SDC, cell Liberty at SS." \
+      "# Liberty models of $release at SS and FF against the routed block, written by flow/handoff_check.tcl" \
+      "# Routed: $release.v with $release.spef and the functional SDC, with its derates, cell Liberty of the corner." \
+      "# Model: the delay arcs derated by the block's own factors, as the top is told to, and the checks as written." \
       "# Both sides without input driver, 5 fF on outputs, clocks starting at the pins, in ps." \
-      "# Difference is model minus routed, so a negative setup or hold or clock to output is optimistic." \
-      [format $layout port interface arc model routed difference] \
+      "# Difference is model minus routed. Setup, hold and late clock to output are optimistic when it is negative," \
+      "# early clock to output when it is positive. An arc more than [format %.0f $allowed] ps optimistic fails." \
+      [format $layout corner port interface arc model routed difference verdict] \
       {*}$rows]
     set file [open $out/${release}_model_check.txt w]
     puts $file [join $table \n]
     close $file
     puts [join $table \n]
-    puts [format "handoff_check: worst difference %+.1f ps, %s %s" {*}$worst]
+    lassign $worst optimism corner port arc
+    if { $optimism > 0 } {
+      puts [format "handoff_check: most optimistic arc %s %s %s, by %.1f ps" $corner $port $arc $optimism]
+    } else {
+      puts [format "handoff_check: no arc optimistic, the closest %s %s %s, %.1f ps pessimistic" $corner $port \
+        $arc [expr { -$optimism }]]
+    }
+  }
+  if { $optimistic != {} } {
+    lappend failed "[llength $optimistic] arcs more than [format %.0f $allowed] ps optimistic\
+      ([join $optimistic {, }])"
   }
 
   if { $failed != {} } {
     puts "HANDOFF CHECK FAIL: [join $failed {, }]"
     exit 1
   }
-  puts "HANDOFF CHECK PASS: $release, abstract, Liberty SS TT FF, netlist with SPEF in both modes"
+  puts "HANDOFF CHECK PASS: $release, abstract, Liberty SS TT FF, netlist with SPEF in both modes,\
+    SS and FF models within [format %.0f $allowed] ps of the routed block or pessimistic"
   exit 0
 }
 
@@ -375,19 +405,19 @@ if { [regexp {^liberty_(\w+)$} $step -> corner] } {
   finish $step
 }
 
-# Read the routed netlist with its SPEF and the cell Liberty at SS
+# Read the routed netlist with its SPEF and the cell Liberty of a corner
 # The kit's clock gate arcs are mended in a copy, as in every timing session of the project, or the lanes
 # would pass no clock edge.
-proc read_routed { } {
+proc read_routed { corner } {
   suppress_msg 1212
   set liberty $::project/build/scripts/liberty
   file mkdir $liberty
   set cells $::platform/lib/NLDM
   foreach flavour {LVT RVT SLVT} {
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      read_liberty $cells/asap7sc7p5t_${group}_${flavour}_SS_nldm_$date.lib.gz
+      read_liberty $cells/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_$date.lib.gz
     }
-    set name asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+    set name asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
     set file [open $cells/$name]
     set text [read $file]
     close $file
@@ -410,7 +440,7 @@ proc read_routed { } {
 
 # Netlist with each mode's SDC
 if { [regexp {^netlist_(\w+)$} $step -> mode] } {
-  read_routed
+  read_routed SS
   read_sdc $out/shiraz_wdb_$mode.sdc
   foreach port $ports {
     if { [get_ports -quiet [lindex $port 0]] == {} } {
@@ -447,7 +477,7 @@ if { [regexp {^netlist_(\w+)$} $step -> mode] } {
 # Time the compared ports, and print each figure for the driver
 # With each input at 0 from its clock's edge at the pin, setup is the late data arrival minus the early
 # capture clock latency plus the setup time, hold the late latency plus the hold time minus the early arrival.
-proc time_compared { side } {
+proc time_compared { corner side } {
   foreach {name clock interface} $::compared {
     set port [get_ports $name]
     if { [get_property $port direction] == "input" } {
@@ -471,24 +501,42 @@ proc time_compared { side } {
         set latency [$end target_clk_delay]
         set margin [$end margin]
         set figure [expr { $delay == "max" ? $arrival - $latency + $margin : $latency + $margin - $arrival }]
-        puts [format "handoff_check figure %s %s %s %.2f" $side $name $arc [expr { $figure * 1e12 }]]
+        puts [format "handoff_check figure %s %s %s %s %.2f" $corner $side $name $arc [expr { $figure * 1e12 }]]
       }
     } else {
       set edge [expr { [string match wdclk* $name] ? "-fall_to" : "-to" }]
-      set end [find_timing_paths $edge $port -path_delay max -group_path_count 1]
-      if { $end == {} } {
-        puts "handoff_check: no path to $name"
-        continue
+      foreach {delay arc} {max clock_to_output_late min clock_to_output_early} {
+        set end [find_timing_paths $edge $port -path_delay $delay -group_path_count 1]
+        if { $end == {} } {
+          puts "handoff_check: no $delay path to $name"
+          continue
+        }
+        puts [format "handoff_check figure %s %s %s %s %.2f" $corner $side $name $arc \
+          [expr { [$end data_arrival_time] * 1e12 }]]
       }
-      puts [format "handoff_check figure %s %s clock_to_output %.2f" $side $name \
-        [expr { [$end data_arrival_time] * 1e12 }]]
     }
   }
 }
 
-# Routed block at SS, set up as the model was written
-if { $step == "routed_SS" } {
-  read_routed
+# Read the block's own derates from the functional SDC
+proc block_derates { } {
+  set file [open $::out/shiraz_wdb_func.sdc]
+  set text [read $file]
+  close $file
+  set derates {}
+  foreach side {early late} {
+    if { ![regexp -line "^set_timing_derate -$side (\\S+)\$" $text -> factor] } {
+      puts "handoff_check: shiraz_wdb_func.sdc sets no $side derate for the whole block"
+      exit 1
+    }
+    lappend derates $factor
+  }
+  return $derates
+}
+
+# Routed block at a corner, set up as the model was written
+if { [regexp {^routed_(\w+)$} $step -> corner] } {
+  read_routed $corner
   set file [open $out/shiraz_wdb_func.sdc]
   set lines [split [read $file] \n]
   close $file
@@ -496,13 +544,13 @@ if { $step == "routed_SS" } {
   unset_output_delay [get_ports lane*_data*]
   delete_generated_clock [get_clocks wdclk*]
   set_clock_latency -source 0 [all_clocks]
-  time_compared routed
+  time_compared $corner routed
   exit 0
 }
 
-# SS model in a wrapper of the block's ports
-if { $step == "model_SS" } {
-  read_liberty $out/shiraz_wdb_SS.lib
+# Model of a corner in a wrapper of the block's ports
+if { [regexp {^model_(\w+)$} $step -> corner] } {
+  read_liberty $out/shiraz_wdb_$corner.lib
   set buses [dict create]
   foreach port $ports {
     lassign $port name direction
@@ -537,7 +585,15 @@ if { $step == "model_SS" } {
   # Propagate the clocks as the top does
   # With ideal clocks OpenSTA takes the model's clock tree path off every clock-to-output arc.
   set_propagated_clock [all_clocks]
-  time_compared model
+
+  # Derate the model's delays as the top does
+  # The top derates the model's delay arcs by the block's own factors and leaves its checks as written
+  # (*Shiraz-WDB integration notes*, section *Timing model accuracy*).
+  lassign [block_derates] early late
+  puts "handoff_check: model_$corner, delay arcs derated early $early, late $late"
+  set_timing_derate -cell_delay -early $early
+  set_timing_derate -cell_delay -late $late
+  time_compared $corner model
   exit 0
 }
 

@@ -153,3 +153,56 @@ checking*.
      - Both edges of each reset pass through the two-flop synchronizer of its clock, so the reset register changes
        just after a clock edge and every path from it is timed.
      - ``test=resets``, four-state reset simulation, sign-off checks ``slack`` and ``crossings``
+
+ECO 1 review
+============
+
+The plan of ECO 1 (ERROR_CAUSE write-one-to-clear, release 1.2) was reviewed against the requirements and the
+released RTL by working cases through the crossing, the resets and the ECO rules. The crossing held in every case
+worked (a clear on the toggle edge, back-to-back clears, a clear during a round, an ``hclk`` reset at each point of
+a round, power-up). The faults found are below. The testbench runs named here are those of the patched testbench
+(``make eco-bench``, and sign-off's bench check of ``shiraz_wdb_eco1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A clear is written 1 ns before a core reset alone and waits for the next round. A malformed beat accepted
+       in the first cycle after the reset sets cause bit 0. The round ends after the reset, the core applies the
+       clear, and bit 0 reads 0 while ERROR_COUNT shows the event.
+     - serious
+     - *Shiraz-WDB interface*, table *ERROR_CAUSE clear bounds*, states that a clear written less than
+       4·Th + 6·Tc before ``core_reset`` falls, or after, may be applied after the reset and clear a cause set
+       since, and that ERROR_COUNT counts the event in every case.
+     - ``test=resets`` (clear in flight across a core reset alone, malformed beat in the first cycle after it)
+   * - E2
+     - The four ``core_clk`` capture flops stand together and join one chain, which then differs from the others
+       by more than one flop. CI checks only release 1.1's placement.
+     - minor
+     - One capture flop joins each of four of the shortest ``core_clk`` chains (``eco/eco1.tcl``).
+     - Floorplan check and scan flush on the ECO layout
+   * - E3
+     - The plan counted about 20 gates and left out the write decode, the collection logic and the capture
+       register's next state.
+     - minor
+     - Expected size 25 to 30 gates with the 12 flops. The ECO's goal on ``cells_added`` is at most 80.
+     - Sign-off goals of ``shiraz_wdb_eco1``
+   * - E4
+     - ``cause_clear_sent`` was said to change only with a request toggle, but an ``hclk`` reset empties it on its
+       own edge.
+     - minor
+     - The crossing's written reason and *Shiraz-WDB specification*, section *Crossings*, state the exception.
+     - Sign-off check ``crossings`` on the ECO netlist, ``test=resets`` (clear in flight across an ``hclk``
+       reset alone)
+   * - E5
+     - Set-wins was stated at the cycle in which the clear is applied, which cannot be seen at the pins.
+     - minor
+     - *Shiraz-WDB interface* gives the window around a clear, from the write's data phase, in which a cause event
+       may end set or clear. Outside it the order is fixed.
+     - ``test=errors`` (cause events before, at both edges of, inside and after the window)

@@ -54,12 +54,14 @@ eco: final
 
 $(FINAL_ODB): ;
 
-$(ECO_ODB): $(FINAL_ODB) eco/eco1.tcl
+$(ECO_ODB): $(FINAL_ODB) eco/eco1.tcl eco/eco_route.tcl eco/eco_check.tcl eco/eco_timing.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	set -o pipefail; START_DB=$(FINAL_ODB) ECO_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) \
 	  NUM_CORES=$(FLOW_THREADS) openroad -exit -no_init -threads $(FLOW_THREADS) eco/eco1.tcl 2>&1 | tee $(ECO_LOGS)/eco1.log
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/
 	$(ECO_FLOW_MAKE) do-6_report do-gds
+	set -o pipefail; DATABASE=$@ SPEF=$(ECO_RESULTS)/6_final.spef openroad -exit -no_init -threads 4 \
+	  eco/eco_timing.tcl | tee $(ECO_LOGS)/eco1_timing.log || { rm -f $@; exit 1; }
 
 eco-image: eco
 	$(PYTHON_EXE) flow/layout_image.py $(ECO_ODB) $(FLOW_BUILD)/shiraz_wdb_eco1.png

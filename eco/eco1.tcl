@@ -307,7 +307,7 @@ set changed [dict create]
 foreach cell $added {
   foreach iterm [$cell getITerms] {
     set net [$iterm getNet]
-    if { $net != "NULL" && [$iterm getSigType] == "SIGNAL" } {
+    if { $net != "NULL" && [$iterm getSigType] ni {POWER GROUND} } {
       dict set changed [$net getName] $net
     }
   }
@@ -317,106 +317,204 @@ foreach bit {0 1 2 3} {
   dict set changed [[pin_net $cause QN] getName] [pin_net $cause QN]
 }
 puts "ECO: [dict size $changed] nets to route"
-# Route the changed nets alone in a scratch session, and copy their wires back
-# The router on the whole block takes over 20 minutes a pass and moves wires of nets that
-# the ECO does not touch.
-foreach net [dict values $changed] {
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+# Route the changed nets in a scratch session, copy their wires back and check the region
+# The router on the whole block takes over 20 minutes a pass and reworks nets that the ECO does
+# not touch, so it routes only the changed nets, with the other nets near them as fixed shapes.
+# The scratch router does not judge every rule against fixed shapes (corner spacing, and wires
+# over a new cell's own shapes), so the router's checker then runs on the region, and each net
+# that a marker names joins the changed nets for the next round.
+# Rebuild the wires that the scratch session wrote
+# Junction numbers of the scratch wire map to the ones that the encoder returns here.
+proc copy_wires { path } {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set file [open $path]
+  set copied 0
+  while { [gets $file line] >= 0 } {
+    lassign $line name items
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      utl::error FLW 916 "ECO found no net $name for its wires"
+    }
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set junctions [dict create]
+    foreach item $items {
+      set arguments [lassign $item kind]
+      switch $kind {
+        path {
+          lassign $arguments layer type rule
+          if { $rule == "" } {
+            $encoder newPath [$tech findLayer $layer] $type
+          } else {
+            set ndr [$block findNonDefaultRule $rule]
+            if { $ndr == "NULL" } {
+              utl::error FLW 917 "ECO found no rule $rule for $name"
+            }
+            $encoder newPath [$tech findLayer $layer] $type [$ndr getLayerRule [$tech findLayer $layer]]
+          }
+        }
+        junction {
+          lassign $arguments junction layer type rule
+          if { $rule == "" } {
+            $encoder newPath [dict get $junctions $junction] $type
+          } else {
+            $encoder newPath [dict get $junctions $junction] $type \
+              [[$block findNonDefaultRule $rule] getLayerRule [$tech findLayer $layer]]
+          }
+        }
+        short {
+          lassign $arguments junction layer type rule
+          if { $rule == "" } {
+            $encoder newPathShort [dict get $junctions $junction] [$tech findLayer $layer] $type
+          } else {
+            $encoder newPathShort [dict get $junctions $junction] [$tech findLayer $layer] $type \
+              [[$block findNonDefaultRule $rule] getLayerRule [$tech findLayer $layer]]
+          }
+        }
+        point {
+          lassign $arguments junction x y
+          dict set junctions $junction [$encoder addPoint $x $y]
+        }
+        point_ext {
+          lassign $arguments junction x y extension
+          dict set junctions $junction [$encoder addPoint $x $y $extension 0]
+        }
+        via {
+          lassign $arguments junction via_name
+          set via [$block findVia $via_name]
+          if { $via == "NULL" } {
+            utl::error FLW 913 "ECO found no via $via_name for $name"
+          }
+          dict set junctions $junction [$encoder addVia $via]
+        }
+        tech_via {
+          lassign $arguments junction via_name
+          dict set junctions $junction [$encoder addTechVia [$tech findVia $via_name]]
+        }
+        rect {
+          $encoder addRect {*}$arguments
+        }
+        iterm {
+          lassign $arguments inst_name pin
+          $encoder addITerm [[$block findInst $inst_name] findITerm $pin]
+        }
+        bterm {
+          $encoder addBTerm [$block findBTerm [lindex $arguments 0]]
+        }
+        default {
+          utl::error FLW 914 "ECO cannot rebuild wire item $kind of $name"
+        }
+      }
+    }
+    $encoder end
+    incr copied
   }
+  close $file
+  return $copied
 }
+
+# Return the markers of a checker report as type, sources and place
+proc marker_list { path } {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text]
+}
+
+set threads [expr { [info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8 }]
 set scratch $::env(ECO_REPORTS)/eco1_scratch
 file mkdir $scratch
-write_def $scratch/eco1_placed.def
-set file [open $scratch/eco1_nets.txt w]
-puts $file [dict keys $changed]
-close $file
-set threads [expr { [info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8 }]
-exec env ECO_DEF=$scratch/eco1_placed.def ECO_NETS=$scratch/eco1_nets.txt ECO_WIRES=$scratch/eco1_wires.txt \
-  ECO_REPORTS=$::env(ECO_REPORTS) openroad -exit -no_init -threads $threads \
-  [file join [file dirname [info script]] eco_route.tcl] >@ stdout 2>@ stderr
+set fill_cells [concat {*}[lmap flavor {L R SL} { list FILLERxp5_ASAP7_75t_$flavor FILLER_ASAP7_75t_$flavor \
+  DECAPx1_ASAP7_75t_$flavor DECAPx2_ASAP7_75t_$flavor DECAPx4_ASAP7_75t_$flavor DECAPx6_ASAP7_75t_$flavor \
+  DECAPx10_ASAP7_75t_$flavor }]]
+set added_names [lmap cell $added { $cell getName }]
+for { set round 1 } { 1 } { incr round } {
+  foreach net [dict values $changed] {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  write_def $scratch/eco1_placed.def
+  set file [open $scratch/eco1_nets.txt w]
+  puts $file [dict keys $changed]
+  close $file
+  exec env ECO_DEF=$scratch/eco1_placed.def ECO_NETS=$scratch/eco1_nets.txt ECO_WIRES=$scratch/eco1_wires.txt \
+    ECO_REPORTS=$::env(ECO_REPORTS) openroad -exit -no_init -threads $threads \
+    [file join [file dirname [info script]] eco_route.tcl] >@ stdout 2>@ stderr
+  set copied [copy_wires $scratch/eco1_wires.txt]
+  if { $copied != [dict size $changed] } {
+    utl::error FLW 915 "ECO copied the wires of $copied nets, not [dict size $changed]"
+  }
+  puts "ECO round $round: routed $copied nets"
 
-# Rebuild each changed net's wire
-# Junction numbers of the scratch wire map to the ones that the encoder returns here.
-set file [open $scratch/eco1_wires.txt]
-set tech [[ord::get_db] getTech]
-set copied 0
-while { [gets $file line] >= 0 } {
-  lassign $line name items
-  set net [$block findNet $name]
-  if { $net == "NULL" } {
-    utl::error FLW 916 "ECO found no net $name for its wires"
+  # Fill the free sites, then check the region that the changed nets span
+  filler_placement $fill_cells
+  set xs {}
+  set ys {}
+  foreach net [dict values $changed] {
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
   }
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  set margin [expr { 2 * $dbu }]
+  set box [list [expr { max(0, [tcl::mathfunc::min {*}$xs] - $margin) }] [expr { max(0, [tcl::mathfunc::min {*}$ys] - $margin) }] \
+    [expr { [tcl::mathfunc::max {*}$xs] + $margin }] [expr { [tcl::mathfunc::max {*}$ys] + $margin }]]
+  set report $scratch/eco1_check_$round.rpt
+  write_db $scratch/eco1_check.odb
+  set checks {}
+  foreach {database output} [list $scratch/eco1_check.odb $report $::env(START_DB) $scratch/eco1_start_$round.rpt] {
+    lappend checks [open [list |env ECO_CHECK_DB=$database "ECO_CHECK_BOX=$box" ECO_CHECK_REPORT=$output \
+      openroad -exit -no_init -threads [expr { $threads / 2 }] [file join [file dirname [info script]] eco_check.tcl] 2>@1]]
   }
-  set wire [odb::dbWire_create $net]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  set junctions [dict create]
-  foreach item $items {
-    set arguments [lassign $item kind]
-    switch $kind {
-      path {
-        lassign $arguments layer type
-        $encoder newPath [$tech findLayer $layer] $type
-      }
-      junction {
-        lassign $arguments junction layer type
-        $encoder newPath [dict get $junctions $junction] $type
-      }
-      short {
-        lassign $arguments junction layer type
-        $encoder newPathShort [dict get $junctions $junction] [$tech findLayer $layer] $type
-      }
-      point {
-        lassign $arguments junction x y
-        dict set junctions $junction [$encoder addPoint $x $y]
-      }
-      point_ext {
-        lassign $arguments junction x y extension
-        dict set junctions $junction [$encoder addPoint $x $y $extension]
-      }
-      via {
-        lassign $arguments junction via_name
-        set via [$block findVia $via_name]
-        if { $via == "NULL" } {
-          utl::error FLW 913 "ECO found no via $via_name for $name"
+  foreach channel $checks {
+    read $channel
+    close $channel
+  }
+  file delete $scratch/eco1_check.odb
+
+  # Judge the markers that the start layout does not have
+  # The bare checker also reports markers at the edges of its tiles, which the start layout shows alike.
+  set start_markers [dict create]
+  foreach {all type sources place} [marker_list $scratch/eco1_start_$round.rpt] {
+    dict set start_markers "$type $place" 1
+  }
+  set markers 0
+  set joined 0
+  foreach {all type sources place} [marker_list $report] {
+    if { [dict exists $start_markers "$type $place"] } {
+      continue
+    }
+    incr markers
+    puts "ECO round $round: marker $type between $sources, $place"
+    foreach source [split [string trim $sources] " "] {
+      lassign [split $source :] kind object
+      if { $kind == "net" && ![dict exists $changed $object] } {
+        set net [$block findNet $object]
+        if { $net != "NULL" && ![$net isSpecial] } {
+          dict set changed $object $net
+          incr joined
         }
-        dict set junctions $junction [$encoder addVia $via]
-      }
-      tech_via {
-        lassign $arguments junction via_name
-        dict set junctions $junction [$encoder addTechVia [$tech findVia $via_name]]
-      }
-      rect {
-        $encoder addRect {*}$arguments
-      }
-      iterm {
-        lassign $arguments inst_name pin
-        $encoder addITerm [[$block findInst $inst_name] findITerm $pin]
-      }
-      bterm {
-        $encoder addBTerm [$block findBTerm [lindex $arguments 0]]
-      }
-      default {
-        utl::error FLW 914 "ECO cannot rebuild wire item $kind of $name"
       }
     }
   }
-  $encoder end
-  incr copied
+  puts "ECO round $round: $markers markers that the start layout does not have, $joined nets join the changed ones"
+  if { $markers == 0 } {
+    break
+  }
+  if { $joined == 0 || $round == 4 } {
+    utl::error FLW 918 "ECO left $markers markers on the changed nets after $round rounds"
+  }
+  remove_fillers
 }
-close $file
-if { $copied != [dict size $changed] } {
-  utl::error FLW 915 "ECO copied the wires of $copied nets, not [dict size $changed]"
-}
-puts "ECO: copied the wires of $copied nets"
 
-# Fill the free sites again and write the database
-filler_placement [concat {*}[lmap flavor {L R SL} { list FILLERxp5_ASAP7_75t_$flavor FILLER_ASAP7_75t_$flavor \
-  DECAPx1_ASAP7_75t_$flavor DECAPx2_ASAP7_75t_$flavor DECAPx4_ASAP7_75t_$flavor DECAPx6_ASAP7_75t_$flavor \
-  DECAPx10_ASAP7_75t_$flavor }] ]
+# Tie the fill to the supplies and write the database
 global_connect
 check_placement -verbose
 write_db $::env(ECO_DB)

@@ -1,10 +1,10 @@
 # ECO 1 routing of the changed nets alone
 
 # This runs in a scratch session on a DEF of the ECO's database. Every other net near the changed ones becomes
-# a special net whose wires stay as fixed shapes, and the rest are removed, so that the detailed router routes
-# the changed nets and cannot move a wire of any other. Making nets special in a session read from the
-# database crashes OpenROAD, hence the DEF. The changed nets' wires are written to a file, from which the
-# ECO's own session rebuilds them.
+# a special net whose wires stay as fixed shapes, and the nets and cells far from them are removed, so that the
+# detailed router routes the changed nets alone and cannot move a wire of any other. Making nets special in a
+# session read from the database crashes OpenROAD, hence the DEF. The changed nets' wires are written to a
+# file, from which the ECO's own session rebuilds them.
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
@@ -45,6 +45,46 @@ lassign $region x0 y0 x1 y1
 set region [list [expr { $x0 - $margin }] [expr { $y0 - $margin }] [expr { $x1 + $margin }] [expr { $y1 + $margin }]]
 puts [format "eco_route: %d changed nets in (%.1f, %.1f) to (%.1f, %.1f) um" [dict size $routed] \
   {*}[lmap value $region { expr { double($value) / $dbu } }]]
+
+# Return a net's wire as its decoder reads it
+# A patch's offsets come only through references, so they are read from the wire's data.
+proc wire_items { net } {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set items {}
+  while { 1 } {
+    set op [$decoder next]
+    switch $op {
+      0 { lappend items [list path [[$decoder getLayer] getName] [$decoder getWireType]] }
+      1 { lappend items [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]] }
+      2 { lappend items [list short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]] }
+      4 { lappend items [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
+      5 { lappend items [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
+      6 { lappend items [list via [$decoder getJunctionId] [[$decoder getVia] getName]] }
+      7 { lappend items [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]] }
+      8 {
+        set index [$decoder getJunctionId]
+        if { [$wire getOpcode $index] != 14 } {
+          utl::error FLW 924 "ECO routing misread a patch of [$net getName]"
+        }
+        lappend items [list rect {*}[lmap offset {0 1 2 3} { $wire getData [expr { $index + $offset }] }]]
+      }
+      9 { lappend items [list iterm [[[$decoder getITerm] getInst] getName] [[[$decoder getITerm] getMTerm] getName]] }
+      10 { lappend items [list bterm [[$decoder getBTerm] getName]] }
+      11 {
+        set last [lindex $items end]
+        lset items end [lappend last [[[$decoder getRule] getNonDefaultRule] getName]]
+      }
+      12 { break }
+      default { utl::error FLW 923 "ECO routing cannot copy wire code $op of [$net getName]" }
+    }
+  }
+  return $items
+}
 
 # Turn the other wired nets near the region into fixed shapes, and remove the rest
 # A net is near when the box around all its pins, widened by the margin, meets the region. Each wire
@@ -134,41 +174,12 @@ detailed_route -output_drc $::env(ECO_REPORTS)/eco1_scratch_drc.rpt -droute_end_
 set markers [drt::detailed_route_num_drvs]
 puts "eco_route: the router ended with $markers markers"
 
-# Write each changed net's wire as its decoder reads it
+# Write the changed nets' wires
 set out [open $::env(ECO_WIRES) w]
-foreach name [dict keys $routed] {
-  set net [dict get $routed $name]
-  set wire [$net getWire]
-  if { $wire == "NULL" } {
+dict for {name net} $routed {
+  set items [wire_items $net]
+  if { $items == {} } {
     utl::error FLW 922 "ECO routing left $name without wires"
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set items {}
-  while { 1 } {
-    set op [$decoder next]
-    switch $op {
-      0 { lappend items [list path [[$decoder getLayer] getName] [$decoder getWireType]] }
-      1 { lappend items [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]] }
-      2 { lappend items [list short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]] }
-      4 { lappend items [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
-      5 { lappend items [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
-      6 { lappend items [list via [$decoder getJunctionId] [[$decoder getVia] getName]] }
-      7 { lappend items [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]] }
-      8 {
-        # The decoder gives a patch's offsets only through references, so they are read from the wire's data
-        set index [$decoder getJunctionId]
-        if { [$wire getOpcode $index] != 14 } {
-          utl::error FLW 924 "ECO routing misread a patch of $name"
-        }
-        lappend items [list rect {*}[lmap offset {0 1 2 3} { $wire getData [expr { $index + $offset }] }]]
-      }
-      9 { lappend items [list iterm [[[$decoder getITerm] getInst] getName] [[[$decoder getITerm] getMTerm] getName]] }
-      10 { lappend items [list bterm [[$decoder getBTerm] getName]] }
-      11 { lappend items [list rule [[$decoder getRule] getName]] }
-      12 { break }
-      default { utl::error FLW 923 "ECO routing cannot copy wire code $op of $name" }
-    }
   }
   puts $out [list $name $items]
 }

@@ -7,6 +7,7 @@ if { ![info exists ::env(CORNER)] } {
   set database [pick_database]
   puts "eco_timing: judging [file tail $database] at SS and FF"
   set missing 0
+  set failing 0
   foreach mode {func shift} {
     set ::env(ECO_MODE) $mode
     set lines [run_corners [file normalize [info script]] $database]
@@ -17,9 +18,19 @@ if { ![info exists ::env(CORNER)] } {
         puts "eco_timing: $corner $mode lines missing"
         incr missing
       }
+      foreach line $found {
+        if { [regexp { eco \w+: .* worst slack (-[0-9.]+) ps} $line] } {
+          incr failing
+        }
+      }
     }
   }
-  exit [expr { $missing > 0 }]
+  if { $missing > 0 || $failing > 0 } {
+    puts "ECO TIMING FAIL: $failing negative slacks on the ECO's paths, $missing sessions incomplete"
+    exit 1
+  }
+  puts "ECO TIMING PASS: the ECO's paths meet setup and hold at SS and FF in both modes"
+  exit 0
 }
 
 set corner $::env(CORNER)
@@ -32,11 +43,7 @@ set pins {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [string match "eco_cause_*" $name] || [string match "*cause_clear_*" $name] } {
-    foreach iterm [$inst getITerms] {
-      if { [$iterm getSigType] == "SIGNAL" && [$iterm getNet] != "NULL" } {
-        lappend pins [sta::db_pin_to_sta $iterm]
-      }
-    }
+    lappend pins {*}[get_pins -of_objects [get_cells [$inst getName]]]
   }
 }
 foreach delay {max min} {

@@ -17,6 +17,7 @@ set file [open $out/chains.txt w]
 puts $file "# chain length inverting clock (written by scripts/scan_chains.tcl from $database)"
 set errors 0
 set chained 0
+set core_lengths {}
 for { set chain 0 } { $chain < 9 } { incr chain } {
   set trace [trace_chain $chain]
   set flops [dict get $trace flops]
@@ -27,6 +28,9 @@ for { set chain 0 } { $chain < 9 } { incr chain } {
     dict incr clocks [clock_port [$flop findITerm CLK]]
   }
   incr chained $length
+  if { $chain < 8 } {
+    lappend core_lengths $length
+  }
   set expected_clock [expr { $chain == 8 ? "hclk" : "core_clk" }]
   puts "scan_chains: chain $chain: $length flops, inverting $inverting, clocks {$clocks},\
     end [dict get $trace end] [dict get $trace error]"
@@ -38,6 +42,14 @@ for { set chain 0 } { $chain < 9 } { incr chain } {
   puts $file "$chain $length $inverting [join [dict keys $clocks] ,]"
 }
 close $file
+
+# Check that the core_clk chains differ by one flop at most
+set spread [expr { [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] }]
+puts "scan_chains: core_clk chains of [join [lsort -unique -integer $core_lengths] { and }] flops, spread $spread"
+if { $spread > 1 } {
+  puts "scan_chains: the core_clk chains differ by more than one flop"
+  incr errors
+}
 
 # Count the scan flops that no chain reaches
 set scan_flops 0

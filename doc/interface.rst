@@ -524,9 +524,10 @@ Tc = 0.833 ns and Th = 2 ns, and with one extra edge of metastability allowed in
        the bit may end set or clear. The event's cycle is the one defined for *Event to read* in the
        *Snapshot bounds* table. ERROR_COUNT counts every event whatever the outcome.
    * - ``hclk`` reset
-     - A clear whose data phase completed before ``ahb_reset`` rose is applied if the core copied its request
-       before the reset reached it. Otherwise each of its bits may be cleared or left. Write it again after the
-       reset. A write held during the reset completes in the first cycle after it and is applied normally.
+     - A clear whose data phase completes 4·Th + 5·Tc (12.2 ns) or more before ``ahb_reset`` rises is applied.
+       Of a later one each bit may be cleared or left, so write it again after the reset. ``ahb_reset`` rises
+       2 to 3 ``hclk`` cycles after ``hrst_n`` falls. A write held during the reset completes in the first cycle
+       after it and is applied normally.
    * - Core reset
      - The core's cause bits and any clear it holds are reset to 0. A clear whose data phase completes less than
        4·Th + 6·Tc (13.0 ns) before ``core_reset`` falls, or at any time after, may be applied after the reset, and

@@ -595,7 +595,36 @@ chains. Each scan flop has only an inverted output, so a chain of odd length inv
      - 141
      - inverted
 
-The chains hold all 10,630 scan flops of run 14. The scan flush check shifted all nine chains intact over 1,360
+In release 1.2, ECO 1 appends its eight ``hclk`` flops to the end of chain 8 and puts one ``core_clk`` capture flop
+in each of chains 1 to 4, ahead of the chain flop nearest each cause flop, so the ``core_clk`` chains stay within
+one flop of each other.
+
+.. list-table:: Scan chains of release 1.2 (ECO 1 on run 14's layout)
+   :header-rows: 1
+   :widths: 14 14 30 16 26
+
+   * - Chain
+     - Clock
+     - Ports
+     - Flops
+     - Shifted data
+   * - 0 to 4
+     - ``core_clk``
+     - ``scan_in[N]`` to ``scan_out[N]``
+     - 1,312 each
+     - as shifted in
+   * - 5 to 7
+     - ``core_clk``
+     - ``scan_in[N]`` to ``scan_out[N]``
+     - 1,311 each
+     - inverted
+   * - 8
+     - ``hclk``
+     - ``scan_in[8]`` to ``scan_out[8]``
+     - 149
+     - inverted
+
+The chains hold all 10,630 scan flops of run 14, and 10,642 in release 1.2. The scan flush check shifted all nine chains intact over 1,360
 cycles on run 14, with the lanes and ``wdclk`` held.
 
 Hold ``scan_en`` low in functional mode. For shift, hold ``scan_en`` high for the whole shift and run both clocks at

@@ -607,7 +607,9 @@ These stay out of the chains:
 * the SRAMs and the clock gates
 
 The chain lengths follow from the flop count of the synthesized netlist. In run 7 (the RTL of commit d6dd8f5),
-chain 0 has 1,309 flops, chains 1 to 7 have 1,308 each, and chain 8 on ``hclk`` has 141. Each scan flop (SDFH) has only an
+chain 0 has 1,309 flops, chains 1 to 7 have 1,308 each, and chain 8 on ``hclk`` has 141. ECO 1 (release 1.2)
+appends its eight ``hclk`` flops to chain 8 and puts one ``core_clk`` capture flop on each of four of the shortest
+``core_clk`` chains. Each scan flop (SDFH) has only an
 inverted output, so the chains of odd length, 0 and 8, invert the shifted data. Scan shift corrupts the slot tables and the
 SRAM contents, and the ``hclk`` chain runs through CONTROL and the ``hclk`` copy of the snapshot, so you must apply
 both resets after shift before functional use. The functional SDC of the flow leaves ``scan_en`` free, because a

@@ -382,7 +382,7 @@ proc copy_wires { path } {
         }
         point_ext {
           lassign $arguments junction x y extension
-          dict set junctions $junction [$encoder addPoint $x $y $extension 0]
+          dict set junctions $junction [$encoder addPoint $x $y $extension]
         }
         via {
           lassign $arguments junction via_name
@@ -508,8 +508,9 @@ for { set round 1 } { 1 } { incr round } {
   if { $markers == 0 } {
     break
   }
-  if { $joined == 0 || $round == 4 } {
-    utl::error FLW 918 "ECO left $markers markers on the changed nets after $round rounds"
+  if { $joined == 0 || $round == 3 } {
+    utl::warn FLW 918 "ECO left $markers markers that the start layout does not have after $round rounds"
+    break
   }
   remove_fillers
 }

@@ -17,6 +17,14 @@ judged that layout in the same ``make signoff``. Run 14 has the outline, supply 
 but it keeps pins off the supply straps by the wide-metal spacing of their layer, so 207 of the 1,905 signal pins
 stand off their even spacing there (175 in run 10, section *Pins*).
 
+Release 1.2 is in preparation and is not signed off. It is ECO 1 on release 1.1's routed database, and differs
+from release 1.1 in these points only. The ERROR_CAUSE bits become write-one-to-clear (*Shiraz-WDB interface*,
+section *Registers*), and the clears cross from ``hclk`` to ``core_clk`` on the snapshot loop (*Shiraz-WDB
+specification*, section *Crossings*). Chain 8 grows to 149 flops and chains 1 to 4 gain one flop each (section
+*Scan*). The ports, pins, outline and every cell of release 1.1 stay where they are. The Liberty models of both
+releases now carry the block's OCV in their checks (section *Timing model accuracy*). Until release 1.2 is
+declared, use release 1.1.
+
 These notes describe release 1.1, the layout of run 14, which is signed off. Its views were written by
 ``make handoff`` at commit ecd7628 from run 14's routed database (section *Hand-off views*). Release 1.0, the
 layout of run 10 (declared at commit df71af7), was not signed off, and its figures are in these notes as they

@@ -63,5 +63,9 @@ $(ECO_ODB): $(FINAL_ODB) eco/eco1.tcl eco/eco_route.tcl eco/eco_check.tcl eco/ec
 	set -o pipefail; DATABASE=$@ SPEF=$(ECO_RESULTS)/6_final.spef openroad -exit -no_init -threads 4 \
 	  eco/eco_timing.tcl | tee $(ECO_LOGS)/eco1_timing.log || { rm -f $@; exit 1; }
 
+ECO_CELLS = eco_cause_* u_ahb/cause_clear_* u_counters/cause_clear_*
+
 eco-image: eco
-	$(PYTHON_EXE) flow/layout_image.py $(ECO_ODB) $(FLOW_BUILD)/shiraz_wdb_eco1.png
+	$(PYTHON_EXE) flow/layout_image.py $(ECO_ODB) $(FLOW_BUILD)/shiraz_wdb_eco1.png --highlight $(ECO_CELLS)
+	$(PYTHON_EXE) flow/layout_image.py $(ECO_ODB) $(FLOW_BUILD)/shiraz_wdb_eco1_west.png --highlight $(ECO_CELLS) \
+	  --width 600 --window 0 15 30 80

@@ -1,6 +1,7 @@
 """Layout picture of a placed database."""
 
 import argparse
+import fnmatch
 import subprocess
 import tempfile
 
@@ -59,6 +60,8 @@ def main():
     parser.add_argument("database")
     parser.add_argument("image")
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--highlight", nargs="*", default=[], help="instance name patterns drawn in black")
+    parser.add_argument("--window", nargs=4, type=float, help="x0 y0 x1 y1 in um to zoom to")
     args = parser.parse_args()
 
     # Dump the outline, instances and pins
@@ -77,6 +80,7 @@ def main():
     die_layer = layout.layer(100, 0)
     macro_layer = layout.layer(101, 0)
     pin_layer = layout.layer(102, 0)
+    highlight_layer = layout.layer(103, 0)
     for line in result.stdout.splitlines():
         fields = line.split()
         if not fields:
@@ -91,6 +95,8 @@ def main():
                 top.shapes(macro_layer).insert(box)
             elif fields[0] == "pin":
                 top.shapes(pin_layer).insert(box.enlarged(300, 300))
+            elif any(fnmatch.fnmatchcase(fields[1].replace("\\", ""), pattern) for pattern in args.highlight):
+                top.shapes(highlight_layer).insert(box)
             else:
                 top.shapes(layers[group_of(fields[1])]).insert(box)
 
@@ -108,7 +114,8 @@ def main():
         properties.frame_color = colour
         properties.dither_pattern = 0
         view.insert_layer(view.end_layers(), properties)
-    for source, colour, pattern in (("100/0", 0x000000, 1), ("101/0", 0x404040, 5), ("102/0", 0xD00000, 0)):
+    for source, colour, pattern in (("100/0", 0x000000, 1), ("101/0", 0x404040, 5), ("102/0", 0xD00000, 0),
+                                    ("103/0", 0x000000, 0)):
         properties = lay.LayerPropertiesNode()
         properties.source = source
         properties.fill_color = colour
@@ -117,8 +124,12 @@ def main():
         properties.width = 2
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
-    view.zoom_fit()
-    height = int(args.width * 0.55)
+    if args.window:
+        view.zoom_box(db.DBox(*args.window))
+        height = int(args.width * (args.window[3] - args.window[1]) / (args.window[2] - args.window[0]))
+    else:
+        view.zoom_fit()
+        height = int(args.width * 0.55)
     view.save_image(args.image, args.width, height)
     print(f"Wrote {args.image}")
 

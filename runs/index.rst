@@ -176,3 +176,14 @@ standard cells, taps and SRAMs, and utilization is that area over the L's own co
      - 0 router markers; sign-off's routing check 1 (M3 corner spacing); DRC and LVS pass beyond stock rules
      - 54.2% of the L routed, SLVT 26.3%
      - ``15_port_budget_reference.rst``
+   * - 16
+     - 7ca6b3c (ECO 1 by ``eco/eco1.tcl``, trial D) on run 14R's routed database; RTL of eff4f8e with
+       ``eco/rtl.patch``; not a ``make signoff`` run
+     - GDS of the ECO (variant ``eco1``); SIGNOFF FAIL on routing, DRC (corner spacing) and the missing record row
+     - +6.5 at sign-off (both modes, all corners)
+     - 0 at sign-off
+     - +5.1 at sign-off
+     - 0 in the scratch routing
+     - 6 corner-spacing markers in sign-off's routing check, 4 in its DRC; 0 in the scratch router
+     - 54.2% of the L, 43 cells added, 103 nets rerouted
+     - ``16_eco1_routing.rst``

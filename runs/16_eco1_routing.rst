@@ -1,0 +1,157 @@
+Run 16: ECO 1 on release 1.1's routed database (trials)
+========================================================
+
+ECO 1 makes the four ERROR_CAUSE bits write-one-to-clear. The RTL change is ``eco/rtl.patch``, and
+``eco/eco1.tcl`` applies it to release 1.1's routed database: 8 ``hclk`` scan flops (``cause_clear_collect`` and
+``cause_clear_sent``), 4 ``core_clk`` scan flops (``cause_clear_held``) and 31 gates, 43 cells in all, every start
+object found by name or by connection. The new cells are placed at the mean of the cells they join and legalized
+with every start cell locked (no start cell moved, 3.3 µm largest displacement). The hclk flops go to the end of
+chain 8 (141 to 149 flops), and one capture flop goes ahead of the nearest flop of each of chains 1 to 4 (1,311 to
+1,312 flops). The trials below started from the routed database of run 14R (SHA-1 b1059417 of ``6_final.def``),
+whose release 1.1 layout a clean checkout of commit 3dc8ceb built again with the same digest on 2026-12-21
+(18:44 to 22:27 UTC, 8 threads, placement e92c93eb, tree e4d6d1a9, ``6_final.def`` b1059417). None of the
+trials is a ``make signoff`` run: each ran ``eco/eco1.tcl`` by hand at the commit of its row in the run table.
+
+What was tried
+--------------
+
+The changed nets are those of the new cells' pins and the four cause flops' outputs: 82 in the first trials, 85
+once the clock nets were counted (a clock pin's signal type is CLOCK, and the first version took only SIGNAL pins,
+which left the 3 new flops' clock pins unrouted).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Trial
+     - Routing
+     - Outcome
+   * - A
+     - Incremental global route of the changed nets, then the detailed router on the whole block
+     - Pin access 13 minutes, then 22 minutes a pass at 6 threads (169 markers after the first pass, the second
+       as slow). Stopped: a dozen passes would take hours, and the router works on nets that the ECO does not touch.
+   * - B
+     - The changed nets alone, in a scratch session on a DEF of the ECO's database, with every other net near them
+       held as fixed special shapes and the rest removed (``eco/eco_route.tcl``); the wires are copied back by
+       decoder and encoder
+     - The scratch router ended with 0 markers in about 5 minutes. Sign-off's ``frozen``, ``placement`` and
+       ``grid`` passed, ``routing`` failed: 3 opens (the clock pins above), 6 M2 shorts between the new capture
+       flop and a wire over its site, 3 shorts and 7 corner-spacing markers against held nets.
+   * - C
+     - As B, but with the near nets kept as ordinary nets, so that the router judges every rule between them
+     - The router's first pass rose to 1,513 markers while it reworked the kept nets. Stopped.
+   * - D
+     - As B, in rounds: after each round the router's checker runs on the region in a session of its own and
+       on the start layout with the same box, and each net that a new marker names joins the changed nets
+     - 20, 19 and 16 new markers after rounds 1 to 3, with 12, 7 and 6 nets joining (104 changed nets at the
+       end). Each round's rerouted neighbours bring corner-spacing markers elsewhere, and a few same-net
+       spacing markers come and go at one place (3.96, 80.97 µm on M3, for example). Not converged.
+
+The scratch router does not judge corner spacing or a cell's own shapes against the special nets, which is why
+trial B looked clean there and not in the full layout. The checker's markers are compared with the start
+layout's, because the bare checker also reports markers at the edges of its tiles (12 to 20 such in each round's
+box, on nets that the ECO does not touch).
+
+Timing of the ECO's paths
+-------------------------
+
+``eco/eco_timing.tcl`` on trial B's layout, with its extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - ECO paths, setup (ps)
+     - ECO paths, hold (ps)
+     - Block, setup (ps)
+     - Block, hold (ps)
+   * - SS, func
+     - +374.6 (``cause_clear_held[0]`` D)
+     - +29.9
+     - +6.5
+     - +6.0
+   * - FF, func
+     - +554.0
+     - +6.3 (``entry_valid[32]`` SI, behind a capture flop)
+     - +9.9
+     - +5.7
+
+The ECO's paths need no hold buffer, and the block's worst slacks are release 1.1's. No repair of timing or slew
+was made, and the stage stops on a negative slack on the ECO's paths instead.
+
+Trial D's layout
+----------------
+
+Trial D's database went through the flow's final report and GDS steps (``FLOW_VARIANT=eco1``, ``do-6_report
+do-gds``) and was judged by ``signoff run signoff/shiraz_wdb_eco1.toml -j 8`` (sign-off run 8, 22:48 to 23:27 UTC
+on 2026-12-21; excerpt in ``reports/eco1_trialD_signoff.txt``)::
+
+    FAIL  routing      5 of 7 items passed, 1801 s
+            fail rules/Corner_Spacing/M2: 1 ... u_channel1/u_slot_table/_0040_ and u_channel1/u_slot_table/net7225 at 34.014 22.239 um
+            fail rules/Corner_Spacing/M3: 5 ... u_ahb/_093_ and u_ahb/_170_ at 2.655 68.911 um, ... and 2 more
+    FAIL  drc          3 of 5 items passed, 2031 s
+            fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (34.01, 22.24)
+            fail rule/M3.S.6: 3 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (34.16, 22.20), ...
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for shiraz_wdb_eco1: run once with --record, and commit it
+    SIGNOFF FAIL shiraz_wdb_eco1 (not signed off): 27 passed; failed: routing, drc, record
+
+Every other check passed, among them ``equiv`` (the ECO's netlist against the patched RTL resynthesised),
+``crossings`` (the new qualified crossing), ``frozen`` (ports, pins, pin order, outline, no start cell moved),
+``goals``, ``slack``, ``bench``, ``gatesim``, ``coverage`` and ``mutants``. The six routing markers are those of
+round 3 on nets that round rerouted; the same-net spacing markers that the bare checker gave each round are not
+among them. The markers are listed in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal or limit
+     - Release 1.1 (sign-off run 5)
+     - Trial D (sign-off run 8)
+   * - ``cells_added``
+     - at most 80
+     - 
+     - 43 (12 flops, 31 gates)
+   * - ``cells_moved``
+     - 0
+     - 
+     - 0
+   * - ``nets_rerouted``
+     - at most 602 (1% of 60,228)
+     - 
+     - 103
+   * - Setup, worst (ps)
+     - not negative
+     - +6.5 (SS)
+     - +6.5 (SS)
+   * - Hold, worst (ps)
+     - not negative
+     - +5.7 (FF)
+     - +5.1 (FF, ``cause_clear_held[2]`` SI)
+   * - Router markers
+     - none
+     - 0
+     - 6 (corner spacing)
+   * - IR drop, VDD
+     - at most 2%
+     - 1.72%
+     - 1.72%
+   * - Power, sustained workload (mW)
+     - 
+     - 89.6
+     - 89.6
+
+The project's own checks passed on trial D's layout (``make own-checks`` with its database and SPEF): reset
+check, scan flush of all nine chains at their new lengths, clock report (insertion 251.9 ps at SS and 178.2 ps at
+FF, skew 31.3 and 28.4 ps, port registers within 17.7 and 13.8 ps), lane skew (every lane at least 6.0 ps inside
+its window) and utilization (54.2% of the L, SLVT 26.3%). HANDOFF_RECORD
+
+Next
+----
+
+- Route the changed nets so that every rule is judged against their neighbours: for example keep the nets within
+  a micron or two of the changed nets' guides as ordinary nets in the scratch session and hold only the rest,
+  and copy back every neighbour that the router moves.
+- Place the ``hclk`` cells beside the AHB registers rather than at the mean of all their connections, which
+  draws them toward the west pins and the free sites below the registers (``shiraz_wdb_eco1_west.png``).

@@ -14,39 +14,31 @@ edge (yellow), pins in red. The southeast notch is left for the scheduler.*
 
 ## Status
 
-The block is **signed off** at run 14: one `make signoff` from a clean checkout of commit fa38806 (a worktree that
-stayed at that commit) and an empty build folder, at 8 threads, from 05:18 to 09:16 UTC on 2026-12-21. Its sign-off
-run (sign-off run 5) gave
+Release 1.1 is **signed off** at run 14. Release 1.2, ECO 1 (ERROR_CAUSE write-one-to-clear) on release 1.1's
+routed database, is **not signed off**: its layout fails sign-off's routing check, and no `make signoff` run with
+the ECO has been made (section *ECO 1 and release 1.2* below).
+
+Run 14 was one `make signoff` from a clean checkout of commit fa38806 (a worktree that stayed at that commit) and
+an empty build folder, at 8 threads, from 05:18 to 09:16 UTC on 2026-12-21. Its sign-off run (sign-off run 5) gave
 
     SIGNOFF PASS shiraz_wdb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 in both modes (`func`, `shift`) at SS, TT and FF, with an empty pending list. The project's own checks passed on the
 same layout (`OWN CHECKS PASS: reset-xcheck scan-flush clock-report lane-skew utilization`), and so did the
-hand-off views' check (`HANDOFF CHECK PASS`, the Liberty model within 26.7 ps of the routed block).
-`runs/14_clock_gate_feeders.rst` has the run, and the figures below are all its own. RTL freeze stands at commit
-eff4f8e.
+hand-off views' check (`HANDOFF CHECK PASS`). `runs/14_clock_gate_feeders.rst` has the run, and the figures below
+are all its own. RTL freeze stands at commit eff4f8e.
 
 Release 1.1 is run 14's layout. Its views (`shiraz_wdb_1_1` GDS, netlist and SPEF, abstract, Liberty at SS, TT and
-FF, SDC of each mode, lane table) were written by `make handoff` at commit ecd7628 from run 14's routed database,
-and read back with `HANDOFF CHECK PASS`. That GDS was merged again from the same database and differs from the one
-that sign-off run 5 read only in its record dates. `doc/integration.rst` describes this release. Release 1.0 (run
-10, commit df71af7) was not signed off and is replaced.
+FF, SDC of each mode, lane table) were written by `make handoff` at commit ecd7628 from run 14's routed database.
+`make handoff RELEASE=1_1` writes them again, now with the Liberty models described below. Release 1.0 (run 10,
+commit df71af7) was not signed off and is replaced.
 
-Run 14's layout was built again on 2026-12-21 from a clean worktree of commit 00666e9, whose flow files are
-fa38806's, with an empty build folder at 8 threads (run 14R: the flow from 10:08 to 13:17 UTC). Its placement has
-run 14's digest, and the routed-layout stage printed run 14's slacks. The release run on it, `signoff run
---release` (sign-off run 6, 13:22 to 14:12 UTC), which holds the figures to run 14's record in `runs/signoff.csv`,
-gave
-
-    SIGNOFF PASS shiraz_wdb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-with `record` 22 of 22 (`runs/reports/run14R_release.txt`).
-
-Since run 14 the flow files differ only in `flow/clock_report.tcl`, a printed report (commit fd1751f, which also
-mends the project's own timing sessions on unrouted databases). Commit ef61a57 made the tree stage read the port
-budgets on estimated wires, and was taken back in e27ffec: its trial from run 14's placement (run 15, not a clean
-run) met setup (+6.4 ps) and hold (+6.0 ps) but gave `SIGNOFF FAIL` on one M3 corner-spacing marker in
-sign-off's routing check (`runs/15_port_budget_reference.rst`). It waits for a closing run of its own.
+Run 14's layout was built again twice on 2026-12-21, each time from a clean checkout with an empty build folder at
+8 threads: run 14R from commit 00666e9 (the flow from 10:08 to 13:17 UTC, then `signoff run --release`, sign-off
+run 6: `SIGNOFF PASS shiraz_wdb: 29 passed`, `record` 22 of 22, `runs/reports/run14R_release.txt`), and once more
+from commit 3dc8ceb (`make final ir-sources`, 18:44 to 22:27 UTC). All three have the same placement digest, and
+the last two the same routed DEF (SHA-1 b1059417), so the release 1.1 stages of this repository still build run
+14's layout. The flow files of release 1.1 are unchanged since 3dc8ceb.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
@@ -78,29 +70,80 @@ the kit has no LVS deck. Flat timing across a hierarchy does not apply, because 
 limits, the placement had run 14's digest, `check-floorplan` passed 77 of 77 items and `signoff run --early` passed.
 The commits after it change the tree stage's file back, which CI does not reach, and records and documents.
 
+## ECO 1 and release 1.2
+
+ECO 1 makes the four ERROR_CAUSE bits write-one-to-clear (*Shiraz-WDB interface*, section *Registers*). The
+released RTL, testbench and flow stay as they are, so `make final` still builds release 1.1. The ECO's RTL and
+testbench changes are `eco/rtl.patch` and `eco/tb.patch`, which `make eco-src` applies to a copy in
+`build/eco/src`, and `eco/eco1.tcl` applies the change to release 1.1's routed database (`make eco`), with its own
+sign-off configuration `signoff/shiraz_wdb_eco1.toml` (the same locked limits, a `[frozen]` table and goals).
+
+What stands, from trial D of run 16 (`runs/16_eco1_routing.rst`), which is not a `make signoff` run:
+
+- The patched testbench passes its 12 runs on the patched RTL (`make eco-bench`, 3.7 s of runs), with coverage of
+  386 of 386 lines and 160 of 160 branches and mutants 29 of 30 (20 of 20 in control logic). Each new check was
+  seen to fail on a deliberately wrong RTL.
+- The ECO adds 43 cells (12 scan flops, 31 gates, no hold buffer) and moves no start cell.
+- Sign-off run 8 on that layout, `signoff run signoff/shiraz_wdb_eco1.toml -j 8` (22:48 to 23:27 UTC on
+  2026-12-21, `runs/reports/eco1_trialD_signoff.txt`), gave
+
+      SIGNOFF FAIL shiraz_wdb_eco1 (not signed off): 27 passed; failed: routing, drc, record
+
+  Routing has 6 corner-spacing markers and DRC 4 corner-to-corner markers, at the places where the ECO's last
+  routing round rerouted nets, and `runs/signoff.csv` has no row for the ECO yet (it needs a run with
+  `--record`). All three stand in `signoff/pending`. Every other check passed, among them `equiv` (the ECO's
+  netlist against the patched RTL resynthesised), `crossings` (the new qualified crossing), `frozen` (ports,
+  pins, pin order and outline kept, no start cell moved), `goals` (43 cells added of at most 80, 0 moved, 103
+  nets rerouted of at most 602), `slack` (setup +6.5 ps at SS, hold +5.1 ps at FF), `gatesim`, `coverage` and
+  `mutants`.
+- The project's own checks pass on the ECO's layout: `OWN CHECKS PASS: reset-xcheck scan-flush clock-report
+  lane-skew utilization`, with insertion 251.9 ps at SS and 178.2 ps at FF, skew 31.3 and 28.4 ps, port registers
+  within 17.7 and 13.8 ps, every lane at least 6.0 ps inside its window, 54.2% of the L and SLVT 26.3%. The scan
+  flush shifted all nine chains at their new lengths (chains 0 to 4 of 1,312 flops, 5 to 7 of 1,311, chain 8 of
+  149), and `scripts/scan_chains.tcl` now fails when the `core_clk` chains differ by more than one flop.
+- HANDOFF_LINE
+
+The hand-off Liberty models now carry the block's OCV in their setup and hold checks and an early copy of each
+clock-to-output arc, and `flow/handoff_check.tcl` fails on any arc more than 5 ps optimistic at SS or FF. On
+release 1.1's layout every compared arc is within 1.0 ps, where release 1.1's shipped models fail the check on 38
+arcs (worst 154.4 ps, `fill_ready` early clock to output). *Shiraz-WDB integration notes*, section *Timing model
+accuracy*, tells the top how to derate them.
+
 ## Open items
 
-`signoff/pending` is empty, and every own check passes on run 14. What no check fails but is still weak:
+`signoff/pending` lists the ECO's three failing items above. Release 1.1 has none, and every own check passes on
+run 14. Open, and weak where no check fails:
 
-- The one surviving mutant (29 of 30 caught) drives a data SRAM's `ren_in` pin high. By the reasoning in sign-off
-  run 1's record it is equivalent, since the pin is sampled only on an edge of its gated read clock, when the design
-  drives it high too; sign-off did not prove it.
+- ECO 1's routing (run 16). The changed nets are routed in a scratch session with their neighbours held as fixed
+  shapes, and that router does not judge corner spacing against them. The rounds that add each net a new marker
+  names did not converge in three (20, 19, then 16 markers by the router's checker, 6 in sign-off's routing
+  check). A routing that judges every rule against the neighbours is the next step.
+- No `make signoff` run with the ECO has been made, so release 1.2 is not declared, and its hand-off views have
+  only been written from trial D's layout by hand (run 16).
+- Set-wins of a cause event against a clear in the same cycle cannot be seen at the pins: without metastability
+  the clear lands inside the window in which either outcome is allowed, so an RTL in which the clear wins passes
+  the patched testbench. Only an internal check could hold it. The testbench's slowest clear read clear 20 ns
+  after its write, against the 30 ns bound of the interface.
+- The ECO's `hclk` cells are placed at the mean of everything they join, which draws them along the west edge
+  from 22 to 70 µm up, below the AHB registers (`doc/images/shiraz_wdb_eco1_west.png`, ECO cells in black). The
+  `hclk` paths have over 1.5 ns of slack.
+- The hand-off models' early clock-to-output copies carry `sdf_cond : "early"` so that OpenSTA keeps both arcs.
+  How other timers read such an arc was not checked.
+- The one surviving mutant (29 of 30 caught, on release 1.1's RTL and on the patched one) drives a data SRAM's
+  `ren_in` pin high. By the reasoning in sign-off run 1's record it is equivalent, since the pin is sampled only on
+  an edge of its gated read clock, when the design drives it high too; sign-off did not prove it.
 - Hold buffers after the tree: run 14's 2,660 are 1,253 needed at FF (4 of them at both corners, none at SS alone),
   1,378 that serve only the flow's 10 ps margin, and 29 needed by neither, 20 of them within 2 ps of the margin
-  (`scripts/hold_classes.tcl` at fd1751f on run 14's tree database, built again). The 561 "needed by neither" in
-  run 14's record were the classification's own error: its sessions read the port budgets before estimating the
-  wires (`runs/15_port_budget_reference.rst`). The 10 ps margin of the tree still takes about half the buffers, and
-  was not lowered.
+  (`scripts/hold_classes.tcl` at fd1751f on run 14's tree database, built again). The 10 ps margin of the tree
+  still takes about half the buffers, and was not lowered.
 - The tree stage reads the port budgets before it estimates the wires of the moved root buffers, so its repair
-  counts them from a register 3.9 ps after the mean (run 14's placement): input-port hold reads 3.9 ps too good
-  there and setup 3.9 ps too bad, and global-route repair takes up the hold that it leaves (447 hold buffers
-  there in run 14, 268 in the trial with the fix). The fix (ef61a57) was taken back after its trial failed
-  sign-off on one routing marker (run 15), and needs a closing run of its own.
-- Sign-off's routing check can find a marker that the router's own check does not: run 15's trial had one M3
-  corner-spacing marker after the router ended with none. The flow has no stage that repairs such a marker.
-- Margins are thin but positive: setup +6.5 ps at SS on a lane output, hold +5.7 ps at FF, and the lanes 6.0 ps
-  inside their windows. Flat timing at a top can read hold inside a block a few ps worse than the block alone.
-- The routed-layout repair stage changes flavors only. It cannot fix a miss that needs a new size or a buffer.
+  counts them from a register 3.9 ps after the mean (run 14's placement). The fix (ef61a57) was taken back after
+  its trial failed sign-off on one routing marker (run 15), and needs a closing run of its own.
+- Margins are thin but positive: setup +6.5 ps at SS on a lane output, hold +5.7 ps at FF (+5.1 ps with the ECO),
+  and the lanes 6.0 ps inside their windows. Flat timing at a top can read hold inside a block a few ps worse
+  than the block alone.
+- The routed-layout repair stage of the flow changes flavors only. It cannot fix a miss that needs a new size or a
+  buffer.
 
 ## Layout of the repository
 
@@ -116,6 +159,7 @@ The commits after it change the tree stage's file back, which CI does not reach,
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of flow runs and a record of each that decided something |
+| `eco/` | ECO 1: the RTL and testbench patches, the scripts that apply it to the routed database, and its make targets |
 
 ## Tools
 
@@ -136,7 +180,11 @@ Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), and for `mak
 | `make signoff-early` | `signoff run --early` on the placed database |
 | `make cts`, `make route`, `make final` | the clock tree, routing and GDS in `build/flow` |
 | `make own-checks` | the project's own checks: reset, scan flush, clocks, lanes, utilization |
-| `make signoff` | the flow to GDS, the whole `signoff` run with `--record`, the project's own checks and the hand-off views |
-| `make handoff` | the release views in `build/handoff` (GDS, netlist and SPEF named for the release, abstract LEF, Liberty at SS, TT and FF, SDC of each mode, lane table), each read back by `flow/handoff_check.tcl` |
+| `make eco-src`, `make eco-lint`, `make eco-bench` | the patched copy of the RTL and testbench in `build/eco/src`, its lint and its 12 runs |
+| `make eco-synth` | synthesis of the patched RTL with the flow's settings (flow variant `eco1`) |
+| `make eco` | ECO 1 on release 1.1's routed database, with the final report, GDS and the ECO's own timing report |
+| `make eco-image` | pictures of the ECO's layout, with its cells in black |
+| `make signoff` | release 1.1 to GDS, the ECO, `signoff` on both configurations side by side (the ECO's with `--record`), the own checks on the ECO's layout and the hand-off views of release 1.2 |
+| `make handoff` | the release views in `build/handoff` (GDS, netlist and SPEF named for the release, abstract LEF, Liberty at SS, TT and FF, SDC of each mode, lane table), each read back by `flow/handoff_check.tcl`; release 1.2 by default, `RELEASE=1_1` for release 1.1 |
 | `make ir-sources` | writes the IR feed points of the floorplan into `signoff/shiraz_wdb.sources.toml` |
 | `bash .ci/run` | what CI runs on every landing |

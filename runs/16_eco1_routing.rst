@@ -10,7 +10,8 @@ chain 8 (141 to 149 flops), and one capture flop goes ahead of the nearest flop 
 1,312 flops). The trials below started from the routed database of run 14R (SHA-1 b1059417 of ``6_final.def``),
 whose release 1.1 layout a clean checkout of commit 3dc8ceb built again with the same digest on 2026-12-21
 (18:44 to 22:27 UTC, 8 threads, placement e92c93eb, tree e4d6d1a9, ``6_final.def`` b1059417). None of the
-trials is a ``make signoff`` run: each ran ``eco/eco1.tcl`` by hand at the commit of its row in the run table.
+trials is a ``make signoff`` run. Each ran ``eco/eco1.tcl`` by hand: trial A a working version before commit
+2fde16b, trial B the scripts of 2fde16b, trial C an uncommitted variant, and trial D the scripts of 7ca6b3c.
 
 What was tried
 --------------
@@ -145,7 +146,10 @@ among them. The markers are listed in ``signoff/pending``.
 The project's own checks passed on trial D's layout (``make own-checks`` with its database and SPEF): reset
 check, scan flush of all nine chains at their new lengths, clock report (insertion 251.9 ps at SS and 178.2 ps at
 FF, skew 31.3 and 28.4 ps, port registers within 17.7 and 13.8 ps), lane skew (every lane at least 6.0 ps inside
-its window) and utilization (54.2% of the L, SLVT 26.3%). HANDOFF_RECORD
+its window) and utilization (54.2% of the L, SLVT 26.3%). Release 1.2's views were written from the same
+layout with the steps of ``make handoff`` run by hand, and read back with ``HANDOFF CHECK PASS``: the SS and FF
+models' worst arc is 1.0 ps optimistic (``lane0_data[0]``, late clock to output, at SS), within the 5 ps that the
+check allows (``reports/eco1_trialD_model_check.txt``).
 
 Next
 ----

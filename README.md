@@ -65,10 +65,11 @@ figure feeds each supply where the top's M8 is assumed to cross the M7 straps, e
 (`flow/ir_sources.tcl`). Sign-off's DRC deck ran on 56 of the die's 276 windows, which it draws itself; the rest
 were not checked in this run. LVS on ASAP7 traces metal and vias to the cells' pins and extracts no device, since
 the kit has no LVS deck. Flat timing across a hierarchy does not apply, because the block is one flat level. CI
-(`.ci/run`) was rehearsed on a clean clone of commit ef61a57 with an empty `HOME` and the locked limits beside it
-(14:33 to 15:10 UTC on 2026-12-21, 37 minutes, with other runs on the machine), and passed: `lock` compared the
-limits, the placement had run 14's digest, `check-floorplan` passed 77 of 77 items and `signoff run --early` passed.
-The commits after it change the tree stage's file back, which CI does not reach, and records and documents.
+(`.ci/run`), which now also lints the ECO's patched copy and runs `signoff run signoff/shiraz_wdb_eco1.toml --only
+lock,design,bench` on it, was rehearsed on a clean clone of commit e763ad3 with an empty `HOME` and the locked limits
+beside it (23:29 to 00:03 UTC on 2026-12-21/22, 33 minutes, with other runs on the machine), and passed: `lock`
+compared the limits, the ECO's bench passed 16 of 16 items, the placement had run 14's digest, `check-floorplan`
+passed 77 of 77 items and `signoff run --early` passed. The commits after it change records and documents only.
 
 ## ECO 1 and release 1.2
 
@@ -101,7 +102,10 @@ What stands, from trial D of run 16 (`runs/16_eco1_routing.rst`), which is not a
   within 17.7 and 13.8 ps, every lane at least 6.0 ps inside its window, 54.2% of the L and SLVT 26.3%. The scan
   flush shifted all nine chains at their new lengths (chains 0 to 4 of 1,312 flops, 5 to 7 of 1,311, chain 8 of
   149), and `scripts/scan_chains.tcl` now fails when the `core_clk` chains differ by more than one flop.
-- HANDOFF_LINE
+- Release 1.2's views were written from trial D's layout by `flow/handoff.tcl` and read back by
+  `flow/handoff_check.tcl` (the steps of `make handoff`, run by hand at commit e763ad3's scripts):
+  `HANDOFF CHECK PASS: shiraz_wdb_1_2, ...`, with every compared arc of the SS and FF models within 1.0 ps of the
+  routed block or pessimistic (`runs/reports/eco1_trialD_model_check.txt`). They are not a release.
 
 The hand-off Liberty models now carry the block's OCV in their setup and hold checks and an early copy of each
 clock-to-output arc, and `flow/handoff_check.tcl` fails on any arc more than 5 ps optimistic at SS or FF. On
@@ -119,7 +123,9 @@ run 14. Open, and weak where no check fails:
   names did not converge in three (20, 19, then 16 markers by the router's checker, 6 in sign-off's routing
   check). A routing that judges every rule against the neighbours is the next step.
 - No `make signoff` run with the ECO has been made, so release 1.2 is not declared, and its hand-off views have
-  only been written from trial D's layout by hand (run 16).
+  only been written from trial D's layout by hand (run 16). The make targets that chain the ECO, its synthesis,
+  both sign-off runs, the own checks and the hand-off (`make eco`, `make signoff`) have not yet run end to end:
+  trial D ran each step by hand.
 - Set-wins of a cause event against a clear in the same cycle cannot be seen at the pins: without metastability
   the clear lands inside the window in which either outcome is allowed, so an RTL in which the clear wins passes
   the patched testbench. Only an internal check could hold it. The testbench's slowest clear read clear 20 ns

@@ -54,7 +54,7 @@ eco: final
 
 $(FINAL_ODB): ;
 
-$(ECO_ODB): $(FINAL_ODB) eco/eco1.tcl eco/eco_route.tcl eco/eco_check.tcl eco/eco_timing.tcl
+$(ECO_ODB): $(FINAL_ODB) eco/eco1.tcl eco/eco_route.tcl eco/eco_check.tcl eco/eco_confirm.tcl eco/eco_timing.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	set -o pipefail; START_DB=$(FINAL_ODB) ECO_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) \
 	  NUM_CORES=$(FLOW_THREADS) openroad -exit -no_init -threads $(FLOW_THREADS) eco/eco1.tcl 2>&1 | tee $(ECO_LOGS)/eco1.log

@@ -320,16 +320,19 @@ puts "ECO: [dict size $changed] nets to route"
 # Route the changed nets in a scratch session, copy their wires back and check the region
 # The router on the whole block takes over 20 minutes a pass and reworks nets that the ECO does
 # not touch, so it routes only the changed nets, with the other nets near them as fixed shapes.
-# The scratch router does not judge every rule against fixed shapes (corner spacing, and wires
-# over a new cell's own shapes), so the router's checker then runs on the region, and each net
-# that a marker names joins the changed nets for the next round.
+# The neighbours stay ordinary nets there where they can, but the scratch router does not judge
+# every rule against the nets that it holds as fixed shapes: a corner of a fixed shape within the
+# corner spacing of a routed wire goes unseen (the checker sees it only when the net of that corner
+# is an ordinary one), and so do wires over a new cell's own shapes. The router's checker therefore
+# runs on the region after each round, and the next round reroutes only the nets that its new
+# markers name, changed nets and neighbours alike.
 # Rebuild the wires that the scratch session wrote
 # Junction numbers of the scratch wire map to the ones that the encoder returns here.
 proc copy_wires { path } {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set file [open $path]
-  set copied 0
+  set copied {}
   while { [gets $file line] >= 0 } {
     lassign $line name items
     set net [$block findNet $name]
@@ -412,7 +415,7 @@ proc copy_wires { path } {
       }
     }
     $encoder end
-    incr copied
+    lappend copied $name
   }
   close $file
   return $copied
@@ -433,30 +436,46 @@ set fill_cells [concat {*}[lmap flavor {L R SL} { list FILLERxp5_ASAP7_75t_$flav
   DECAPx1_ASAP7_75t_$flavor DECAPx2_ASAP7_75t_$flavor DECAPx4_ASAP7_75t_$flavor DECAPx6_ASAP7_75t_$flavor \
   DECAPx10_ASAP7_75t_$flavor }]]
 set added_names [lmap cell $added { $cell getName }]
+set reroute $changed
+set blocks {}
+set max_rounds 10
 for { set round 1 } { 1 } { incr round } {
-  foreach net [dict values $changed] {
+  foreach net [dict values $reroute] {
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
   }
   write_def $scratch/eco1_placed.def
   set file [open $scratch/eco1_nets.txt w]
-  puts $file [dict keys $changed]
+  puts $file [dict keys $reroute]
   close $file
-  exec env ECO_DEF=$scratch/eco1_placed.def ECO_NETS=$scratch/eco1_nets.txt ECO_WIRES=$scratch/eco1_wires.txt \
+  set file [open $scratch/eco1_blocks.txt w]
+  puts $file [join $blocks "\n"]
+  close $file
+  exec env ECO_DEF=$scratch/eco1_placed.def ECO_NETS=$scratch/eco1_nets.txt ECO_BLOCKS=$scratch/eco1_blocks.txt ECO_WIRES=$scratch/eco1_wires.txt \
     ECO_REPORTS=$::env(ECO_REPORTS) openroad -exit -no_init -threads $threads \
     [file join [file dirname [info script]] eco_route.tcl] >@ stdout 2>@ stderr
   set copied [copy_wires $scratch/eco1_wires.txt]
-  if { $copied != [dict size $changed] } {
-    utl::error FLW 915 "ECO copied the wires of $copied nets, not [dict size $changed]"
+  foreach name [dict keys $reroute] {
+    if { $name ni $copied } {
+      utl::error FLW 915 "ECO found no wires of $name in the scratch session's file"
+    }
   }
-  puts "ECO round $round: routed $copied nets"
+  # A neighbour that the scratch router changed is a changed net from now on
+  set moved 0
+  foreach name $copied {
+    if { ![dict exists $changed $name] } {
+      dict set changed $name [$block findNet $name]
+      incr moved
+    }
+  }
+  puts "ECO round $round: routed [dict size $reroute] nets, $moved neighbours that the router changed join the changed ones"
 
-  # Fill the free sites, then check the region that the changed nets span
+  # Fill the free sites, then check the region that this round's nets span
   filler_placement $fill_cells
   set xs {}
   set ys {}
-  foreach net [dict values $changed] {
+  foreach net [dict values $reroute] {
     foreach iterm [$net getITerms] {
       set box [[$iterm getInst] getBBox]
       lappend xs [$box xMin] [$box xMax]
@@ -468,16 +487,11 @@ for { set round 1 } { 1 } { incr round } {
     [expr { [tcl::mathfunc::max {*}$xs] + $margin }] [expr { [tcl::mathfunc::max {*}$ys] + $margin }]]
   set report $scratch/eco1_check_$round.rpt
   write_db $scratch/eco1_check.odb
-  set checks {}
+  # One check at a time: each takes about 13 GB.
   foreach {database output} [list $scratch/eco1_check.odb $report $::env(START_DB) $scratch/eco1_start_$round.rpt] {
-    lappend checks [open [list |env ECO_CHECK_DB=$database "ECO_CHECK_BOX=$box" ECO_CHECK_REPORT=$output \
-      openroad -exit -no_init -threads [expr { $threads / 2 }] [file join [file dirname [info script]] eco_check.tcl] 2>@1]]
+    exec env ECO_CHECK_DB=$database "ECO_CHECK_BOX=$box" ECO_CHECK_REPORT=$output openroad -exit -no_init \
+      -threads $threads [file join [file dirname [info script]] eco_check.tcl] >@ stdout 2>@ stderr
   }
-  foreach channel $checks {
-    read $channel
-    close $channel
-  }
-  file delete $scratch/eco1_check.odb
 
   # Judge the markers that the start layout does not have
   # The bare checker also reports markers at the edges of its tiles, which the start layout shows alike.
@@ -485,30 +499,96 @@ for { set round 1 } { 1 } { incr round } {
   foreach {all type sources place} [marker_list $scratch/eco1_start_$round.rpt] {
     dict set start_markers "$type $place" 1
   }
-  set markers 0
-  set joined 0
+  set candidates {}
   foreach {all type sources place} [marker_list $report] {
-    if { [dict exists $start_markers "$type $place"] } {
-      continue
+    if { ![dict exists $start_markers "$type $place"] } {
+      lappend candidates $type $sources $place
     }
-    incr markers
-    puts "ECO round $round: marker $type between $sources, $place"
-    foreach source [split [string trim $sources] " "] {
-      lassign [split $source :] kind object
-      if { $kind == "net" && ![dict exists $changed $object] } {
-        set net [$block findNet $object]
-        if { $net != "NULL" && ![$net isSpecial] } {
-          dict set changed $object $net
-          incr joined
-        }
+  }
+
+  # Check each new marker again in a box of its own, 1 um around it
+  # On a box of the region's size the checker also reports markers that the same layout does not show in a
+  # small box around them (same-net spacing at 3.96, 80.97 um on M3 in run 16, for example); a marker counts
+  # only when its own box shows it too.
+  set boxes {}
+  foreach {type sources place} $candidates {
+    if { ![regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $place all mx0 my0 mx1 my1] } {
+      utl::error FLW 932 "ECO cannot read the place of a marker: $place"
+    }
+    lappend boxes [list [expr { max(0, round(($mx0 - 1.0) * $dbu)) }] [expr { max(0, round(($my0 - 1.0) * $dbu)) }] \
+      [expr { round(($mx1 + 1.0) * $dbu) }] [expr { round(($my1 + 1.0) * $dbu) }]]
+  }
+  set confirmed [dict create]
+  if { $boxes != {} } {
+    exec env ECO_CHECK_DB=$scratch/eco1_check.odb "ECO_CHECK_BOXES=$boxes" ECO_CHECK_REPORT=$scratch/eco1_confirm_$round \
+      openroad -exit -no_init -threads $threads [file join [file dirname [info script]] eco_confirm.tcl] >@ stdout 2>@ stderr
+    for { set index 0 } { $index < [llength $boxes] } { incr index } {
+      set path $scratch/eco1_confirm_${round}_$index.rpt
+      if { ![file exists $path] } {
+        utl::error FLW 933 "ECO's check of marker box $index wrote no report"
+      }
+      foreach {all type sources place} [marker_list $path] {
+        dict set confirmed "$type $place" 1
       }
     }
   }
-  puts "ECO round $round: $markers markers that the start layout does not have, $joined nets join the changed ones"
+  file delete $scratch/eco1_check.odb
+
+  # Choose the nets that the next round reroutes
+  # Both nets of a marker are rerouted, so that the router judges the rule between them, unless one is a
+  # clock net or has more than 6 pins: rerouting such a net brought new markers all along it (run 16), so
+  # it stays, and the marker's place becomes an obstruction for the other net in the scratch session.
+  set markers 0
+  set joined 0
+  set reroute [dict create]
+  foreach {type sources place} $candidates {
+    if { ![dict exists $confirmed "$type $place"] } {
+      puts "ECO round $round: marker $type between $sources, $place, not shown in its own box, not counted"
+      continue
+    }
+    incr markers
+    set nets {}
+    foreach source [split [string trim $sources] " "] {
+      lassign [split $source :] kind object
+      if { $kind != "net" } {
+        continue
+      }
+      set net [$block findNet $object]
+      if { $net != "NULL" && ![$net isSpecial] && $net ni $nets } {
+        lappend nets $net
+      }
+    }
+    set small {}
+    foreach net $nets {
+      if { [$net getSigType] != "CLOCK" && [llength [$net getITerms]] <= 6 } {
+        lappend small $net
+      }
+    }
+    if { [llength $small] > 0 && [llength $small] < [llength $nets] } {
+      regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $place all mx0 my0 mx1 my1 layer
+      set bx0 [expr { round($mx0 * $dbu) }]
+      set by0 [expr { round($my0 * $dbu) }]
+      set bx1 [expr { max($bx0 + 2, round($mx1 * $dbu)) }]
+      set by1 [expr { max($by0 + 2, round($my1 * $dbu)) }]
+      lappend blocks [list $layer $bx0 $by0 $bx1 $by1]
+      set nets $small
+    }
+    puts "ECO round $round: marker $type between $sources, $place; rerouting [lmap net $nets { $net getName }]"
+    foreach net $nets {
+      set object [$net getName]
+      if { ![dict exists $changed $object] } {
+        dict set changed $object $net
+        incr joined
+      }
+      dict set reroute $object $net
+    }
+  }
+  puts "ECO round $round: $markers markers that the start layout does not have, $joined nets join the changed\
+    ones, [dict size $reroute] nets to reroute, [dict size $changed] changed nets in all"
   if { $markers == 0 } {
     break
   }
-  if { $joined == 0 || $round == 3 } {
+  if { [dict size $reroute] == 0 || $round == $max_rounds } {
     utl::warn FLW 918 "ECO left $markers markers that the start layout does not have after $round rounds"
     break
   }

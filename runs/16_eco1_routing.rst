@@ -151,11 +151,58 @@ layout with the steps of ``make handoff`` run by hand, and read back with ``HAND
 models' worst arc is 1.0 ps optimistic (``lane0_data[0]``, late clock to output, at SS), within the 5 ps that the
 check allows (``reports/eco1_trialD_model_check.txt``).
 
+Trials E to H (2026-12-22)
+--------------------------
+
+Trial D rerouted every changed net in each round, so each round's new wires met other neighbours' corners, and
+the count of markers stayed near 20. A look at one of its markers (``u_ahb/_093_`` against ``u_ahb/_170_`` at
+2.655, 68.911 µm on M3), checked in a scratch session with one net ordinary and the other held, showed why: the
+checker reports the marker only when ``_170_``, whose corner it is, is an ordinary net, so the scratch router
+never sees a held net's corner. A check of trial D's database in a 2 µm box around its same-net markers on
+``net7735`` (3.96, 80.97 µm on M3) showed none, where the region-sized check showed five: these are not in the
+layout, and sign-off did not report them either. The trials below ran ``eco/eco1.tcl`` by hand on run 14R's
+routed database at 8 threads, beside the flow's run of a clean clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Trial
+     - Change
+     - Outcome
+   * - E
+     - Each round after the first reroutes only the nets that its new markers name
+     - Round 1 as trial D (20 markers, 21 nets to reroute), round 2 left 9. Stopped: a checker session was killed
+       for lack of memory (two 13 GB checks beside the flow's detailed router), and the same-net markers on
+       ``net7735`` came back in each round
+   * - F
+     - As E, with the two checks one after the other, and a marker counted only when a check of its own 2 µm box
+       shows it (``eco/eco_confirm.tcl``)
+     - 15, 5, 1, 5, 10, 5, 1 markers in rounds 1 to 7: once the long buffer nets ``net6834`` and ``net6938`` of
+       ``u_channel1/u_slot_table`` were rerouted, each brought new markers all along it, and a clock net was
+       about to be rerouted. Ended in round 8 when its script file was edited under it
+   * - G
+     - Neighbours whose cells all stay in the scratch session kept as ordinary nets, the rest held
+     - The scratch router's first passes ended with 271 and 113 markers, and the third stopped on ``DRT-1231``
+       (a flop's SI pin of a neighbour without an access point), as the router began to rework the neighbours.
+       Not used
+   * - H
+     - As F, but a clock net or a net of more than 6 pins is not rerouted: the other net of its marker is, with the
+       marker's place as a routing obstruction of the scratch session, since the router cannot see the held
+       net's corner there (scripts of commit d71bbdd)
+     - 15, 6, 3 and 0 markers in rounds 1 to 4 (27 minutes), 103 changed nets, no neighbour moved by the router
+
+Each marker that the region-sized check reported but its own box did not is in the ECO's log with "not
+counted" (five in trial H, all on ``net7735`` at 3.96, 80.97 µm, and three on ``u_ahb/_093_`` at 1.93, 67.84 µm
+in trial F). The confirming check was seen to report real markers: ``eco/eco_confirm.tcl`` on trial D's
+database gave 2 and 3 markers in the boxes around its corner-spacing markers at (2.7, 68.9) and (34.0, 22.2)
+µm, and none in the box around ``net7735``'s.
+
+Trial H's database is the one that ``make signoff`` builds from a clean checkout of d71bbdd: the ECO stage
+repeats at a fixed thread count. The sign-off of that run is run 17 (``17_eco1_release.rst``).
+
 Next
 ----
 
-- Route the changed nets so that every rule is judged against their neighbours: for example keep the nets within
-  a micron or two of the changed nets' guides as ordinary nets in the scratch session and hold only the rest,
-  and copy back every neighbour that the router moves.
 - Place the ``hclk`` cells beside the AHB registers rather than at the mean of all their connections, which
   draws them toward the west pins and the free sites below the registers (``shiraz_wdb_eco1_west.png``).

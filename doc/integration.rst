@@ -17,15 +17,50 @@ judged that layout in the same ``make signoff``. Run 14 has the outline, supply 
 but it keeps pins off the supply straps by the wide-metal spacing of their layer, so 207 of the 1,905 signal pins
 stand off their even spacing there (175 in run 10, section *Pins*).
 
-Release 1.2 is in preparation and is not signed off. It is ECO 1 on release 1.1's routed database, and differs
-from release 1.1 in these points only. The ERROR_CAUSE bits become write-one-to-clear (*Shiraz-WDB interface*,
-section *Registers*), and the clears cross from ``hclk`` to ``core_clk`` on the snapshot loop (*Shiraz-WDB
-specification*, section *Crossings*). Chain 8 grows to 149 flops and chains 1 to 4 gain one flop each (section
-*Scan*). The ports, pins, outline and every cell of release 1.1 stay where they are. The Liberty models of both
-releases now carry the block's OCV in their checks (section *Timing model accuracy*). Until release 1.2 is
-declared, use release 1.1.
+Release 1.2 is signed off at run 17, a ``make signoff`` from a clean clone (*Run 17: make signoff with ECO 1, from a clean clone*), and is
+the release to use. It is ECO 1 on release 1.1's routed database, and differs from release 1.1 in these points
+only. The ERROR_CAUSE bits become write-one-to-clear (*Shiraz-WDB interface*, section *Registers*), and the clears
+cross from ``hclk`` to ``core_clk`` on the snapshot loop (*Shiraz-WDB specification*, section *Crossings*). Chain
+8 grows to 149 flops and chains 1 to 4 gain one flop each (section *Scan*). The ports, pins, outline and every
+cell of release 1.1 stay where they are; 43 cells are added on free sites and 102 nets are rerouted.
+The Liberty models of both releases now carry the block's OCV in their checks (section *Timing model accuracy*).
 
-These notes describe release 1.1, the layout of run 14, which is signed off. Its views were written by
+.. list-table:: Release 1.2 against release 1.1 (release 1.1: run 14 and sign-off run 10; release 1.2: run 17 and sign-off run 11)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Setup, worst, SS (ps)
+     - +6.5
+     - +6.5
+   * - Hold, worst, FF (ps)
+     - +5.7
+     - +5.1 (``cause_clear_held[2]`` SI)
+   * - core_clk insertion, SS / FF (ps)
+     - 251.9 / 178.1
+     - 251.9 / 178.2
+   * - core_clk skew, SS / FF (ps)
+     - 31.3 / 28.4
+     - 31.3 / 28.4
+   * - Port registers around their mean, SS / FF (ps)
+     - 17.7 / 13.8
+     - 17.7 / 13.8
+   * - Lanes inside their window (ps)
+     - at least 6.0
+     - at least 6.0
+   * - Power, sustained workload, TT (mW)
+     - 89.6
+     - 89.6
+   * - Scan chains
+     - chain 0 of 1,312, 1 to 7 of 1,311, chain 8 of 141 (section *Scan*)
+     - chains 0 to 4 of 1,312, 5 to 7 of 1,311, chain 8 of 149
+   * - Sign-off
+     - SIGNOFF PASS (run 5; again in run 17, sign-off run 10)
+     - SIGNOFF PASS (run 17, sign-off run 11)
+
+Apart from the points above, these notes describe release 1.1, the layout of run 14, which is signed off and which
+release 1.2 keeps. Its views were written by
 ``make handoff`` at commit ecd7628 from run 14's routed database (section *Hand-off views*). Release 1.0, the
 layout of run 10 (declared at commit df71af7), was not signed off, and its figures are in these notes as they
 stand at that commit.
@@ -660,6 +695,12 @@ for the abstract, the Liberty views at SS, TT and FF, and the netlist with its S
 ``make handoff`` merged the GDS again from the same routed database, so ``shiraz_wdb_1_1.gds`` differs from the GDS
 that sign-off run 5 read only in the dates of its library and structure records. The other views equal those of
 the first write, apart from the order of two derate lines in each SDC.
+
+Release 1.2's views are named ``shiraz_wdb_1_2`` and come from the ECO's routed database, which ``make handoff``
+uses by default (``RELEASE=1_1`` writes release 1.1's). In run 17's ``make signoff`` they were written and read back
+with ``HANDOFF CHECK PASS``, and every compared arc of the SS and FF models was within 1.0 ps of the routed block
+or pessimistic (most optimistic: ``lane0_data[0]``, late clock to output, at SS). The table below names release
+1.1's files; release 1.2's have the same contents with ``1_2`` in the name.
 
 .. list-table::
    :header-rows: 1

@@ -198,8 +198,14 @@ in trial F). The confirming check was seen to report real markers: ``eco/eco_con
 database gave 2 and 3 markers in the boxes around its corner-spacing markers at (2.7, 68.9) and (34.0, 22.2)
 µm, and none in the box around ``net7735``'s.
 
-Trial H's database is the one that ``make signoff`` builds from a clean checkout of d71bbdd: the ECO stage
-repeats at a fixed thread count. The sign-off of that run is run 17 (``17_eco1_release.rst``).
+Trial H's layout went through the flow's final report and GDS steps, and ``signoff run
+signoff/shiraz_wdb_eco1.toml --only routing,drc,frozen,goals -j 4`` (sign-off run 9, 03:27 to 04:04 UTC on
+2026-12-22) passed ``routing`` (6 of 6), ``drc`` (3 of 3) and ``frozen`` (5 of 5), with 43 cells added, 0 moved,
+0 removed or resized and 102 nets rerouted. ``goals`` could not be judged under ``--only``, since its bench and
+area figures come from checks that were left out. ``eco/eco_timing.tcl`` on it gave the ECO's paths +374.2 ps of
+setup at SS and +5.1 ps of hold at FF (``cause_clear_held[2]`` SI); the block's worst setup slack stayed at
+release 1.1's +6.5 ps at SS, and its worst hold is that ECO path's +5.1 ps at FF (+6.0 ps at SS). Run 17 (``17_eco1_release.rst``) is the ``make
+signoff`` run of these scripts, whose ECO stage gave the same rounds.
 
 Next
 ----

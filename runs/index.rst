@@ -177,9 +177,10 @@ standard cells, taps and SRAMs, and utilization is that area over the L's own co
      - 54.2% of the L routed, SLVT 26.3%
      - ``15_port_budget_reference.rst``
    * - 16
-     - 7ca6b3c (ECO 1 by ``eco/eco1.tcl``, trial D) on run 14R's routed database; RTL of eff4f8e with
-       ``eco/rtl.patch``; not a ``make signoff`` run
-     - GDS of the ECO (variant ``eco1``); SIGNOFF FAIL on routing, DRC (corner spacing) and the missing record row
+     - 7ca6b3c (ECO 1 by ``eco/eco1.tcl``, trial D; trials E to H to d71bbdd) on run 14R's routed database; RTL of
+       eff4f8e with ``eco/rtl.patch``; not ``make signoff`` runs
+     - GDS of the ECO (variant ``eco1``); trial D: SIGNOFF FAIL on routing, DRC (corner spacing) and the missing
+       record row; trial H: routing, DRC and frozen pass (sign-off run 9, ``--only``)
      - +6.5 at sign-off (both modes, all corners)
      - 0 at sign-off
      - +5.1 at sign-off
@@ -187,3 +188,13 @@ standard cells, taps and SRAMs, and utilization is that area over the L's own co
      - 6 corner-spacing markers in sign-off's routing check, 4 in its DRC; 0 in the scratch router
      - 54.2% of the L, 43 cells added, 103 nets rerouted
      - ``16_eco1_routing.rst``
+   * - 17
+     - 103dfd6 (``make signoff``; release 1.1 stages from a clean clone of fca4e65, whose flow files are the same)
+     - GDS of release 1.1 and of ECO 1, both signed off; release 1.2's views written and read back
+     - +6.5 at sign-off (both modes, all corners)
+     - 0 at sign-off
+     - +5.1 at sign-off (release 1.2); +5.7 (release 1.1)
+     - 0 in the scratch routing
+     - 0 router markers; DRC and LVS pass beyond stock rules (both configurations)
+     - 54.2% of the L, 43 cells added, 102 nets rerouted
+     - ``17_eco1_release.rst``

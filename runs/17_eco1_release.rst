@@ -51,16 +51,17 @@ Steps
      - ``SIGNOFF PASS shiraz_wdb_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``; ``record`` wrote the ECO's 20 figures to ``runs/signoff.csv``, committed in 3524202 (``reports/run17_signoff_eco1.txt``). Among the checks: ``frozen`` 5 of 5, ``goals`` 7 of 7, ``routing`` 6 of 6, ``drc`` 3 of 3, ``equiv``, ``crossings`` 8 of 8, ``slack`` 36 of 36, ``mutants``.
    * - ``signoff run signoff/shiraz_wdb_eco1.toml --release -j 14`` in the same clone at commit 3524202, which adds
        run 11's row of ``runs/signoff.csv`` (sign-off run 12)
-     - from 05:32
-     - Not yet recorded.
+     - 05:32 to 06:12
+     - ``SIGNOFF PASS shiraz_wdb_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with
+       ``record`` 22 of 22 against run 11's figures, and nothing pending (``reports/run17_release_eco1.txt``).
+       It gave 102 nets rerouted, clock-pin slew 29.5 ps at TT and IR drop 1.72%.
 
 Figures
 -------
 
 The frozen figures and timing of the ECO, before (release 1.1, sign-off run 10) and after (sign-off run 11 and the
-own checks of run 17). ``nets_rerouted`` comes from sign-off run 9 on trial H, whose routed DEF has the same SHA-1
-(557cc387) as run 17's: run 11's ``report.json`` was emptied when run 12 started in the same folder, and its log
-gives the main figures only.
+own checks of run 17). ``nets_rerouted`` comes from sign-off run 12 on the same layout: run 11's ``report.json`` was
+emptied when run 12 started in the same folder, and its log gives the main figures only.
 
 .. list-table::
    :header-rows: 1

@@ -37,7 +37,8 @@ record, none of them read by the release 1.1 stages, and ran `make signoff SIGNO
   `SIGNOFF PASS shiraz_wdb_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, with
   `frozen`, `goals`, `routing`, `drc`, `equiv` and `crossings` among the passed checks (`runs/reports/run17_signoff_eco1.txt`).
 - With that run's row of `runs/signoff.csv` committed (3524202), `signoff run signoff/shiraz_wdb_eco1.toml --release`
-  started in the same clone at 05:32 (sign-off run 12). Its outcome is not yet recorded here.
+  in the same clone (sign-off run 12, 05:32 to 06:12) gave `SIGNOFF PASS shiraz_wdb_eco1: 30 passed; not
+  applicable: antenna, rebuilt, levels, faults`, with `record` 22 of 22 (`runs/reports/run17_release_eco1.txt`).
 
 The pending list is empty. Release 1.2's views are those of `make handoff` in run 17: `shiraz_wdb_1_2` GDS, netlist
 and SPEF, abstract LEF, Liberty at SS, TT and FF, the SDC of each mode and the lane table. The commits after 103dfd6
@@ -58,13 +59,13 @@ The table gives release 1.1's targets (run 14, sign-off run 5) and release 1.2's
 | core_clk insertion delay | at most 350 ps | 251.9 ps at SS, 178.1 ps at FF | 251.9 ps at SS, 178.2 ps at FF | `clock_report`, runs 14 and 17 |
 | core_clk skew, SRAM clock pins included | at most 80 ps | 31.3 ps at SS, 28.4 ps at FF | 31.3 ps at SS, 28.4 ps at FF | `clock_report`, runs 14 and 17 |
 | Port registers around their mean | within 30 ps | 17.7 ps at SS, 13.8 ps at FF | 17.7 ps at SS, 13.8 ps at FF | `clock_report`, runs 14 and 17 |
-| Clock-pin slew at TT | at most 60 ps | 28.1 ps | `clocks` passed (16 of 16) | sign-off runs 5 and 11 |
+| Clock-pin slew at TT | at most 60 ps | 28.1 ps | 29.5 ps | sign-off runs 5 and 12 |
 | Slew | at most 0.32 ns | 0 pins over, worst 0.294 ns at SS | `electrical` passed (13 of 13) | sign-off runs 5 and 11 |
 | Routing, DRC and LVS | no marker, short or missing shape | 0 router markers, 0 shorts, 0 opens; DRC and LVS pass beyond the rules that stock blocks break | the same | sign-off runs 5 and 11 |
 | Outline | 224.64 × 112.32 µm box, held at RTL freeze | 25,231.6 µm² | 25,231.6 µm², ports and pins frozen | sign-off runs 5 and 11 |
 | Utilization over the L's core | 48% at the start | 54.2% routed | 54.2% | `utilization`, runs 14 and 17 |
 | SLVT share | at most 35% of cells | 26.3% | 26.3% | `utilization`, runs 14 and 17 |
-| Static IR drop, per rail | at most 2% | 1.72% on VDD, 1.45% on VSS (estimate: SRAM models) | `ir` passed (2 of 2) | sign-off runs 5 and 11 |
+| Static IR drop, per rail | at most 2% | 1.72% on VDD, 1.45% on VSS (estimate: SRAM models) | 1.72% worst rail (estimate) | sign-off runs 5 and 12 |
 | Power in the sustained workload | (no limit) | 89.6 mW at TT (estimate: SRAM models) | 89.6 mW | sign-off runs 5 and 11 |
 | Cells | about 50,000 (estimate) | 54,290 synthesized; sign-off counts 49,575, buffers and ties aside | 54,406 synthesized (patched RTL); 43 cells added to the layout | sign-off runs 5 and 11 |
 
@@ -102,7 +103,7 @@ registers (yellow) and among the counters.*
   checker then runs on the region, and each following round reroutes only the nets that its new markers name (a
   clock net or one of more than 6 pins stays, and the marker's place becomes an obstruction for the other net).
   A marker counts only when a check of its own 2 µm box shows it too. In run 17 the rounds left 15, 6, 3 and 0
-  markers; 103 nets changed, and sign-off counted 102 rerouted (sign-off run 9 on trial H, whose routed DEF is run 17's) (goal: at most 602, 1% of the routed nets).
+  markers; 103 nets changed, and sign-off counted 102 rerouted (sign-off run 12) (goal: at most 602, 1% of the routed nets).
 - The patched testbench passes its 12 runs on the patched RTL (`make eco-bench`), with coverage of 386 of 386
   lines and 160 of 160 branches and mutants 29 of 30 (20 of 20 in control logic); each new check was seen to fail
   on a deliberately wrong RTL. Sign-off run 11 passed `bench` (16 of 16), `coverage`, `mutants` and

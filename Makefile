@@ -29,7 +29,6 @@ model:
 
 include flow/flow.mk
 include scripts/checks.mk
-include eco/eco.mk
 
 # Sign-off groups that CI runs on every landing
 signoff-ci:
@@ -40,24 +39,21 @@ signoff-early: place
 
 ci: lint signoff-ci place check-floorplan signoff-early
 
-# Every level from a clean checkout to GDS, the ECO, then both sign-off runs side by side with the project's own
-# checks on the ECO's layout followed by the hand-off views of release 1.2
-# Only the ECO's run writes its figures to runs/signoff.csv, so that the two runs never write the file together.
-# The own checks and the hand-off steps read the ECO's database alone and write only under build/scripts and
-# build/handoff, so they run beside the two sign-off runs; their output is in build/signoff/checks.log.
+# Every level from a clean checkout to GDS, then the sign-off run beside the project's own checks and the
+# hand-off views
+# The own checks and the hand-off steps read the final database alone and write only under build/scripts and
+# build/handoff, so they run beside sign-off; their output is in build/signoff/checks.log.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 6
 
-signoff: final ir-sources eco eco-synth
+signoff: final ir-sources
 	mkdir -p $(BUILD)/signoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/shiraz_wdb.log 2>&1 & release=$$!; \
-	{ $(MAKE) --no-print-directory own-checks DATABASE=$(ECO_ODB) SPEF=$(ECO_RESULTS)/6_final.spef || failed=1; \
+	{ $(MAKE) --no-print-directory own-checks || failed=1; \
 	  $(MAKE) --no-print-directory handoff || failed=1; exit $${failed:-0}; } > $(BUILD)/signoff/checks.log 2>&1 & \
 	checks=$$!; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/shiraz_wdb_eco1.log 2>&1 || status=$$?; \
-	wait $$release || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/shiraz_wdb.log 2>&1 || status=$$?; \
 	wait $$checks || status=$$?; \
-	tail -n 40 $(BUILD)/signoff/shiraz_wdb.log $(BUILD)/signoff/shiraz_wdb_eco1.log; \
+	tail -n 40 $(BUILD)/signoff/shiraz_wdb.log; \
 	grep -h "OWN CHECKS\|HANDOFF CHECK" $(BUILD)/signoff/checks.log; \
 	exit $${status:-0}
 

@@ -86,15 +86,13 @@ ir-sources: floorplan
 # FF, and the timing views are written on it. The Liberty models (SS, TT, FF), each mode's SDC and the abstract
 # LEF come from flow/handoff.tcl, the lane table from scripts/lane_skew.tcl whether or not every lane passes.
 # flow/handoff_check.tcl then reads every view back and compares the models with the routed block.
-# Release 1.2 is the ECO's layout; RELEASE=1_1 writes release 1.1's views from the flow's own final stage.
 HANDOFF_DIR = $(CURDIR)/build/handoff
-RELEASE ?= 1_2
+RELEASE ?= 1_3
 RELEASE_NAME = shiraz_wdb_$(RELEASE)
-HANDOFF_STAGE = $(if $(filter 1_1,$(RELEASE)),final,eco)
-HANDOFF_RESULTS = $(if $(filter 1_1,$(RELEASE)),$(FLOW_RESULTS),$(FLOW_BUILD)/results/asap7/shiraz_wdb/eco1)
+HANDOFF_RESULTS = $(FLOW_RESULTS)
 
 .PHONY: handoff
-handoff: $(HANDOFF_STAGE)
+handoff: final
 	rm -rf $(HANDOFF_DIR) build/scripts/lane_skew.txt
 	mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(RELEASE_NAME).gds

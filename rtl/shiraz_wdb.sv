@@ -143,6 +143,9 @@ module shiraz_wdb #(
   logic [3:0]                core_error_cause;
   logic [SNAPSHOT_WIDTH-1:0] core_snapshot;
   logic [SNAPSHOT_WIDTH-1:0] ahb_snapshot;
+  logic                      round_end;
+  logic                      core_refresh;
+  logic [3:0]                cause_clear_sent;
 
   logic                      unused_scan_in;
 
@@ -425,7 +428,9 @@ module shiraz_wdb #(
     .occupancy_total     (core_occupancy_total),
     .stale_count         (core_stale_count),
     .error_count         (core_error_count),
-    .error_cause         (core_error_cause)
+    .error_cause         (core_error_cause),
+    .cause_clear_capture (core_refresh),
+    .cause_clear_sent    (cause_clear_sent)
   );
 
   // Cross enables to the core and core values to hclk
@@ -440,7 +445,9 @@ module shiraz_wdb #(
     .ahb_control (control),
     .core_enable (core_enable),
     .core_values (core_snapshot),
-    .ahb_values  (ahb_snapshot)
+    .ahb_values  (ahb_snapshot),
+    .round_end   (round_end),
+    .core_refresh (core_refresh)
   );
 
   // AHB-Lite registers
@@ -463,7 +470,9 @@ module shiraz_wdb #(
     .occupancy_total (ahb_snapshot[21:14]),
     .stale_count     (ahb_snapshot[53:22]),
     .error_count     (ahb_snapshot[85:54]),
-    .error_cause     (ahb_snapshot[89:86])
+    .error_cause     (ahb_snapshot[89:86]),
+    .round_end       (round_end),
+    .cause_clear_sent (cause_clear_sent)
   );
 
   // Tie the scan outputs until the chains are stitched after placement

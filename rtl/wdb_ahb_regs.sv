@@ -21,7 +21,10 @@ module wdb_ahb_regs (
   input  logic [7:0]   occupancy_total,
   input  logic [31:0]  stale_count,
   input  logic [31:0]  error_count,
-  input  logic [3:0]   error_cause
+  input  logic [3:0]   error_cause,
+
+  input  logic         round_end,
+  output logic [3:0]   cause_clear_sent
 );
 
   localparam logic [11:2] ADDRESS_CONTROL = 10'h000;
@@ -34,6 +37,9 @@ module wdb_ahb_regs (
   logic        data_write;
   logic [11:2] data_address;
   logic        write_control;
+  logic        write_cause;
+  logic [3:0]  cause_clear_write;
+  logic [3:0]  cause_clear_collect;
   logic [4:0]  control_current;
   logic [11:2] read_address;
   logic        read_request;
@@ -64,6 +70,23 @@ module wdb_ahb_regs (
       control <= 5'h1F;
     end else if (write_control) begin
       control <= hwdata[4:0];
+    end
+  end
+
+  // Collect ERROR_CAUSE clears (write one to clear) and send them with the next snapshot request.
+  // The sent bits change only on the edge on which the request toggles, or on an hclk reset.
+  assign write_cause = data_pending & data_write & ~reset & (data_address == ADDRESS_ERROR_CAUSE);
+  assign cause_clear_write = write_cause ? hwdata[3:0] : 4'd0;
+
+  always_ff @(posedge hclk) begin
+    if (reset) begin
+      cause_clear_collect <= 4'd0;
+      cause_clear_sent <= 4'd0;
+    end else if (round_end) begin
+      cause_clear_collect <= 4'd0;
+      cause_clear_sent <= cause_clear_collect | cause_clear_write;
+    end else begin
+      cause_clear_collect <= cause_clear_collect | cause_clear_write;
     end
   end
 

@@ -11,7 +11,10 @@ module wdb_cdc #(
   output logic [4:0]       core_enable,
 
   input  logic [WIDTH-1:0] core_values,
-  output logic [WIDTH-1:0] ahb_values
+  output logic [WIDTH-1:0] ahb_values,
+
+  output logic             round_end,
+  output logic             core_refresh
 );
 
   logic             request;
@@ -67,6 +70,10 @@ module wdb_cdc #(
   // Load the held snapshot and send the next request.
   // The first round after an hclk reset only primes the loop, because its snapshot may predate the reset.
   assign returned = acknowledge_seen == request;
+
+  // The request toggles on this hclk edge unless hclk is in reset, and the core copies on refresh
+  assign round_end = returned;
+  assign core_refresh = refresh;
 
   always_ff @(posedge hclk) begin
     if (ahb_reset) begin

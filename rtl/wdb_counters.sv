@@ -16,13 +16,17 @@ module wdb_counters (
   output logic [7:0]      occupancy_total,
   output logic [31:0]     stale_count,
   output logic [31:0]     error_count,
-  output logic [3:0]      error_cause
+  output logic [3:0]      error_cause,
+
+  input  logic            cause_clear_capture,
+  input  logic [3:0]      cause_clear_sent
 );
 
   logic [1:0] stale_increment;
   logic [2:0] error_increment;
   logic [3:0] cause_event;
   logic [3:0] cause_increment;
+  logic [3:0] cause_clear_held;
 
   // Collect this cycle's causes
   assign cause_event[0] = |malformed_event;
@@ -41,7 +45,17 @@ module wdb_counters (
     end
   end
 
-  // Count and keep sticky causes
+  // Capture the sent clears when the core copies the snapshot, and hold them for one cycle.
+  // The sent bits have been stable for at least two core_clk edges then, except after an hclk reset.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cause_clear_held <= 4'd0;
+    end else begin
+      cause_clear_held <= cause_clear_capture ? cause_clear_sent : 4'd0;
+    end
+  end
+
+  // Count, and keep the causes until a clear is applied; a cause in the same cycle wins
   always_ff @(posedge clk) begin
     if (reset) begin
       stale_count <= 32'd0;
@@ -50,7 +64,7 @@ module wdb_counters (
     end else begin
       stale_count <= stale_count + 32'(stale_increment);
       error_count <= error_count + 32'(error_increment);
-      error_cause <= error_cause | cause_increment;
+      error_cause <= (error_cause & ~cause_clear_held) | cause_increment;
     end
   end
 

@@ -16,6 +16,23 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
+# Goals of release 1.3, against release 1.2's 89.6 mW, 8,287 um2, +6.5 ps and +5.1 ps
+[[goal]]
+figure = "power_mw"
+max = 82.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8100
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 # Modes
 [[mode]]
 name = "func"
@@ -50,6 +67,11 @@ reason = "snapshot request toggle, through a two-flop synchronizer"
 scheme = "synchroniser"
 from = ["u_cdc.acknowledge"]
 reason = "snapshot acknowledge toggle, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.cause_clear_sent"]
+reason = "ERROR_CAUSE clears, loaded on hclk only on the edge on which the snapshot request toggles and captured on core_clk when the synchronized request is seen, two or more core_clk edges later. An hclk reset empties the register on any edge of a round; the capture register then has one core_clk cycle to resolve before the counters use it, and each cleared bit is either applied or left."
 
 [[crossing]]
 scheme = "qualified"

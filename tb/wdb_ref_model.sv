@@ -58,7 +58,16 @@ package wdb_ref_model_pkg;
     bit [31:0] stale_count;
     bit [31:0] error_count;
     bit [31:0] error_cause;
+    bit [31:0] error_cause_either;
   } wdb_counters_t;
+
+  // ERROR_CAUSE clear in flight
+  typedef struct {
+    real      written;
+    bit [3:0] bits;
+    bit [3:0] pending;
+    bit       lossy;
+  } wdb_clear_t;
 
   function automatic bit beat_malformed(bit [31:0] strb, bit [2:0] offset);
     bit [63:0] wide;
@@ -105,6 +114,13 @@ package wdb_ref_model_pkg;
     bit [3:0]    error_cause;
     int          occupancy[2];
 
+    // ERROR_CAUSE clears in flight. A bit in cause_either may read set or clear, and error_cause holds it set.
+    real         core_period;
+    real         hclk_period;
+    bit [3:0]    cause_either;
+    real         cause_event_start[4];
+    wdb_clear_t  clears[$];
+
     // Event totals for the run summary
     int          commits;
     int          stales;
@@ -114,7 +130,11 @@ package wdb_ref_model_pkg;
     int          illegal_releases;
     int          opens;
 
-    function new();
+    function new(real core_period = 0.8333, real hclk_period = 2.0);
+      this.core_period = core_period;
+      this.hclk_period = hclk_period;
+      for (int b = 0; b < 4; b++)
+        cause_event_start[b] = -1.0e12;
       reset();
     endfunction
 
@@ -141,6 +161,7 @@ package wdb_ref_model_pkg;
       stale_count = 32'd0;
       error_count = 32'd0;
       error_cause = 4'd0;
+      cause_either = 4'd0;
     endfunction
 
     // Drop the lane beats that a core reset cuts off
@@ -177,7 +198,93 @@ package wdb_ref_model_pkg;
       value.stale_count = stale_count;
       value.error_count = error_count;
       value.error_cause = {28'd0, error_cause};
+      value.error_cause_either = {28'd0, cause_either};
       return value;
+    endfunction
+
+    // Clear bounds from the write's edge
+
+    function real clear_start(real written);
+      return written + 3.0 * core_period;
+    endfunction
+
+    function real clear_end(real written);
+      return written + 4.0 * hclk_period + 6.0 * core_period;
+    endfunction
+
+    function real event_cleared_until(real written);
+      return written + core_period;
+    endfunction
+
+    function real event_kept_from(real written);
+      return written + 4.0 * hclk_period + 4.0 * core_period;
+    endfunction
+
+    function real read_clear_from(real written);
+      return written + 15.0 * hclk_period;
+    endfunction
+
+    // Set a cause at the start of its event's cycle
+    function void set_cause(int b, real event_start);
+      error_cause[b] = 1'b1;
+      cause_either[b] = 1'b0;
+      cause_event_start[b] = event_start;
+    endfunction
+
+    // Queue a clear at the edge that completed its write
+    function void clear_causes(real written, bit [3:0] bits, bit lossy);
+      wdb_clear_t entry;
+      if (bits == 4'd0)
+        return;
+      entry.written = written;
+      entry.bits = bits;
+      entry.pending = bits;
+      entry.lossy = lossy;
+      clears.push_back(entry);
+    endfunction
+
+    // Mark the clears written after this time that a reset may drop before they are applied
+    function void make_clears_lossy(real after);
+      foreach (clears[i])
+        if (clears[i].written > after && clears[i].pending != 4'd0)
+          clears[i].lossy = 1'b1;
+    endfunction
+
+    // Apply the clears that are due, and mark the bits that a clear in flight may already have cleared
+    function void update_causes(real now);
+      foreach (clears[i]) begin
+        for (int b = 0; b < 4; b++) begin
+          real written;
+          written = clears[i].written;
+          if (!clears[i].pending[b] || now < clear_start(written))
+            continue;
+          if (cause_event_start[b] >= event_kept_from(written)) begin
+            clears[i].pending[b] = 1'b0;
+            continue;
+          end
+          if (error_cause[b])
+            cause_either[b] = 1'b1;
+          if (now < clear_end(written))
+            continue;
+          clears[i].pending[b] = 1'b0;
+          if (!clears[i].lossy && cause_event_start[b] <= event_cleared_until(written)) begin
+            error_cause[b] = 1'b0;
+            cause_either[b] = 1'b0;
+          end
+        end
+      end
+    endfunction
+
+    // Find the bits that a read ending at this time must return clear
+    function bit [3:0] causes_due_clear(real address_end);
+      bit [3:0] due;
+      due = 4'd0;
+      foreach (clears[i])
+        if (!clears[i].lossy && address_end >= read_clear_from(clears[i].written))
+          for (int b = 0; b < 4; b++)
+            if (clears[i].bits[b] && cause_event_start[b] <= event_cleared_until(clears[i].written))
+              due[b] = 1'b1;
+      return due;
     endfunction
 
     // Base mask row in W
@@ -200,7 +307,7 @@ package wdb_ref_model_pkg;
     // One core cycle t: W operations of both channels, then a release lookup, then frees
     function void step(longint t, bit op_valid[2], wdb_op_t op[2], wdb_release_t request,
                        output bit commit[2], output wdb_status_t status[2],
-                       output release_result_e result);
+                       output release_result_e result, input real event_start = 0.0);
       bit        opens_slot[2];
       bit [63:0] new_row[2];
       bit [1:0]  new_valid[2];
@@ -227,7 +334,7 @@ package wdb_ref_model_pkg;
         match = op[p].version == version[p][line];
         if (!op[p].is_fill && beat_malformed(op[p].strb, op[p].offset)) begin
           error_count = error_count + 1;
-          error_cause[0] = 1'b1;
+          set_cause(0, event_start);
           malformed_beats++;
         end else if (!op[p].is_fill && match && state[p][line] == SLOT_FREE) begin
           commit[p] = 1'b1;
@@ -273,16 +380,16 @@ package wdb_ref_model_pkg;
       if (request.valid) begin
         if (last_lookup[lookup_channel] >= t - 3) begin
           result = RELEASE_BUSY;
-          error_cause[3] = 1'b1;
+          set_cause(3, event_start);
         end else begin
           last_lookup[lookup_channel] = t;
           if (state[lookup_channel][lookup_line] != SLOT_OPEN ||
               version[lookup_channel][lookup_line] != request.version) begin
             result = RELEASE_NOT_OPEN;
-            error_cause[1] = 1'b1;
+            set_cause(1, event_start);
           end else if (full[lookup_channel][lookup_line] != 2'b11) begin
             result = RELEASE_NOT_FULL;
-            error_cause[2] = 1'b1;
+            set_cause(2, event_start);
           end else begin
             result = RELEASE_LEGAL;
           end

@@ -6,6 +6,7 @@ module wdb_cdc #(
   input  logic             core_clk,
   input  logic             hclk,
   input  logic             ahb_reset,
+  input  logic             scan_en,
 
   input  logic [4:0]       ahb_control,
   output logic [4:0]       core_enable,
@@ -52,10 +53,24 @@ module wdb_cdc #(
     acknowledge <= request_seen;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (refresh) begin
-      snapshot <= core_values;
+  for (genvar g = 0; g < (WIDTH + 63) / 64; g++) begin : g_snapshot
+    localparam int Low = 64 * g;
+    localparam int Width = (WIDTH - Low < 64) ? WIDTH - Low : 64;
+    logic             snapshot_clk;
+    logic [Width-1:0] group_bits;
+
+    wdb_clock_gate u_clock_gate (
+      .clk         (core_clk),
+      .enable      (refresh),
+      .test_enable (scan_en),
+      .gated_clk   (snapshot_clk)
+    );
+
+    always_ff @(posedge snapshot_clk) begin
+      group_bits <= core_values[Low +: Width];
     end
+
+    assign snapshot[Low +: Width] = group_bits;
   end
 
   // Pass the acknowledge back to hclk

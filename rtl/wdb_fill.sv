@@ -4,6 +4,7 @@ module wdb_fill (
   input  logic         clk,
   input  logic         reset,
   input  logic         enable,
+  input  logic         scan_en,
 
   input  logic         valid,
   output logic         ready,
@@ -27,12 +28,15 @@ module wdb_fill (
     logic [255:0] data;
   } fill_t;
 
+  localparam int FillWidth = $bits(fill_t);
+  localparam int GateGroups = (FillWidth + 63) / 64;
+
   fill_t      incoming;
   fill_t      entry [2];
   fill_t      head;
   logic [1:0] occupied;
   logic [1:0] occupied_next;
-  logic [1:0] write;
+  logic [1:0] load;
   logic       write_pointer;
   logic       read_pointer;
   logic       ready_register;
@@ -43,18 +47,36 @@ module wdb_fill (
   assign incoming.sector = sector;
   assign incoming.data = data;
 
-  // Write an accepted fill into the entry at the write pointer
-  // The write enables depend on valid and registers only. The pop moves just the
-  // read pointer and the occupancy, so the late grant does not fan out to the data bits.
+  // Load the entry at the write pointer through its clock gates
+  // As in the ingress FIFO, the gate enable leaves out valid, so a free entry may load a
+  // fill that is not accepted.
   assign accept = valid & ready_register;
-  assign write[0] = accept & ~write_pointer;
-  assign write[1] = accept & write_pointer;
+  assign load[0] = ready_register & ~write_pointer;
+  assign load[1] = ready_register & write_pointer;
 
   for (genvar i = 0; i < 2; i++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if (write[i]) begin
-        entry[i] <= incoming;
+    logic [FillWidth-1:0] bits;
+
+    assign entry[i] = bits;
+
+    for (genvar g = 0; g < GateGroups; g++) begin : g_group
+      localparam int Low = 64 * g;
+      localparam int Width = (FillWidth - Low < 64) ? FillWidth - Low : 64;
+      logic             group_clk;
+      logic [Width-1:0] group_bits;
+
+      wdb_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (load[i]),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        group_bits <= incoming[Low +: Width];
       end
+
+      assign bits[Low +: Width] = group_bits;
     end
   end
 

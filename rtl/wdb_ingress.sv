@@ -6,6 +6,7 @@ module wdb_ingress #(
   input  logic         clk,
   input  logic         reset,
   input  logic         enable,
+  input  logic         scan_en,
 
   input  logic         valid,
   output logic         ready,
@@ -38,6 +39,8 @@ module wdb_ingress #(
   } beat_t;
 
   localparam int PointerWidth = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int BeatWidth = $bits(beat_t);
+  localparam int GateGroups = (BeatWidth + 63) / 64;
 
   beat_t                   incoming;
   beat_t                   entry [DEPTH];
@@ -48,7 +51,7 @@ module wdb_ingress #(
   logic [DEPTH-1:0]        occupied_next;
   logic [DEPTH-1:0]        occupied_grown;
   logic [DEPTH-1:0]        occupied_shrunk;
-  logic [DEPTH-1:0]        write;
+  logic [DEPTH-1:0]        load;
   logic [PointerWidth-1:0] write_pointer;
   logic [PointerWidth-1:0] read_pointer;
   logic                    ready_register;
@@ -68,18 +71,36 @@ module wdb_ingress #(
   assign incoming.strb = strb;
   assign incoming.data = data;
 
-  // Write an accepted beat into the entry at the write pointer
-  // The write enables depend on valid and registers only. The pop moves just the read
-  // pointer and the occupancy, so the late steering grant does not fan out to the beat bits.
+  // Load the entry at the write pointer through its clock gates
+  // The gate enable is built from registers only, without the client's valid, so a free
+  // entry may load a beat that is not accepted. Its occupied flag stays clear, and the next
+  // accepted beat loads it again. The pop moves just the read pointer and the occupancy.
   assign accept = valid & ready_register;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    assign write[i] = accept & (write_pointer == PointerWidth'(i));
+    logic [BeatWidth-1:0] bits;
 
-    always_ff @(posedge clk) begin
-      if (write[i]) begin
-        entry[i] <= incoming;
+    assign load[i] = ready_register & (write_pointer == PointerWidth'(i));
+    assign entry[i] = bits;
+
+    for (genvar g = 0; g < GateGroups; g++) begin : g_group
+      localparam int Low = 64 * g;
+      localparam int Width = (BeatWidth - Low < 64) ? BeatWidth - Low : 64;
+      logic             group_clk;
+      logic [Width-1:0] group_bits;
+
+      wdb_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (load[i]),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        group_bits <= incoming[Low +: Width];
       end
+
+      assign bits[Low +: Width] = group_bits;
     end
   end
 

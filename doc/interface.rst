@@ -365,7 +365,7 @@ Registers
 
 The registers are read and written over AHB-Lite with no wait states outside an ``hclk`` reset. The word address
 is ``ahb_haddr[11:2]``. Reads of unmapped addresses return 0, and writes to read-only or unmapped addresses are
-ignored. Release 1.2 makes the ERROR_CAUSE bits write-one-to-clear (RW1C); in release 1.1 they are read-only. Unused bits read as 0. A write's data is taken in its data phase and the register changes at the end of
+ignored. The ERROR_CAUSE bits are write-one-to-clear (RW1C). Unused bits read as 0. A write's data is taken in its data phase and the register changes at the end of
 it. A read whose data phase follows a write to CONTROL returns the written value.
 
 .. list-table:: Register map

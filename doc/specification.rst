@@ -399,6 +399,45 @@ It clocks the lane's 64 launch flops, which have no reset and are not scan flops
 through an inverting stage (``wdb_clock_invert``). ``wdclk`` therefore falls with the ``core_clk`` edge that
 launches the data, and the PHY samples at the ``wdclk`` rising edge half a period later.
 
+Register clock gating
+=====================
+
+A register group without reset that loads on one shared enable is clocked through ``wdb_clock_gate`` instead of
+holding its value through a multiplexer ahead of D. Each gate clocks at most 64 flops, and a wider group gets one
+gate for each 64 bits. The test enable of every register gate is ``scan_en``, so every gated flop shifts in scan
+shift. A register with reset is never gated, because the synchronous reset would have to be ORed into the gate's
+enable, whose check is 85 to 105 ps harder at SS than a flop's D check.
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Gates
+     - Enable
+   * - Ingress FIFO entry (4 ports, 4 entries each)
+     - 303 each, 4,848 in all
+     - 5 each, 80 in all
+     - Registered ready AND write pointer at the entry
+   * - Fill buffer entry (2 entries)
+     - 267 each, 534 in all
+     - 5 each, 10 in all
+     - Registered ready AND write pointer at the entry
+   * - ``core_clk`` status snapshot
+     - 90
+     - 2
+     - Snapshot refresh (synchronized request XOR acknowledge)
+
+The FIFO and fill enables are built from registers only and leave out the client's ``valid``, so that the enable
+has the whole cycle less the gate's early clock. An entry that is free therefore loads the beat on its inputs in
+every cycle in which the port is ready, whether or not ``valid`` is asserted. A beat that is not accepted leaves
+the entry's occupied flag clear and moves no pointer, and the next accepted beat loads the entry again, so the
+loaded data is never read.
+
+These groups stay ungated. The slot table lines load their fields on four different enables, so no 8 flops share
+one. The AHB data-phase registers load on ``ahb_hready``, nearly every cycle. The release pipeline's line address
+has 6 bits, and the steering, merge and release pipeline registers load every cycle.
+
 Model checking
 ==============
 
@@ -572,7 +611,7 @@ that the core side took 2 to 4 ``hclk`` cycles earlier (2 to 3 without). A read 
 before its address phase ends. The counters add one register for the summed increments and one for the count. The
 bounds that follow at the AHB port are listed in *Shiraz-WDB interface*, section *Registers*.
 
-ERROR_CAUSE clears ride on the same loop (release 1.2). The AHB block ORs the data of every ERROR_CAUSE write into
+ERROR_CAUSE clears ride on the same loop. The AHB block ORs the data of every ERROR_CAUSE write into
 ``cause_clear_collect``. On the ``hclk`` edge on which the request toggles, ``cause_clear_sent`` takes the collected
 bits together with a write that completes on that edge, and the collection is emptied. When the core sees the
 request, ``cause_clear_held`` captures ``cause_clear_sent`` on the refresh edge, the counters apply
@@ -607,9 +646,9 @@ These stay out of the chains:
 * the SRAMs and the clock gates
 
 The chain lengths follow from the flop count of the synthesized netlist. In run 7 (the RTL of commit d6dd8f5),
-chain 0 has 1,309 flops, chains 1 to 7 have 1,308 each, and chain 8 on ``hclk`` has 141. ECO 1 (release 1.2)
-appends its eight ``hclk`` flops to chain 8 and puts one ``core_clk`` capture flop on each of four of the shortest
-``core_clk`` chains. Each scan flop (SDFH) has only an
+chain 0 has 1,309 flops, chains 1 to 7 have 1,308 each, and chain 8 on ``hclk`` has 141. The ERROR_CAUSE clear
+logic adds eight ``hclk`` flops and four ``core_clk`` flops to these counts. Flops behind a register clock gate are
+scan flops like any other, because ``scan_en`` opens every register gate in shift. Each scan flop (SDFH) has only an
 inverted output, so the chains of odd length, 0 and 8, invert the shifted data. Scan shift corrupts the slot tables and the
 SRAM contents, and the ``hclk`` chain runs through CONTROL and the ``hclk`` copy of the snapshot, so you must apply
 both resets after shift before functional use. The functional SDC of the flow leaves ``scan_en`` free, because a
@@ -810,6 +849,21 @@ Clock tree
    * - Clock-pin slew at typical
      - at most 60 ps
      - Sign-off's limit for ASAP7
+
+``core_clk`` enters on the west edge, and its root buffer is moved next to the pin. The tree is built in stages.
+Leaf buffers take clusters of 20 nearby sinks within 40 µm, the upper levels choose among larger buffers up to
+BUFx16f, every tree buffer is LVT, and no dummy loads are added. The tree's wires are estimated on M5. Each
+register clock gate keeps its place among its flops and gets a subtree of its own, and is then hung on the
+register tree through a feeder buffer, one to four levels above the leaf buffer nearest it, at the level that
+brings its flops nearest the median register arrival. So the gated subtrees are balanced with the ungated ones.
+
+Each SRAM wrapper gate (ICGx8DC) stands beside its SRAM's clock pin and drives only that pin. It is hung on the
+tree through a feeder in the same way, so that the gate's own delay takes the place of tree buffers and no tree
+net above registers carries a gate's load. Each lane gate (ICGx8DC) stands at the middle of its lane's 30 µm of
+edge, among its 64 launch flops, with the ``wdclk`` inverter beside it. It drives four BUFx4f, one under each
+quarter of the flops, and the inverter hangs on the buffer nearest the gate. The tree builder leaves the lane
+clock nets alone, so the path shared by the lane data and ``wdclk`` ends at the gate's output. ``hclk`` gets its
+own tree for the AHB registers and the ``hclk`` synchronizers, with its root buffer next to its pin too.
 
 The SRAM clock pins sit behind their wrappers' clock gates and count in the skew. The read of an SRAM to the read
 register takes 218 ps plus the 10% derate, about 240 ps, and about 350 ps with the pair select and the wire

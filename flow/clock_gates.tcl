@@ -64,22 +64,25 @@ set arrivals [lsort -real $arrivals]
 set median [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
 puts [format "core_clk registers: %d, median arrival %.1f ps at SS" [llength $arrivals] $median]
 
-# Return the clock pin that a gate drives first: its SRAM pin, or one of its lane flops
-# A lane gate reaches its flops through a clock buffer.
+# Return the clock pin that a gate drives first: its SRAM pin, or one of its flops
+# A lane gate reaches its flops through a clock buffer, and a register gate through the
+# buffers of its own subtree.
 proc gate_sink { gate } {
   set nets [list [[$gate findITerm GCLK] getNet]]
-  foreach iterm [[lindex $nets 0] getITerms] {
-    if { ![$iterm isOutputSignal] && [string match "BUF*" [[[$iterm getInst] getMaster] getName]] } {
-      lappend nets [[[$iterm getInst] findITerm Y] getNet]
-    }
-  }
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [[$inst getMaster] isBlock] || [string match "DFF*" [[$inst getMaster] getName]] } {
-        return "[$inst getName]/[[$iterm getMTerm] getName]"
+  for { set depth 0 } { $depth < 4 } { incr depth } {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { [[$inst getMaster] isBlock] || [string match "*DF*" [[$inst getMaster] getName]] } {
+          return "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        if { ![$iterm isOutputSignal] && [string match "BUF*" [[$inst getMaster] getName]] } {
+          lappend next [[$inst findITerm Y] getNet]
+        }
       }
     }
+    set nets $next
   }
   utl::error FLW 972 "[$gate getName] clocks no SRAM or flop."
 }
@@ -114,9 +117,9 @@ puts "Registers moved off trunk nets: $moved"
 # Hang the open clock gates on the tree, each group through a feeder buffer of its own
 # A gate takes the place of tree buffers in its sink's path: it is fed from the input net
 # of the tree buffer above the leaf buffer nearest the gate (level 0), or from the input net
-# of the buffer above that one (level 1), whichever brings its sink nearer the median
-# register arrival. Higher nets span the block, and a gate's wire there slowed every
-# register below them.
+# of one of the three buffers above that one (levels 1 to 3), whichever brings its sink
+# nearest the median register arrival. A register gate's own subtree puts its flops one or
+# two buffers below the gate, so it hangs higher than an SRAM gate.
 # The gates are not hung on that net itself but on a feeder: a buffer of the same master as
 # the tree buffer that it stands in for, with its input on the same net, standing on that
 # buffer. So the tree nets carry no gate load. In run 12 the eight pseudo-channel 1 data SRAM
@@ -133,7 +136,7 @@ proc tree_drivers { gate } {
   lassign [$gate getLocation] x y
   set buffer [nearest_leaf $x $y]
   set drivers {}
-  while { [llength $drivers] < 2 } {
+  while { [llength $drivers] < 4 } {
     set driver [net_driver [[$buffer findITerm A] getNet]]
     if { $driver == "NULL" || [lsearch -exact $::env(CTS_BUF_LIST) [[$driver getMaster] getName]] < 0 } {
       break
@@ -197,7 +200,7 @@ foreach gate [$block getInsts] {
   dict set candidates $gate [tree_drivers $gate]
 }
 set errors [dict create]
-for { set level 0 } { $level < 2 } { incr level } {
+for { set level 0 } { $level < 4 } { incr level } {
   set choice [dict create]
   dict for {gate drivers} $candidates {
     dict set choice $gate [lindex $drivers [expr { min($level, [llength $drivers] - 1) }]]

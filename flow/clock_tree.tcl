@@ -1,27 +1,4 @@
-# Clock tree plan
-#
-# core_clk enters on the west edge and gets one tree of BUFx12 (SLVT) buffers, with its
-# wires estimated on M5 and its root buffer moved next to the pin. Its sinks are every
-# core_clk register. Targets at SS: insertion at most 350 ps and skew at most 80 ps, SRAM
-# clock pins included. Port registers stay within 30 ps of their mean at SS and FF.
-#
-# Each SRAM wrapper gate (ICGx8DC) stands beside its SRAM's clock pin and drives only that
-# pin. Like the lane gates, it is kept off the tree builder and then fed by a buffer of its
-# own (a feeder, shared by the gates that stand in for the same tree buffer) from the input
-# net of the tree buffer above the nearest leaf buffer, or of the one above that, whichever
-# brings its sink nearer the median register arrival. So the gate's own delay takes the
-# place of tree buffers, and no tree net above registers carries a gate's load.
-#
-# Each lane gate (ICGx8DC) stands at the middle of its lane's 30 um of edge, above its
-# wdclk pin and among its 64 launch flops, with its wdclk inverter beside it. The gate
-# drives four BUFx4f, one under each quarter of the flops, and the inverter hangs on the
-# buffer nearest the gate. The tree builder leaves the lane clock nets alone, so the path
-# shared by the lane data and wdclk ends at the gate's output pin.
-# After repair, the inverter and the wdclk port buffer are chosen so that wdclk reaches its
-# pin with the lane data at SS and FF.
-#
-# hclk enters on the west edge and gets its own tree for the AHB registers and the hclk
-# synchronizers, with its root buffer next to the pin too.
+# Clock tree set-up
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -170,13 +147,47 @@ foreach gate [$block getInsts] {
     [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] [[$pin getInst] getName] [[$pin getMTerm] getName]]
 }
 
-# Build trees on the two root nets only
-# Listing the roots keeps the tree builder off the lane clock nets. The SRAM wrapper gates
-# each drive a single pin, so their nets need no tree either.
+# Take each register gate off the register tree
+# A register gate clocks up to 64 flops of one FIFO entry, fill entry or snapshot group and
+# keeps the place that the placer gave it among them. It gets a subtree of its own, and its
+# clock input is left open here, so that clock_gates.tcl hangs it on the register tree at
+# the level that brings its flops nearest the median register arrival. Listed with the roots,
+# a gated net would get a tree but no balancing against the free branches.
+set register_gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+set register_gate_nets {}
+foreach gate [$block getInsts] {
+  if { ![string match "ICG*" [[$gate getMaster] getName]] || [lsearch -exact $lane_gates $gate] >= 0 } {
+    continue
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  set flops 0
+  set macros 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$master isBlock] } {
+      incr macros
+    } elseif { [string match "*DF*" [$master getName]] && [[$iterm getMTerm] getName] == "CLK" } {
+      incr flops
+    }
+  }
+  if { $macros > 0 || $flops == 0 } {
+    continue
+  }
+  $gate swapMaster $register_gate_master
+  [$gate findITerm CLK] disconnect
+  lappend register_gate_nets [$net getName]
+}
+puts "Register clock gates: [llength $register_gate_nets]"
+
+# Build trees on the two root nets and under each register gate
+# Listing the nets keeps the tree builder off the lane clock nets. The SRAM wrapper gates
+# each drive a single pin, so their nets need no tree. Leaf buffers take clusters of 20
+# sinks, and no dummy loads are added: in release 1.2 they were 744 of the 1,752 clock cells.
 set root_nets {}
 foreach port {core_clk hclk} {
   lappend root_nets [[[$block findBTerm $port] getNet] getName]
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
-  -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_BUF_LIST) -clk_nets $root_nets]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -dont_use_dummy_load -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+  -clk_nets [concat $root_nets $register_gate_nets]]
 puts "Clock tree arguments: $::env(CTS_ARGS)"

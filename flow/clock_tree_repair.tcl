@@ -5,15 +5,17 @@ source [file join [file dirname [info script]] clock_roots.tcl]
 
 # Time with the built tree
 # The port budgets count from the mean clock arrival, which the constraints read from the
-# tree once clock_tree_built is set, so they are read again here.
+# tree once clock_tree_built is set. They are read once the wires of the moved root buffers are estimated, and again once the
+# gates hang, since both move the register whose clock arrives nearest the mean.
 set ::clock_tree_built 1
-source $::env(TIMING_SDC)
 estimate_parasitics -placement
+source $::env(TIMING_SDC)
 source [file join [file dirname [info script]] lanes.tcl]
 
 # Hang the clock gates on the tree
 source [file join [file dirname [info script]] clock_gates.tcl]
 estimate_parasitics -placement
+source $::env(TIMING_SDC)
 
 # Keep the lanes out of repair
 # The wdclk stage is matched to the data after repair, so no cell or net between the lane

@@ -72,7 +72,8 @@ export SLEW_MARGIN = 25
 # Timing repair runs in the post-tree hook, after the constraints are read again with the
 # built tree, so the stock repair in the tree step is skipped. The flow clears SDC_FILE
 # before that step, so the hook reads the path from TIMING_SDC.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
 export PRE_CTS_TCL = $(DESIGN_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

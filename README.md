@@ -14,6 +14,25 @@ edge (yellow), pins in red. The southeast notch is left for the scheduler.*
 
 ## Status
 
+Release 1.2 is the signed-off release. Release 1.3, a new layout of the block with release 1.2's function that
+takes back power and area (*Shiraz-WDB specification*, section *Register clock gating*), is in progress at the
+head of `main` and is **not signed off**: no release 1.3 layout has been routed yet, and its goals stand in
+`signoff/pending`. What the head holds so far:
+
+- The ERROR_CAUSE write-one-to-clear logic is part of `rtl/`, `tb/` is release 1.2's testbench as the lock holds
+  it (`signoff lock`: LOCK PASS), and the crossing of the clears is in `signoff/shiraz_wdb.toml`, with release
+  1.3's goals (power at most 82.0 mW, cell area at most 8,100 µm², setup and hold at least +5 ps).
+- The ingress FIFO entries, the fill entries and the status snapshot are clocked through 92 register clock gates
+  in place of recirculating multiplexers. The testbench's 12 runs pass on that RTL (Verilator, 2026-12-22), and
+  synthesis with the flow's settings (`make synth` at 92c41e5, 2026-12-22) gives 40,737 cells and 8,473 µm² including
+  the SRAMs, against 54,300 cells and 9,566 µm² for release 1.2's RTL (run 17's synthesis). `make place` at the same
+  RTL ran to detailed placement.
+- The clock tree stage builds subtrees under the register gates and hangs each gate on the register tree at the
+  level nearest the median arrival, takes clusters of 20 sinks per leaf buffer, uses LVT buffers from BUFx4 to
+  BUFx16f and adds no dummy loads, and reads the port budgets after the moved root buffers' wires are estimated
+  (the change of ef61a57). These tree-stage changes are written but have not been run: no clock tree of release 1.3
+  has been built yet.
+
 Release 1.2, ECO 1 (ERROR_CAUSE write-one-to-clear) on release 1.1's routed database, is **signed off** at run 17
 (`runs/17_eco1_release.rst`). Release 1.1 (run 14) stays signed off, and run 17 judged its layout again.
 
@@ -47,6 +66,14 @@ RELEASE=1_1`; run 14 was its `make signoff` (commit fa38806, sign-off run 5, 28 
 and run 14R and run 17 built its layout again with the same routed DEF. Release 1.0 (run 10, commit df71af7) was not
 signed off and is replaced. RTL freeze stands at commit eff4f8e; the ECO's RTL is that RTL with `eco/rtl.patch`.
 
+Each release is rebuilt from its own commit, from a clean checkout with an empty build folder:
+
+| Release | Commit | Layout and sign-off | Views |
+|---|---|---|---|
+| 1.1 | fa38806 | `make signoff` | `make handoff` (named `shiraz_wdb_1_0` at that commit; run 14 renamed them 1_1) |
+| 1.2 | 592acb1 | `make signoff` (release 1.1, the ECO, both sign-off runs, own checks and views) | `make handoff` |
+| 1.3 | not yet declared | `make signoff` at the head | `make handoff` |
+
 The table gives release 1.1's targets (run 14, sign-off run 5) and release 1.2's figures (run 17).
 
 | Target (specification) | Required | Release 1.1 (run 14) | Release 1.2 (run 17) | Source |
@@ -74,18 +101,15 @@ figure feeds each supply where the top's M8 is assumed to cross the M7 straps, e
 (`flow/ir_sources.tcl`). Sign-off's DRC deck ran on 56 of the die's 276 windows, which it draws itself; the rest
 were not checked in these runs. LVS on ASAP7 traces metal and vias to the cells' pins and extracts no device, since
 the kit has no LVS deck. Flat timing across a hierarchy does not apply, because the block is one flat level. CI
-(`.ci/run`), which now also lints the ECO's patched copy and runs `signoff run signoff/shiraz_wdb_eco1.toml --only
-lock,design,bench` on it, was rehearsed on a clean clone of commit e763ad3 with an empty `HOME` and the locked limits
-beside it (23:29 to 00:03 UTC on 2026-12-21/22, 33 minutes, with other runs on the machine), and passed: `lock`
-compared the limits, the ECO's bench passed 16 of 16 items, the placement had run 14's digest, `check-floorplan`
-passed 77 of 77 items and `signoff run --early` passed. Since e763ad3 the commits change the ECO's scripts, the
-Makefile's `signoff` recipe, the pending list (now empty), records and documents; none of CI's steps reads the
-ECO's scripts or that recipe, and CI was not rehearsed again.
+(`.ci/run`) lints the RTL, runs `signoff run --only lock,design,bench,coverage,mutants`, places the block, checks the
+floorplan and runs `signoff run --early`. From commit 3e619b0 on it no longer applies the ECO's patches, which are
+part of the RTL.
 
 ## ECO 1 and release 1.2
 
-ECO 1 makes the four ERROR_CAUSE bits write-one-to-clear (*Shiraz-WDB interface*, section *Registers*). The
-released RTL, testbench and flow stay as they are, so `make final` still builds release 1.1. The ECO's RTL and
+ECO 1 makes the four ERROR_CAUSE bits write-one-to-clear (*Shiraz-WDB interface*, section *Registers*). At commit
+592acb1 the released RTL, testbench and flow stay as they are, so `make final` there still builds release 1.1. The
+ECO's files named below are those of commit 592acb1; from release 1.3 on the change is part of the RTL. The ECO's RTL and
 testbench changes are `eco/rtl.patch` and `eco/tb.patch`, which `make eco-src` applies to a copy in
 `build/eco/src`, and `eco/eco1.tcl` applies the change to release 1.1's routed database (`make eco`), with its own
 sign-off configuration `signoff/shiraz_wdb_eco1.toml` (the same locked limits, a `[frozen]` table and goals).
@@ -123,8 +147,13 @@ release 1.1's shipped models fail the check on 38 arcs (worst 154.4 ps, `fill_re
 
 ## Open items
 
-`signoff/pending` is empty, and every own check passes on release 1.2's layout. Open, and weak where no check
-fails:
+Release 1.3's open goals are listed in `signoff/pending`. Every own check passes on release 1.2's layout. Open,
+and weak where no check fails:
+
+- Release 1.3 has no routed layout yet. The tree stage's register-gate balancing, the power recovery after the
+  tree and on the routed layout, hold repair moved to global route and the routed layout with a tree margin taken
+  from a release 1.3 trial, the shared hold cell per client and fill input bit, and a routed-layout repair that
+  can resize and buffer are still to be done or tried.
 
 - Sign-off's DRC deck ran on 56 of the die's 276 windows, which it draws itself; the rest were not checked in run
   17's sign-off runs.
@@ -174,7 +203,6 @@ fails:
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of flow runs and a record of each that decided something |
-| `eco/` | ECO 1: the RTL and testbench patches, the scripts that apply it to the routed database, and its make targets |
 
 ## Tools
 
@@ -195,11 +223,7 @@ Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), and for `mak
 | `make signoff-early` | `signoff run --early` on the placed database |
 | `make cts`, `make route`, `make final` | the clock tree, routing and GDS in `build/flow` |
 | `make own-checks` | the project's own checks: reset, scan flush, clocks, lanes, utilization |
-| `make eco-src`, `make eco-lint`, `make eco-bench` | the patched copy of the RTL and testbench in `build/eco/src`, its lint and its 12 runs |
-| `make eco-synth` | synthesis of the patched RTL with the flow's settings (flow variant `eco1`) |
-| `make eco` | ECO 1 on release 1.1's routed database, with the final report, GDS and the ECO's own timing report |
-| `make eco-image` | pictures of the ECO's layout, with its cells in black |
-| `make signoff` | release 1.1 to GDS, the ECO, `signoff` on both configurations side by side (the ECO's with `--record`), the own checks on the ECO's layout and the hand-off views of release 1.2 |
-| `make handoff` | the release views in `build/handoff` (GDS, netlist and SPEF named for the release, abstract LEF, Liberty at SS, TT and FF, SDC of each mode, lane table), each read back by `flow/handoff_check.tcl`; release 1.2 by default, `RELEASE=1_1` for release 1.1 |
+| `make signoff` | the block to GDS, `signoff` with `--record`, and beside it the own checks and the hand-off views |
+| `make handoff` | the release views in `build/handoff` (GDS, netlist and SPEF named for the release, abstract LEF, Liberty at SS, TT and FF, SDC of each mode, lane table), each read back by `flow/handoff_check.tcl`; named for release 1.3 |
 | `make ir-sources` | writes the IR feed points of the floorplan into `signoff/shiraz_wdb.sources.toml` |
 | `bash .ci/run` | what CI runs on every landing |

@@ -117,3 +117,9 @@ reason = "word accesses only (HSIZE and HADDR[1:0] ignored), HTRANS[1] alone tel
 # Power
 # In the sustained workload each data SRAM's Liberty gives 3.31 mW and each mask SRAM's 5.2 mW, so every SRAM
 # already counts with at least 3 mW and power.macro_mw adds nothing (sign-off run 1, power/instances.tsv).
+
+# Gated FIFO, fill and snapshot entries, checked at the pins
+[[extra_bench]]
+top = "gated_entries_tb"
+files = ["tests/gated_entries_tb.sv"]
+plusargs = ["+test=hold +seed=1", "+test=hold +seed=2", "+test=unaccepted", "+test=scan", "+test=snapshot"]

@@ -3,7 +3,7 @@ Run 17: ``make signoff`` with ECO 1, from a clean clone (release 1.2)
 
 Run 17 built release 1.1 from a clean clone with an empty build folder, applied ECO 1 to its routed database with
 the scripts of commit d71bbdd (trial H of run 16), and judged both layouts. All of it ran on 2026-12-22 at the
-flow's 8 threads, in a clone at ``/work/clean13`` with ``HOME`` empty, beside other work on the machine.
+flow's 8 threads, in a separate clone with ``HOME`` empty, beside other work on the machine.
 
 Steps
 -----

@@ -7,6 +7,8 @@ uncertainty. Before the clock tree the clocks are ideal, so the lane outputs are
 leaves out the lane's clock gate, inverter and port buffer (see the record of run 1). Area is the placed area of
 standard cells, taps and SRAMs, and utilization is that area over the L's own core area.
 
+The report excerpts in ``reports/`` show the build folder of the machine that ran them as ``build/``.
+
 .. list-table::
    :header-rows: 1
 

@@ -75,7 +75,7 @@ reason = "ERROR_CAUSE clears, loaded on hclk only on the edge on which the snaps
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.snapshot"]
+from = ["u_cdc.g_snapshot[*].group_bits"]
 reason = "snapshot register, held from the acknowledge until the next request, loaded on hclk only when the synchronized acknowledge matches the request"
 
 # Reset pins

@@ -211,3 +211,69 @@ In run 17 (``make signoff`` with the ECO, *Run 17: make signoff with ECO 1, from
 passed on release 1.2: sign-off run 11 passed ``bench`` (16 of 16, the patched testbench's runs among them),
 ``crossings`` (8 of 8) and ``goals`` (7 of 7, 43 cells added), and the project's scan flush shifted all nine chains
 of the ECO's layout intact, with no two ``core_clk`` chains more than one flop apart.
+
+Release 1.3 review
+==================
+
+The plan of release 1.3, which takes back power and area with release 1.2's function, was reviewed against the
+requirements and release 1.2 by working cases through its operation, its resets and mode changes, and its
+budgets. The plan has four parts: register clock gating, a clock tree built by stage, hold repair where the
+parasitics are known, and power recovery after timing. These cases held: resets and scan with every register gate
+forced open by ``scan_en``, the FIFO enable built without the client's ``valid``, the lane window (the path shared
+by the lane data and ``wdclk`` still ends at the lane gate), and the insertion delay of a tree of LVT buffers
+(about 300 ps at SS, estimated). The faults found are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - A fixed ceiling of 1,550 hold buffers cannot be met. With every hold buffer bypassed, run 14's tree already
+       had 1,253 buffers that FF needs without any margin, and global route added 268 more in the trial of run 15.
+       Gating the FIFO and fill entries removes their recirculating multiplexers, which takes 15 to 22 ps out of
+       every client and fill input's hold path at FF. A median client input endpoint then falls from about +6 ps
+       to about -10 ps, and about 2,400 buffers are needed.
+     - serious
+     - No count of hold buffers is fixed. Instead, at most 5% of the routed layout's hold buffers may be needed by
+       neither corner at the +5 ps hold target of release 1.3, judged with every hold buffer bypassed.
+     - Own check ``hold-classes`` (``scripts/hold_classes.tcl``) on the routed layout and sign-off's hold check at
+       FF, in release 1.3's closing run (not yet recorded)
+   * - P2
+     - A tree hold margin taken from release 1.1's change between the tree stage and sign-off carries an error that
+       release 1.3 removes. Release 1.1's tree stage counted the input budgets from a register 3.9 ps after the
+       mean, while release 1.3 reads them on estimated wires, so such a margin over-repairs about 4,600 input
+       endpoints by about that much. It also leaves little margin to the endpoints that global route had to
+       repair.
+     - minor
+     - The tree's hold margin is set from a release 1.3 trial that carries the register gating and the budgets
+       read on estimated wires. The margin follows the change of each endpoint's hold slack, with hold buffers
+       bypassed, between the tree stage and the routed layout.
+     - The trial's run record with the change of each endpoint's hold slack, and hold at FF in release 1.3's
+       closing run (neither yet recorded)
+   * - P3
+     - Before the tree, a gate's clock pin and its flops both sit at the ideal edge, so an enable path reads 70 to
+       90 ps better at SS than it will after the tree. Power recovery at placement would move the enable cone to
+       slower cells, and the path would miss once the tree is built.
+     - minor
+     - Power recovery runs only after the clock tree is built, when the clock pin of every register gate has its
+       real latency, so no enable cone is recovered against an ideal clock.
+     - Enable paths of the register gates in the tree-stage and routed timing reports of release 1.3's closing
+       run (not yet recorded)
+   * - P4
+     - The slot table lines load their fields on four different enables, so no 8 flops share one. A gated register
+       with reset needs ``core_reset`` ORed into the gate's enable, whose check is 85 to 105 ps harder at SS than a
+       flop's D check, on the core reset fan-out that missed by 30.7 ps at global route in run 7.
+     - minor
+     - Only registers without reset are gated, and the slot table lines stay ungated. The gated groups are the
+       ingress FIFO entries, the fill entries and the ``core_clk`` status snapshot. Apart from the gates of the
+       SRAM wrappers and the lanes, the RTL instantiates ``wdb_clock_gate`` for these groups only.
+     - List of gated groups in *Shiraz-WDB specification*, section *Register clock gating*, and reset paths in
+       the routed timing report of release 1.3's closing run (not yet recorded)
+
+Release 1.3 has no routed layout yet, so its closing run, which carries the covers of P1 to P4, has not been
+recorded. Of these covers only the list of gated groups can be checked now, and the RTL matches it.

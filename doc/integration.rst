@@ -331,40 +331,51 @@ include the SRAMs' power from their typical models, so both figures are estimate
 Power at the sustained workload
 -------------------------------
 
-Sign-off run 5 measured 89.6 mW at TT on run 14, with the activity of the testbench's sustained workload
-(``test=workload``, 32 bytes per cycle at the lanes). Of this, 69.9 mW is internal power, 18.2 mW switching and
-1.5 mW leakage.
+Release 1.2 draws 89.6 mW at TT with the activity of the testbench's sustained workload (``test=workload``, 32 bytes
+per cycle at the lanes), as sign-off run 11 measured it on release 1.2's layout in run 17. Release 1.2 keeps run
+14's layout and adds ECO 1's 43 cells, and its total is 0.02 mW above that of release 1.1's layout in the same run
+(89.63 against 89.61 mW). The groups below are therefore sums over the instance power report of sign-off run 5 on
+run 14, which gave the same 89.6 mW, of which 69.9 mW is internal power, 18.2 mW switching and 1.5 mW leakage.
 
-.. list-table:: Power by group at TT (sign-off run 5 on run 14)
+.. list-table:: Power by group at TT in the sustained workload
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 34 14 16 36
 
    * - Group
-     - Power
+     - Release 1.2
+     - Release 1.3
      - Note
-   * - Eight data SRAMs
-     - 26.5 mW
-     - 3.31 mW each, estimate
-   * - Two mask SRAMs
-     - 10.5 mW
-     - 5.24 and 5.22 mW, estimate
+   * - Eight data SRAMs and two mask SRAMs
+     - 37.0 mW
+     - not yet measured
+     - 3.31 mW for each data SRAM, 5.24 and 5.22 mW for the mask SRAMs, estimate
    * - Flops (10,904)
      - 20.2 mW
+     - not yet measured
      - Clock pins included
-   * - Clock tree buffers, feeders and clock gates
+   * - Clock network (1,752 cells)
      - 16.4 mW
-     -
+     - not yet measured
+     - Tree buffers, feeders and clock gates
    * - Other standard cells
      - 16.1 mW
+     - not yet measured
      -
    * - Total
      - 89.6 mW
+     - not yet measured
      - Estimate, because of the SRAMs
+   * - Leakage, part of the groups above
+     - 1.5 mW
+     - not yet measured
+     -
 
-The groups are sums over the instance power report of the same run, with the clock group taken as the 1,752 cells
-that the power analysis places in the clock network. The activity comes from a simulation without cell delays, so
-glitch power is left out. Each SRAM's typical Liberty already gives more than the 3 mW that the requirements assume
-per SRAM, so no power was added for them.
+The clock network is the set of cells that the power analysis places in it. The activity comes from a simulation
+without cell delays, so glitch power is left out. Each SRAM's typical Liberty already gives more than the 3 mW
+that the requirements assume per SRAM, so no power was added for them.
+
+Release 1.3 has no routed layout yet. Its column will be filled in from its closing run, which has not been
+recorded yet, and release 1.3's goal for the total is at most 82.0 mW.
 
 Clocks
 ======

@@ -3,12 +3,32 @@
 source [file join [file dirname [info script]] scan_trace.tcl]
 set block [ord::get_db_block]
 
-# Find the leaf buffers of the core_clk tree and the registers they clock
-# A leaf buffer is a tree buffer that drives register clock pins and no tree buffer.
+# Return whether a tree buffer stands below a register clock gate
+proc behind_gate { inst } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    if { $driver == "NULL" } {
+      return 0
+    }
+    if { [string match "ICG*" [[$driver getMaster] getName]] } {
+      return 1
+    }
+    if { [$driver findITerm A] == "NULL" } {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
+# Find the leaf buffers of the free core_clk tree and the registers they clock
+# A leaf buffer is a tree buffer that drives register clock pins and no tree buffer. The
+# subtrees below the register gates are left out, so that no SRAM or lane gate and no
+# free register is ever hung below a register gate.
 set leaf_buffers {}
 set register_pins {}
 foreach inst [$block getInsts] {
-  if { [lsearch -exact $::env(CTS_BUF_LIST) [[$inst getMaster] getName]] < 0 } {
+  if { [lsearch -exact $::env(CTS_BUF_LIST) [[$inst getMaster] getName]] < 0 || [behind_gate $inst] } {
     continue
   }
   set output [[$inst findITerm Y] getNet]
@@ -92,7 +112,8 @@ proc gate_sink { gate } {
 # buffers early.
 set moved 0
 foreach buffer [$block getInsts] {
-  if { [lsearch -exact $::env(CTS_BUF_LIST) [[$buffer getMaster] getName]] < 0 || [lsearch -exact $leaf_buffers $buffer] >= 0 } {
+  if { [lsearch -exact $::env(CTS_BUF_LIST) [[$buffer getMaster] getName]] < 0 || [lsearch -exact $leaf_buffers $buffer] >= 0 \
+         || [behind_gate $buffer] } {
     continue
   }
   set trunk [[$buffer findITerm Y] getNet]
@@ -118,8 +139,7 @@ puts "Registers moved off trunk nets: $moved"
 # A gate takes the place of tree buffers in its sink's path: it is fed from the input net
 # of the tree buffer above the leaf buffer nearest the gate (level 0), or from the input net
 # of one of the three buffers above that one (levels 1 to 3), whichever brings its sink
-# nearest the median register arrival. A register gate's own subtree puts its flops one or
-# two buffers below the gate, so it hangs higher than an SRAM gate.
+# nearest the median register arrival.
 # The gates are not hung on that net itself but on a feeder: a buffer of the same master as
 # the tree buffer that it stands in for, with its input on the same net, standing on that
 # buffer. So the tree nets carry no gate load. In run 12 the eight pseudo-channel 1 data SRAM
@@ -227,6 +247,58 @@ dict for {gate drivers} $candidates {
   dict set choice $gate [lindex $drivers $best]
   dict set levels $gate $best
 }
+# Return each gate's error from the median with the feeders of a choice
+proc gate_errors { choice } {
+  upvar median median
+  set feeders [build_feeders $choice]
+  estimate_parasitics -placement
+  report_wns
+  set result [dict create]
+  dict for {gate driver} $choice {
+    set arrival [get_property [get_pins [gate_sink $gate]] arrival_max_rise]
+    dict set result $gate [expr { $arrival == "" ? 1e6 : $arrival - $median }]
+  }
+  remove_feeders $feeders
+  return $result
+}
+
+# Move gates that the shared trial left far from the median one level at a time
+# A gate tried at a level shares its feeder with every gate that tried the same tree buffer,
+# and with fewer gates on it the feeder is faster. In the first tree of release 1.3, two SRAM
+# gates tried at +1 ps on a root feeder that 30 gates shared, and came out 85 ps early on one
+# shared by four. Each round moves every gate that is more than 10 ps off one level towards
+# the median, and moves back each gate that ends further off than before.
+set final_errors [gate_errors $choice]
+for { set round 0 } { $round < 4 } { incr round } {
+  set trial $choice
+  set moved {}
+  dict for {gate error} $final_errors {
+    set level [expr { [dict get $levels $gate] + ($error > 0 ? 1 : -1) }]
+    set drivers [dict get $candidates $gate]
+    if { abs($error) > 10.0 && $level >= 0 && $level < [llength $drivers] } {
+      dict set trial $gate [lindex $drivers $level]
+      lappend moved $gate $level
+    }
+  }
+  if { $moved == {} } {
+    break
+  }
+  set trial_errors [gate_errors $trial]
+  set kept 0
+  foreach {gate level} $moved {
+    if { abs([dict get $trial_errors $gate]) < abs([dict get $final_errors $gate]) } {
+      dict set choice $gate [dict get $trial $gate]
+      dict set levels $gate $level
+      incr kept
+    }
+  }
+  puts "Clock gate round $round: [expr { [llength $moved] / 2 }] gates tried one level over, $kept kept"
+  if { $kept == 0 } {
+    break
+  }
+  set final_errors [gate_errors $choice]
+}
+
 set feeders [build_feeders $choice]
 estimate_parasitics -placement
 report_wns

@@ -147,47 +147,27 @@ foreach gate [$block getInsts] {
     [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] [[$pin getInst] getName] [[$pin getMTerm] getName]]
 }
 
-# Take each register gate off the register tree
+# Upsize each register gate and leave it on the register tree
 # A register gate clocks up to 64 flops of one FIFO entry, fill entry or snapshot group and
-# keeps the place that the placer gave it among them. It gets a subtree of its own, and its
-# clock input is left open here, so that clock_gates.tcl hangs it on the register tree at
-# the level that brings its flops nearest the median register arrival. Listed with the roots,
-# a gated net would get a tree but no balancing against the free branches.
+# keeps the place that the placer gave it among them. The tree builder builds its subtree and
+# balances it against the free branches through the subtree's insertion delay. Built with the
+# gated nets listed as roots and the gates hung after the tree, the gated flops arrived 40 to
+# 95 ps after the median register at SS, and their feeders loaded the upper tree nets.
 set register_gate_master [$db findMaster ICGx4_ASAP7_75t_L]
-set register_gate_nets {}
+set register_gates 0
 foreach gate [$block getInsts] {
-  if { ![string match "ICG*" [[$gate getMaster] getName]] || [lsearch -exact $lane_gates $gate] >= 0 } {
-    continue
-  }
-  set net [[$gate findITerm GCLK] getNet]
-  set flops 0
-  set macros 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if { [$master isBlock] } {
-      incr macros
-    } elseif { [string match "*DF*" [$master getName]] && [[$iterm getMTerm] getName] == "CLK" } {
-      incr flops
-    }
-  }
-  if { $macros > 0 || $flops == 0 } {
+  if { ![string match "ICG*" [[$gate getMaster] getName]] || [[$gate findITerm CLK] getNet] == "NULL" } {
     continue
   }
   $gate swapMaster $register_gate_master
-  [$gate findITerm CLK] disconnect
-  lappend register_gate_nets [$net getName]
+  incr register_gates
 }
-puts "Register clock gates: [llength $register_gate_nets]"
+puts "Register clock gates: $register_gates"
 
-# Build trees on the two root nets and under each register gate
-# Listing the nets keeps the tree builder off the lane clock nets. The SRAM wrapper gates
-# each drive a single pin, so their nets need no tree. Leaf buffers take clusters of 20
-# sinks, and no dummy loads are added: in release 1.2 they were 744 of the 1,752 clock cells.
-set root_nets {}
-foreach port {core_clk hclk} {
-  lappend root_nets [[[$block findBTerm $port] getNet] getName]
-}
+# Build the trees
+# The lane and SRAM gates are off the tree here, so the builder does not reach their nets.
+# Leaf buffers take clusters of 20 sinks, and no dummy loads are added: in release 1.2 they
+# were 744 of the 1,752 clock cells.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -dont_use_dummy_load -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
-  -clk_nets [concat $root_nets $register_gate_nets]]
+  -dont_use_dummy_load -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF)]
 puts "Clock tree arguments: $::env(CTS_ARGS)"

@@ -43,12 +43,26 @@ foreach lane {0 1 2 3} {
 estimate_parasitics -placement
 repair_timing_helper -setup
 
+# Recover power by flavor
+# This runs once the gates hang on the tree, so every enable path is timed against its gate's
+# real clock arrival and none is slowed against an ideal edge.
+source [file join [file dirname [info script]] recover_flavors.tcl]
+report_flavors "after setup repair"
+recover_flavor SL L $::env(SETUP_SLACK_MARGIN) 10 {estimate_parasitics -placement}
+report_flavors "after recovery"
+
 # Repair hold with the delay cells
 # The platform bars the HB delay cells with every other xp cell, and in run 9 hold repair
 # built chains of buffers instead (4,175 in all). They are freed for hold repair only.
+# The tree repairs hold only to zero. Global routing and the routed layout repair the rest
+# to the hold target with better parasitics, so no buffer is placed for a margin that the
+# routed wires may not need.
 set hold_cells [get_lib_cells HB*xp67_ASAP7*]
 unset_dont_use $hold_cells
+set route_hold_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(TREE_HOLD_SLACK_MARGIN)
 repair_timing_helper -hold
+set ::env(HOLD_SLACK_MARGIN) $route_hold_margin
 set_dont_use $hold_cells
 source $::env(TIMING_SDC)
 detailed_placement

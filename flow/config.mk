@@ -78,7 +78,13 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC := $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+
+# Repair hold to zero at the tree and to 6 ps at global routing
+# The routed repair works to the 5 ps hold target. A margin that the routed wires do not
+# need leaves hold buffers that no corner needs: in run 14 the tree's 10 ps margin placed
+# 1,378 of 2,660 for the margin alone.
+export TREE_HOLD_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 6
 
 # Carry 20 ps of setup margin from the tree through global routing
 # In run 9 a client FIFO path met +5.0 ps at the tree and missed by 37.2 ps at sign-off,
@@ -117,7 +123,7 @@ $(HOOK_RESULTS)/2_4_floorplan_pdn.odb: $(addprefix $(DESIGN_DIR)/,pdn.tcl pins.t
 $(HOOK_RESULTS)/3_1_place_gp_skip_io.odb: $(DESIGN_DIR)/reset_place.tcl
 $(HOOK_RESULTS)/3_3_place_gp.odb: $(addprefix $(DESIGN_DIR)/,scan_stitch.tcl scan_trace.tcl)
 $(HOOK_RESULTS)/3_5_place_dp.odb: $(DESIGN_DIR)/supplies.tcl
-$(HOOK_RESULTS)/5_1_grt.odb: $(addprefix $(DESIGN_DIR)/,route_repair_begin.tcl route_repair_end.tcl)
-$(HOOK_RESULTS)/5_3_fillcell.odb: $(addprefix $(DESIGN_DIR)/,eco.tcl eco_extract.tcl lanes.tcl)
-$(HOOK_RESULTS)/4_1_cts.odb: $(addprefix $(DESIGN_DIR)/,clock_tree.tcl clock_tree_repair.tcl clock_gates.tcl clock_roots.tcl lanes.tcl clock_report.tcl supplies.tcl)
+$(HOOK_RESULTS)/5_1_grt.odb: $(addprefix $(DESIGN_DIR)/,route_repair_begin.tcl route_repair_end.tcl recover_flavors.tcl)
+$(HOOK_RESULTS)/5_3_fillcell.odb: $(addprefix $(DESIGN_DIR)/,eco.tcl eco_extract.tcl lanes.tcl recover_flavors.tcl)
+$(HOOK_RESULTS)/4_1_cts.odb: $(addprefix $(DESIGN_DIR)/,clock_tree.tcl clock_tree_repair.tcl clock_gates.tcl clock_roots.tcl lanes.tcl clock_report.tcl supplies.tcl recover_flavors.tcl)
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(addprefix $(DESIGN_DIR)/,final_outline.tcl final_timing.tcl lanes.tcl clock_report.tcl)

@@ -2,8 +2,8 @@
 
 source [file join [file dirname [info script]] lanes.tcl]
 set block [ord::get_db_block]
-set setup_margin 5.0
-set hold_margin 2.0
+set setup_margin 6.0
+set hold_margin 5.5
 
 # Time with the built tree
 set ::clock_tree_built 1
@@ -221,6 +221,14 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
 }
 puts "ECO: $hold_swaps cells moved to a slower flavor for hold"
 
+# Recover power by flavor
+source [file join [file dirname [info script]] recover_flavors.tcl]
+report_flavors "routed"
+set refresh "foreach corner {slow fast} { read_spef -corner \$corner $spef }"
+recover_flavor SL L $setup_margin 8 $refresh
+recover_flavor L R $setup_margin 8 $refresh
+report_flavors "after recovery"
+
 # Repair slew by flavor
 # Each driver of a pin over its limit moves to a faster flavor while hold stays above the margin.
 set slew_swaps 0
@@ -384,3 +392,114 @@ foreach lane {0 1 2 3} {
 }
 report_eco "repaired"
 source $::env(TIMING_SDC)
+
+# Repair what the flavors left by sizing and buffering
+# A miss that no flavor clears is repaired by the resizer on the extracted parasitics. Cells
+# that it does not change are locked while the new ones are legalized, the nets whose pins
+# changed or moved lose their wires, and the detailed router runs on the block again (every
+# other wire stays). New nets are timed without wire during repair, which makes a new hold
+# buffer read faster than routed and a setup path read slower by the same wire.
+proc worst_slack_of { delay } {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+  return [expr { [llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9 }]
+}
+foreach lane {0 1 2 3} {
+  delete_generated_clock [get_clocks wdclk$lane]
+}
+set setup_worst [worst_slack_of max]
+set hold_worst [worst_slack_of min]
+puts [format "ECO sizing: worst setup %.1f ps, worst hold %.1f ps" $setup_worst $hold_worst]
+if { $setup_worst < $setup_margin || $hold_worst < $hold_margin } {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+
+  global_route -start_incremental
+  set hold_cells [get_lib_cells HB*xp67_ASAP7*]
+  unset_dont_use $hold_cells
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+  set_dont_use $hold_cells
+
+  # Legalize only the new and resized cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] \
+           && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Take the wires off every net whose pins changed or moved
+  set touched [dict create]
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set moved 1
+    if { [dict exists $before $name] } {
+      lassign [dict get $before $name] master location
+      set moved [expr { $master != [[$inst getMaster] getName] || $location != [$inst getLocation] }]
+      if { $moved } {
+        incr resized
+      }
+    } else {
+      incr added
+    }
+    if { !$moved } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if { [$net getWire] == "NULL" && ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO sizing: $added cells added, $resized resized or moved, [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+  # Route the changed nets
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 12 \
+    -output_drc $::env(REPORTS_DIR)/5_3_eco_route_drc.rpt -verbose 1
+  set unrouted 0
+  dict for {name net} $touched {
+    if { [$net getWire] == "NULL" } {
+      incr unrouted
+    }
+  }
+  if { $unrouted > 0 } {
+    utl::error FLW 985 "ECO sizing left $unrouted of [dict size $touched] changed nets without wires."
+  }
+  puts "ECO sizing: the router ended with [drt::detailed_route_num_drvs] markers"
+
+  # Time the repair on the new wires
+  set rerouted $::env(RESULTS_DIR)/5_3_eco_sized.odb
+  write_db $rerouted
+  exec env DATABASE=$rerouted SPEF=$spef openroad -exit -no_init \
+    -threads [expr { [info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4 }] [file join [file dirname [info script]] eco_extract.tcl] >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  report_eco "sized"
+} else {
+  puts "ECO sizing: nothing to repair"
+}
+source $::env(TIMING_SDC)
+report_lanes

@@ -2,6 +2,14 @@
 
 source [file join [file dirname [info script]] lanes.tcl]
 
+# Recover power by flavor on the global routes
+# The wdclk clocks are still deleted here, so the lane outputs show no false misses.
+source [file join [file dirname [info script]] recover_flavors.tcl]
+estimate_parasitics -global_routing
+report_flavors "after global-route repair"
+recover_flavor SL L $::env(SETUP_SLACK_MARGIN) 10 {estimate_parasitics -global_routing}
+report_flavors "after recovery"
+
 # Read the constraints again with the built tree
 set ::clock_tree_built 1
 source $::env(TIMING_SDC)

@@ -2,7 +2,9 @@
 
 source [file join [file dirname [info script]] timing_session.tcl]
 set utilization_least 48.0
-set slvt_most 35.0
+
+# SLVT share of release 1.3, against release 1.2's 26.3%
+set slvt_most 20.0
 
 # Open the database
 set database [pick_database]

@@ -4,7 +4,7 @@
 # The reset check runs on the RTL and on the final netlist, and the scan flush on the final database.
 OWN_FINAL_ODB = $(or $(DATABASE),$(FLOW_RESULTS)/6_final.odb)
 OWN_OPENROAD = openroad -exit -no_init -threads 4
-OWN_CHECKS = reset-xcheck scan-flush clock-report lane-skew utilization
+OWN_CHECKS = reset-xcheck scan-flush clock-report lane-skew utilization hold-classes
 
 .PHONY: $(OWN_CHECKS) own-checks
 
@@ -28,6 +28,10 @@ lane-skew:
 # Measure utilization over the L and the SLVT share
 utilization:
 	$(OWN_OPENROAD) scripts/utilization.tcl
+
+# Count the hold buffers that neither corner needs at the hold target
+hold-classes:
+	$(OWN_OPENROAD) scripts/hold_classes.tcl
 
 # Run every check, and fail at the end if any failed
 own-checks:

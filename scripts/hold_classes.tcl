@@ -1,6 +1,14 @@
 # Hold buffer classes
 
 source [file join [file dirname [info script]] timing_session.tcl]
+set hold_target 5.0
+set unneeded_most 5.0
+
+# Keep the sessions' files beside the report
+# A run on a copy of a database names a REPORT in a folder of its own, and its records, Liberty copy
+# and extracted parasitics then stay there instead of mixing with those of the flow's database.
+set report [expr { [info exists ::env(REPORT)] && $::env(REPORT) != "" ? [file normalize $::env(REPORT)] : "$::scripts_build/hold_classes.txt" }]
+set ::scripts_build [file dirname $report]
 
 # Open one corner with the flow's constraints, which hold repair worked to
 # They leave scan_en free, so the SI pins are timed together with the functional paths.
@@ -20,8 +28,10 @@ if { [info exists ::env(CORNER)] } {
   }
   puts "hold_classes $corner: [llength $buffers] hold buffers"
   if { [llength $buffers] == 0 } {
+    puts $records [list end 0 0]
+    close $records
     puts "hold_classes $corner: no hold buffers in [file tail $::env(DATABASE)]"
-    exit 1
+    exit 0
   }
 
   # Give each buffer the endpoints that its output reaches
@@ -120,15 +130,40 @@ if { [info exists ::env(CORNER)] } {
     }
   }
   foreach name $buffers {
-    puts $records [list buffer $name [lsort -unique [dict get $reached $name]]]
+    set reach {}
+    if { [dict exists $reached $name] } {
+      set reach [lsort -unique [dict get $reached $name]]
+    }
+    puts $records [list buffer $name $reach]
   }
+
+  # Close the records with their counts, so that a session cut short is seen
+  puts $records [list end [dict size $endpoints] [llength $buffers]]
   close $records
   puts "hold_classes $corner: records written"
   exit 0
 }
 
+# Give the verdict of a check that could not judge the layout
+proc cannot_judge { reason } {
+  puts "HOLD CLASSES FAIL: $reason"
+  exit 1
+}
+
+# Tell whether a record field is a slack or the mark of an untimed path
+proc is_slack { value } {
+  return [expr { $value eq "none" || [string is double -strict $value] }]
+}
+
+# Find the database
+if { [catch { pick_database } database] } {
+  cannot_judge $database
+}
+if { ![file exists $database] } {
+  cannot_judge "no database at $database"
+}
+
 # Run each corner in a session of its own at two threads, and keep its records
-set database [pick_database]
 set given [expr { [info exists ::env(SPEF)] ? $::env(SPEF) : "" }]
 puts "hold_classes: classifying the hold buffers of [file tail $database] at SS and FF"
 set records [dict create]
@@ -149,12 +184,49 @@ foreach corner {SS FF} {
     }
   }
   if { [catch { close $channel }] || ![file exists $::env(RECORDS)] } {
-    puts "hold_classes: the $corner session failed"
-    exit 1
+    cannot_judge "the $corner session on [file tail $database] failed"
   }
   set file [open $::env(RECORDS)]
-  dict set records $corner [split [string trimright [read $file] \n] \n]
+  set lines [split [string trimright [read $file] \n] \n]
   close $file
+
+  # Check every record before any is counted
+  set last [lindex $lines end]
+  if { ![string is list $last] || [llength $last] != 3 || [lindex $last 0] ne "end" } {
+    cannot_judge "the $corner session's records end without their closing count, so the session was cut short"
+  }
+  set endpoint_count 0
+  set buffer_count 0
+  foreach line [lrange $lines 0 end-1] {
+    if { ![string is list $line] } {
+      cannot_judge "unparsed $corner record: [string range $line 0 100]"
+    }
+    set kind [lindex $line 0]
+    if { $kind eq "endpoint" && [llength $line] == 10 \
+           && [lindex $line 2] in {sram port register scan other} \
+           && [is_slack [lindex $line 5]] && [is_slack [lindex $line 6]] \
+           && [string is double -strict [lindex $line 7]] && [string is double -strict [lindex $line 8]] \
+           && [string is double -strict [lindex $line 9]] } {
+      incr endpoint_count
+    } elseif { $kind eq "buffer" && [llength $line] == 3 } {
+      incr buffer_count
+    } else {
+      cannot_judge "unparsed $corner record: [string range $line 0 100]"
+    }
+  }
+  if { [lindex $last 1] != $endpoint_count || [lindex $last 2] != $buffer_count } {
+    cannot_judge "the $corner session wrote $endpoint_count endpoints and $buffer_count buffers but counted\
+      [lindex $last 1] and [lindex $last 2]"
+  }
+
+  # Stop when there is nothing to classify
+  # Hold buffers are found by their instance names alone, so a layout without any cannot be told from a
+  # repair that named its cells differently. It is not judged.
+  if { $buffer_count == 0 } {
+    cannot_judge "no hold buffers (instances named hold<N>) in [file tail $database], so the share that\
+      neither corner needs cannot be judged"
+  }
+  dict set records $corner [lrange $lines 0 end-1]
 }
 unset ::env(CORNER)
 
@@ -185,7 +257,6 @@ if { $logged == "" } {
 puts "hold_classes: $found_buffers hold buffers found, $count_note"
 
 # Gather each endpoint's figures at both corners
-set margin 10.0
 set endpoint_data [dict create]
 foreach corner {SS FF} {
   foreach record [dict get $records $corner] {
@@ -206,10 +277,37 @@ foreach corner {SS FF} {
   }
 }
 
+# Hold both corners to the same endpoints and buffers
+set buffer_names [dict create]
+foreach corner {SS FF} {
+  foreach record [dict get $records $corner] {
+    if { [lindex $record 0] eq "buffer" } {
+      dict lappend buffer_names $corner [lindex $record 1]
+    }
+  }
+}
+if { [lsort [dict get $buffer_names SS]] ne [lsort [dict get $buffer_names FF]] } {
+  cannot_judge "the SS and FF sessions found different hold buffers"
+}
+dict for {endpoint data} $endpoint_data {
+  if { ![dict exists $data kind] || ![dict exists $data FF] } {
+    cannot_judge "endpoint $endpoint was timed at one corner only"
+  }
+}
+foreach record [dict get $records SS] {
+  if { [lindex $record 0] ne "buffer" } {
+    continue
+  }
+  foreach endpoint [lindex $record 2] {
+    if { ![dict exists $endpoint_data $endpoint] } {
+      cannot_judge "hold buffer [lindex $record 1] reaches $endpoint, which has no timing record"
+    }
+  }
+}
+
 # Sort each endpoint by the corners that need its buffers
-# Bypassed slack of 10 ps or more at both corners needs nothing, 0 to 10 ps only the margin.
-set need_rank {none 0 margin 1 FF 2 SS 2 both 3}
-proc need_of { without_ss without_ff margin } {
+# Bypassed slack of 5 ps or more at both corners needs nothing, 0 to 5 ps only the hold target.
+proc need_of { without_ss without_ff target } {
   if { $without_ss == "none" || $without_ff == "none" } {
     return none
   }
@@ -222,8 +320,8 @@ proc need_of { without_ss without_ff margin } {
   if { $without_ss < 0 } {
     return SS
   }
-  if { min($without_ss, $without_ff) < $margin } {
-    return margin
+  if { min($without_ss, $without_ff) < $target } {
+    return target
   }
   return none
 }
@@ -233,7 +331,7 @@ proc join_needs { needs } {
   if { "both" in $needs || ("FF" in $needs && "SS" in $needs) } {
     return both
   }
-  foreach need {FF SS margin} {
+  foreach need {FF SS target} {
     if { $need in $needs } {
       return $need
     }
@@ -259,11 +357,11 @@ proc least { values } {
 set class_names {sram port register scan other}
 set class_titles {sram "(a) SRAM inputs" port "(b) input ports" register "(c) register to register"
   scan "(d) scan shift SI" other "(e) other"}
-set needs_order {none margin FF SS both}
+set needs_order {none target FF SS both}
 dict for {endpoint data} $endpoint_data {
   set ss [dict get $data SS]
   set ff [dict get $data FF]
-  dict set endpoint_data $endpoint need [need_of [lindex $ss 1] [lindex $ff 1] $margin]
+  dict set endpoint_data $endpoint need [need_of [lindex $ss 1] [lindex $ff 1] $hold_target]
 }
 
 # Count buffers under each class they serve
@@ -302,7 +400,6 @@ foreach record [dict get $records SS] {
 }
 
 # Write the tables
-set report [expr { [info exists ::env(REPORT)] && $::env(REPORT) != "" ? $::env(REPORT) : "$::scripts_build/hold_classes.txt" }]
 file mkdir [file dirname $report]
 set text {}
 lappend text "Hold buffers of [file tail $database], written by scripts/hold_classes.tcl"
@@ -347,11 +444,11 @@ foreach class $class_names {
 
 # Write which corner needs them
 lappend text ""
-lappend text "Endpoints and buffers by the corner that needs them, with the buffers bypassed: none (10 ps or more at"
-lappend text "both), margin (0 to 10 ps), FF only, SS only, both (negative at both). A buffer takes the most demanding"
-lappend text "need among the endpoints it serves."
+lappend text "Endpoints and buffers by the corner that needs them, with the buffers bypassed: none (5 ps or more at"
+lappend text "both), target (0 to 5 ps, short of the +5 ps hold target only), FF only, SS only, both (negative at both)."
+lappend text "A buffer takes the most demanding need among the endpoints it serves."
 lappend text ""
-lappend text [format "%-26s %-9s %6s %6s %6s %6s %6s" Class Count none margin "FF" "SS" both]
+lappend text [format "%-26s %-9s %6s %6s %6s %6s %6s" Class Count none target "FF" "SS" both]
 foreach class $class_names {
   set endpoint_needs [dict create]
   dict for {endpoint data} $endpoint_data {
@@ -381,9 +478,9 @@ lappend text $row
 
 # Write the clock and data parts of the need
 lappend text ""
-lappend text "Clock skew against a fast data path, over the endpoints below 10 ps with the buffers bypassed."
+lappend text "Clock skew against a fast data path, over the endpoints below 5 ps with the buffers bypassed."
 lappend text "Skew is capture clock minus launch clock after pessimism removal, without the 8 ps uncertainty. The"
-lappend text "skew share is the part of the shortfall to 10 ps that the skew covers."
+lappend text "skew share is the part of the shortfall to 5 ps that the skew covers."
 lappend text ""
 lappend text [format "%-26s %-6s %9s %10s %10s %10s %11s %10s" Class Corner Endpoints "Shortfall" "Skew" "Data" "Hold time" "Skew share"]
 foreach class $class_names {
@@ -399,10 +496,10 @@ foreach class $class_names {
         continue
       }
       lassign [dict get $data $corner] with without skew delay hold
-      if { $without == "none" || $without >= $margin } {
+      if { $without == "none" || $without >= $hold_target } {
         continue
       }
-      set shortfall [expr { $margin - $without }]
+      set shortfall [expr { $hold_target - $without }]
       lappend shortfalls $shortfall
       lappend skews $skew
       lappend datas $delay
@@ -457,8 +554,44 @@ foreach key [lsort [dict keys $type_counts]] {
   lappend text [format "  %-10s %-30s %6d" {*}$key [dict get $type_counts $key]]
 }
 
+# Judge the share of hold buffers that neither corner needs
+# Parasitics estimated from placement can show how a tree stage stands, but only a routed layout with
+# extracted parasitics can pass, because the target is set on the routed layout.
+set judged 0
+dict for {need count} $buffer_needs {
+  incr judged $count
+}
+if { $judged != $found_buffers } {
+  cannot_judge "$judged of [file tail $database]'s $found_buffers hold buffers were classified"
+}
+set unneeded [expr { [dict exists $buffer_needs none] ? [dict get $buffer_needs none] : 0 }]
+set share [expr { 100.0 * $unneeded / $found_buffers }]
+set figure [format "%s, %d of %d hold buffers (%.1f%%) needed by neither corner at +%.0f ps, limit %.0f%%" \
+  [file tail $database] $unneeded $found_buffers $share $hold_target $unneeded_most]
+set routed [expr { [dict get $parasitics_used SS] ne "estimated from placement" \
+  && [dict get $parasitics_used FF] ne "estimated from placement" }]
+if { $share > $unneeded_most } {
+  set verdict "HOLD CLASSES FAIL: $figure"
+  if { !$routed } {
+    append verdict ", parasitics estimated from placement"
+  }
+} elseif { !$routed } {
+  set verdict "HOLD CLASSES FAIL: $figure, within the limit but not judged, since the database is not routed"
+} else {
+  set verdict "HOLD CLASSES PASS: $figure"
+}
+
+# Write the report and the verdict
+lappend text "" $verdict
 set file [open $report w]
 puts $file [join $text \n]
 close $file
-puts [join $text \n]
+
+# Print the tables a line at a time
+# OpenROAD's console repeated part of a text of about 4 kB printed in one piece.
+foreach line [lrange $text 0 end-1] {
+  puts $line
+}
 puts "hold_classes: table written to $report"
+puts $verdict
+exit [expr { [string match "HOLD CLASSES PASS:*" $verdict] ? 0 : 1 }]

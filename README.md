@@ -147,7 +147,8 @@ release 1.1's shipped models fail the check on 38 arcs (worst 154.4 ps, `fill_re
 
 ## Open items
 
-Release 1.3's open goals are listed in `signoff/pending`. Every own check passes on release 1.2's layout. Open,
+Release 1.3's open goals are listed in `signoff/pending`. Every own check of release 1.2 passes on its layout, and the
+hold-buffer check of release 1.3 has not yet judged a routed layout. Open,
 and weak where no check fails:
 
 - Release 1.3 has no routed layout yet. The tree stage's register-gate balancing, the power recovery after the
@@ -199,7 +200,7 @@ and weak where no check fails:
 | `model/` | Murphi models of the slot protocol and of the commit and release pipelines |
 | `constraints/` | SDC for the functional and scan shift modes, and the flow's variant |
 | `flow/` | OpenROAD-flow-scripts settings and the project's hook scripts |
-| `scripts/` | the project's own checks (floorplan, reset, scan, clocks, lanes, utilization) and the hold-buffer report |
+| `scripts/` | the project's own checks (floorplan, reset, scan, clocks, lanes, utilization, hold buffers) |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of flow runs and a record of each that decided something |
@@ -222,7 +223,8 @@ Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), and for `mak
 | `make signoff-ci` | `signoff run signoff/shiraz_wdb.toml --only lock,design,bench,coverage,mutants` |
 | `make signoff-early` | `signoff run --early` on the placed database |
 | `make cts`, `make route`, `make final` | the clock tree, routing and GDS in `build/flow` |
-| `make own-checks` | the project's own checks: reset, scan flush, clocks, lanes, utilization |
+| `make own-checks` | the project's own checks: reset, scan flush, clocks, lanes, utilization, hold buffers |
+| `make hold-classes` | sorts the hold buffers by the corner that needs them, with the buffers bypassed, and fails when more than 5% are needed by neither SS nor FF at the +5 ps hold target; only a routed layout can pass, and a layout without hold buffers is not judged |
 | `make signoff` | the block to GDS, `signoff` with `--record`, and beside it the own checks and the hand-off views |
 | `make handoff` | the release views in `build/handoff` (GDS, netlist and SPEF named for the release, abstract LEF, Liberty at SS, TT and FF, SDC of each mode, lane table), each read back by `flow/handoff_check.tcl`; named for release 1.3 |
 | `make ir-sources` | writes the IR feed points of the floorplan into `signoff/shiraz_wdb.sources.toml` |

@@ -200,3 +200,14 @@ The report excerpts in ``reports/`` show the build folder of the machine that ra
      - 0 router markers; DRC and LVS pass beyond stock rules (both configurations)
      - 54.2% of the L, 43 cells added, 102 nets rerouted
      - ``17_eco1_release.rst``
+   * - 18
+     - 2b037a3 (tree by stage, register gates on the tree, power recovery by flavor), RTL of 92c41e5; the tree
+       database of the recovery fault kept, so a trial
+     - global route; detailed routing unfinished
+     - +17.8 at global route (``wdclk`` deleted); -38.7 at the tree
+     - 0 at global route
+     - -5.9 at global route (probe session)
+     - 0
+     - not routed
+     - 7,428 of standard cells at global route, SLVT 1.3%, 4,461 hold buffers
+     - ``18_release13_first_tree.rst``

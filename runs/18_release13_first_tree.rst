@@ -1,0 +1,179 @@
+Run 18: first clock tree and global route of release 1.3 (trial)
+================================================================
+
+Run 18 took release 1.3's RTL (register clock gating, commit 92c41e5's RTL) from synthesis through the clock
+tree and global routing with the flow of commit 2b037a3, in the working checkout with an empty build folder, at
+the flow's 8 threads on 2026-12-22. It was the first run of the tree-stage scripts. Three faults of those
+scripts were found and mended on the way, so the run is a trial and not a release candidate. Detailed routing
+was started at 22:22 UTC and had not ended when this record was written, so no routed layout, sign-off run or
+hold-class count on a routed layout exists for release 1.3 yet.
+
+Steps
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - ``make place`` (19:27 to 19:47 UTC)
+     - 41,323 cells, design area 9,480 um2 with the SRAMs (44%), standard cells 6,634 um2, SLVT 24.5%.
+       ``signoff run --early``: ``SIGNOFF PARTIAL shiraz_wdb (not signed off): 5 passed``
+   * - ``signoff run --only crossings`` on the placed netlist, with its own ``--out``
+     - First ``FAIL  crossings    6 of 8 items passed``: 90 crossings from ``u_cdc.g_snapshot[*].group_bits``
+       had no entry, since the snapshot register entry still named ``u_cdc.snapshot``. With the entry renamed
+       (f4c1f2c), ``PASS`` 8 of 8
+   * - Tree, attempt 1
+     - ``[ERROR CTS-0056] Error when finding -clk_nets in DB.``: the gated nets were passed as a Tcl list, whose
+       braces the tree builder read as part of the names
+   * - Tree, attempt 2 (gated nets listed as roots, gates hung afterwards through shared feeders)
+     - The 20 gates of one ingress port shared one feeder, and their flops arrived 122 to 150 ps after the median
+       register at SS. Stopped
+   * - Tree, attempt 3 (one feeder for each register gate, up to five levels)
+     - Register groups 40 to 94 ps after the median, and 76 feeders on a few upper tree nets slowed the SRAM
+       gates' branches too (two SRAM gates +60 ps). Stopped
+   * - Tree, attempt 4 (register gates left on the tree, 2b037a3's ``flow/clock_tree.tcl``)
+     - Ran to the end (1,038 s). Results below
+   * - ``make route``, global route (21:34 to 22:22 UTC)
+     - 0 overflow. Results below
+
+The tree stage
+--------------
+
+With the register gates on the tree, the builder balanced each gated subtree through its insertion delay. The
+ungated ``core_clk`` registers' median arrival came to 270.0 ps at SS, and the SRAM and lane gates, hung on the
+tree after it, ended between -14.1 and +13.4 ps of it after four rounds of the level refinement::
+
+    core_clk registers: 5027, median arrival 270.0 ps at SS
+    Clock gate round 0: 11 gates tried one level over, 5 kept
+    Clock gate round 3: 13 gates tried one level over, 4 kept
+
+The tree stage's own latency report gave ``core_clk`` 212.0 to 301.7 ps at SS (89.7 ps) and 133.7 to 201.8 ps
+at FF (68.1 ps). Both spans include the derated early latency of the earliest sink, so they are not the
+project's ``clock-report`` figure, which was not run on this database. In a probe session on the tree database
+of the trial below, the flops' late arrivals at SS spread from 255.2 to 295.3 ps for the ungated ``core_clk``
+flops and from 252.6 to 301.7 ps for the gated groups, so the gated groups stretch the spread by about 10 ps at
+each end.
+
+Every tree buffer is BUFx16f, LVT. The builder named BUFx16f as its characterization and sink buffer, so the
+smaller sizes of ``CTS_BUF_LIST`` went unused. The tree stage's setup repair found 207 endpoints under its
+20 ps margin (worst -181.6 ps, ``scan_en`` to scan-enable pins) and ended at +18.9 ps.
+
+Power recovery at the tree was faulty in this run. It moved 9,620 cells from SLVT to LVT and read no path under
+the margin afterwards (``Recovery SL to L pass 0: 14 endpoints under 20 ps, 0 cells moved back``), because a
+swapped cell's nets keep no parasitics until they are estimated again, so every path through them read
+without wire. Read again in a session of its own, the tree database missed setup by 38.7 ps at SS on 101
+endpoints (``wns max -38.73``, ``tns max -788.32``), 71 of them from ``u_ingress3`` read pointers to
+``u_channel1`` steering. Turning the 20 LVT cells of the worst of those paths back to SLVT took it from -19.1 to
++5.3 ps. ``flow/recover_flavors.tcl`` now estimates the parasitics again after each batch of swaps (2b037a3).
+
+Hold was repaired to zero at the tree. The project's hold-class check on a copy of the tree database
+(``make hold-classes``, parasitics estimated from placement) found 2,522 hold buffers and gave
+``HOLD CLASSES FAIL: 4_cts.odb, 2 of 2522 hold buffers (0.1%) needed by neither corner at +5 ps, limit 5%,
+within the limit but not judged, since the database is not routed``. The input ports hold most of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+     - Endpoints
+     - Bypassed worst / median at SS (ps)
+     - Bypassed worst / median at FF (ps)
+     - Needed at FF only / at both
+   * - SRAM inputs
+     - 525
+     - 562
+     - 7.0 / 44.9
+     - -26.2 / -8.0
+     - 490 / 0
+   * - Input ports
+     - 1,474
+     - 5,377
+     - -31.8 / -9.9
+     - -41.4 / -23.6
+     - 359 / 1,114
+   * - Register to register
+     - 131
+     - 1,628
+     - 26.7 / 118.5
+     - -2.9 / 55.1
+     - 4 / 0
+   * - Scan shift SI
+     - 520
+     - 520
+     - -31.1 / 18.9
+     - -33.2 / -5.9
+     - 453 / 56
+
+The input ports' shortfall is clock skew in full (54.6 ps at SS, 36.8 ps at FF, capture minus launch): the
+gated FIFO and fill entries are clocked after the port budgets' reference register. 1,474 buffers serve the
+5,377 input endpoints, about one for each client and fill input bit, which is the shared hold cell per input bit
+that the design review's P1 asks for, placed by the resizer.
+
+Global route
+------------
+
+Global routing found no overflow. Repair found 979 setup endpoints and ended at the 20 ps margin, then repaired
+2,272 hold endpoints to the 6 ps margin (``[INFO RSZ-0032] Inserted 1939 hold buffers.``). Recovery moved 67
+cells from SLVT to LVT. The stage's report gives ``worst slack max 17.83`` and 1 hold violation. A probe session
+on the global-route database, with the ``wdclk`` clocks deleted, gave the worst clock-gate enable path at
++22.8 ps at SS (``u_channel1/u_commit/write_valid`` to the ``u_channel1/u_data2`` write gate), every one of the
+116 gate enables met, and hold at -5.85 ps at worst. The lanes after the stage's wdclk choice::
+
+    Lane 0: setup 12.9 / 14.5 ps, hold -1.3 / 22.3 ps (SS / FF)
+    Lane 1: setup 12.6 / 19.5 ps, hold 5.9 / 20.7 ps (SS / FF)
+    Lane 2: setup 13.0 / 19.8 ps, hold 5.4 / 20.3 ps (SS / FF)
+    Lane 3: setup 13.5 / 19.9 ps, hold 5.3 / 20.6 ps (SS / FF)
+
+.. list-table:: Against release 1.2 (counts of core cells from the databases; release 1.2 from its record)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Run 18, global route
+   * - Standard cells
+     - 54,406 synthesized
+     - 46,917 (40,737 synthesized)
+   * - Standard-cell area
+     - 8,287 um2 (sign-off's ``cell_area_um2``, routed)
+     - 7,428 um2 (sum of core cells, not sign-off's figure)
+   * - Hold buffers
+     - about 3,100
+     - 4,461 (398.7 um2)
+   * - SLVT share
+     - 26.3%
+     - 1.3% (599 cells)
+   * - Clock cells
+     - 1,752, 744 of them dummy loads
+     - 1,097 tree buffers and feeders, no dummy loads
+
+Trial of the mended recovery
+----------------------------
+
+A copy of the checkout at 2b037a3 ran the tree stage again from run 18's placement at 4 threads, with
+``-balance_levels`` added to the tree builder's arguments (``[WARNING CTS-0132] -balance_levels is obsolete.``,
+so the tree is the same). The mended recovery moved 620 cells back in its first pass and kept 8,998 on LVT::
+
+    Recovery SL to L: 9620 cells moved with at least 30 ps of setup slack
+    Recovery SL to L pass 0: 395 endpoints under 20 ps, 620 cells moved back
+    Recovery SL to L: 8998 cells kept on L
+    Flavors after recovery: 42455 cells, RVT 14910, LVT 26386, SLVT 1159 (2.7%)
+
+Read again in a session of its own, that tree database met setup at SS (``wns max 0.00``, no endpoint under
+0 ps), with hold at -0.50 ps at worst and 2,481 hold buffers.
+
+What failed or was left unchecked
+---------------------------------
+
+- Run 18's tree database carries the faulty recovery. Its scripts were mended after the stage, and the stage's
+  results were kept (their dates were moved forward by hand so that make would not build the tree again), so
+  run 18 from global route on is not what 2b037a3 builds from a clean checkout.
+- Detailed routing had not ended (iteration 0 took 36 minutes and left 13,293 markers, iteration 1 was at 60%
+  with 10,301 after 27 minutes), so none of release 1.3's goals, the routed-layout repair by sizing and
+  buffering, the hold-class count on a routed layout, DRC with other seeds or the hand-off views were reached.
+- Hold buffers rose to 4,461 against release 1.2's 3,100, most of them on input ports whose entries' clocks
+  arrive about 55 ps after the budgets' reference at SS. The gated groups' place on the tree, not the hold
+  margins, drives this.
+- Every tree buffer is BUFx16f, so the tree-by-stage plan's smaller leaf buffers were not used.
+- The project's ``clock-report`` check was not run on the tree database.

@@ -851,15 +851,18 @@ Clock tree
      - Sign-off's limit for ASAP7
 
 ``core_clk`` enters on the west edge, and its root buffer is moved next to the pin. The tree is built in stages.
-Leaf buffers take clusters of 20 nearby sinks within 40 µm, the upper levels choose among larger buffers up to
-BUFx16f, every tree buffer is LVT, and no dummy loads are added. The tree's wires are estimated on M5. Each
-register clock gate keeps its place among its flops and gets a subtree of its own, and is then hung on the
-register tree through a feeder buffer, one to four levels above the leaf buffer nearest it, at the level that
-brings its flops nearest the median register arrival. So the gated subtrees are balanced with the ungated ones.
+Leaf buffers take clusters of 20 nearby sinks within 40 µm, every tree buffer is LVT from the list BUFx4 to
+BUFx16f, and no dummy loads are added. The tree's wires are estimated on M5. Each register clock gate (ICGx4)
+keeps its place among its flops and stays a sink of the register tree, and the tree builder builds its subtree and
+balances it against the ungated branches through the subtree's insertion delay. The builder chose BUFx16f for
+every tree buffer in run 18, so the smaller sizes went unused there.
 
-Each SRAM wrapper gate (ICGx8DC) stands beside its SRAM's clock pin and drives only that pin. It is hung on the
-tree through a feeder in the same way, so that the gate's own delay takes the place of tree buffers and no tree
-net above registers carries a gate's load. Each lane gate (ICGx8DC) stands at the middle of its lane's 30 µm of
+Each SRAM wrapper gate (ICGx8DC) stands beside its SRAM's clock pin and drives only that pin. It is taken off the
+tree while the tree is built and then hung on it through a feeder buffer, one to four levels above the ungated
+leaf buffer nearest it, at the level that brings its pin nearest the median register arrival. The gates that
+stand in for one tree buffer share a feeder, and a gate left more than 10 ps off the median moves one level at a
+time. So the gate's own delay takes the place of tree buffers, and no tree net above registers carries a gate's
+load. Each lane gate (ICGx8DC) stands at the middle of its lane's 30 µm of
 edge, among its 64 launch flops, with the ``wdclk`` inverter beside it. It drives four BUFx4f, one under each
 quarter of the flops, and the inverter hangs on the buffer nearest the gate. The tree builder leaves the lane
 clock nets alone, so the path shared by the lane data and ``wdclk`` ends at the gate's output. ``hclk`` gets its

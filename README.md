@@ -27,11 +27,17 @@ head of `main` and is **not signed off**: no release 1.3 layout has been routed 
   synthesis with the flow's settings (`make synth` at 92c41e5, 2026-12-22) gives 40,737 cells and 8,473 µm² including
   the SRAMs, against 54,300 cells and 9,566 µm² for release 1.2's RTL (run 17's synthesis). `make place` at the same
   RTL ran to detailed placement.
-- The clock tree stage builds subtrees under the register gates and hangs each gate on the register tree at the
-  level nearest the median arrival, takes clusters of 20 sinks per leaf buffer, uses LVT buffers from BUFx4 to
-  BUFx16f and adds no dummy loads, and reads the port budgets after the moved root buffers' wires are estimated
-  (the change of ef61a57). These tree-stage changes are written but have not been run: no clock tree of release 1.3
-  has been built yet.
+- Run 18 (`runs/18_release13_first_tree.rst`, 2026-12-22) took that RTL through the clock tree and global
+  routing with the flow of 2b037a3, as a trial. The register gates stay on the register tree, which balances
+  their subtrees, and the SRAM and lane gates are hung on it afterwards within 14.1 ps of the median register
+  at SS. Global routing had no overflow and met setup at SS with +17.8 ps at worst. At global route the block has
+  46,917 standard cells and 7,428 µm² of them (the sum of core cells, not sign-off's figure), SLVT on 1.3% of
+  cells, and 4,461 hold buffers, against about 3,100 in release 1.2. The tree database of run 18 carries a fault
+  of the power recovery, mended in 2b037a3 and tried on the tree stage alone (setup met at SS, hold -0.5 ps,
+  SLVT 2.7%).
+- Detailed routing of run 18 had not ended when this was written, so release 1.3 has no routed layout, no
+  sign-off run and none of its goals measured. The hand-off views, DRC with other seeds and the own checks on
+  a routed layout wait for it.
 
 Release 1.2, ECO 1 (ERROR_CAUSE write-one-to-clear) on release 1.1's routed database, is **signed off** at run 17
 (`runs/17_eco1_release.rst`). Release 1.1 (run 14) stays signed off, and run 17 judged its layout again.
@@ -151,10 +157,15 @@ Release 1.3's open goals are listed in `signoff/pending`. Every own check of rel
 hold-buffer check of release 1.3 has not yet judged a routed layout. Open,
 and weak where no check fails:
 
-- Release 1.3 has no routed layout yet. The tree stage's register-gate balancing, the power recovery after the
-  tree and on the routed layout, hold repair moved to global route and the routed layout with a tree margin taken
-  from a release 1.3 trial, the shared hold cell per client and fill input bit, and a routed-layout repair that
-  can resize and buffer are still to be done or tried.
+- Release 1.3 has no routed layout yet. Run 18 reached global route. The routed-layout repair by sizing and
+  buffering (`flow/eco.tcl`), the power recovery on the routed layout, and the tree's hold margin taken from a
+  tree-to-routed comparison have not run yet.
+- Release 1.3's gated FIFO and fill entries are clocked about 55 ps after the input budgets' reference register
+  at SS (run 18's tree), so the client and fill inputs took 1,474 hold buffers at the tree and the block 4,461
+  in all by global route. The resizer placed about one for each input bit, as the design review's P1 asks, but
+  the count takes back part of the area gain.
+- The tree builder used BUFx16f (LVT) for every tree buffer in run 18, so the smaller leaf sizes of the tree plan
+  went unused, and the clock network's power is not yet known.
 
 - Sign-off's DRC deck ran on 56 of the die's 276 windows, which it draws itself; the rest were not checked in run
   17's sign-off runs.

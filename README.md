@@ -164,6 +164,10 @@ and weak where no check fails:
   at SS (run 18's tree), so the client and fill inputs took 1,474 hold buffers at the tree and the block 4,461
   in all by global route. The resizer placed about one for each input bit, as the design review's P1 asks, but
   the count takes back part of the area gain.
+- A cell swapped by the database alone left its nets without estimated parasitics in run 18's tree stage, so
+  every path through it read without wire until the parasitics were estimated again (mended in the recovery).
+  Whether the routed layout's flavor swaps in `flow/eco.tcl` and the lanes' stage choice, which read the SPEF,
+  have the same weakness has not been checked.
 - The tree builder used BUFx16f (LVT) for every tree buffer in run 18, so the smaller leaf sizes of the tree plan
   went unused, and the clock network's power is not yet known.
 

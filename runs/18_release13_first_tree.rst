@@ -163,6 +163,11 @@ so the tree is the same). The mended recovery moved 620 cells back in its first 
 Read again in a session of its own, that tree database met setup at SS (``wns max 0.00``, no endpoint under
 0 ps), with hold at -0.50 ps at worst and 2,481 hold buffers.
 
+A second copy ran the tree stage from the same placement at 3 threads with ``-sink_clustering_buffer
+BUFx8_ASAP7_75t_L`` added. The leaf buffers then were BUFx8 (``[INFO CTS-0051] Sink buffer is BUFx8_ASAP7_75t_L.``)
+but the upper levels stayed BUFx16f, the median arrival was 270.5 ps, and the stage's latency report gave
+216.6 to 308.3 ps at SS (91.8 ps), no better than run 18's tree. That setting was not taken into the flow.
+
 What failed or was left unchecked
 ---------------------------------
 

@@ -163,6 +163,11 @@ so the tree is the same). The mended recovery moved 620 cells back in its first 
 Read again in a session of its own, that tree database met setup at SS (``wns max 0.00``, no endpoint under
 0 ps), with hold at -0.50 ps at worst and 2,481 hold buffers.
 
+The same copy then ran global routing at 4 threads: no overflow, ``tns max 0.00`` and ``worst slack max 5.34``
+(lane 0's output, the ``wdclk`` clocks being back in the stage's report), 30 hold violations in that report, SLVT
+2.3% (1,116 cells), and 47,715 standard cells of which 5,253 are hold buffers, 792 more than run 18. So the
+mended recovery leaves the hold count where run 18 has it or higher, and the hold count is the next thing to cut.
+
 A second copy ran the tree stage from the same placement at 3 threads with ``-sink_clustering_buffer
 BUFx8_ASAP7_75t_L`` added. The leaf buffers then were BUFx8 (``[INFO CTS-0051] Sink buffer is BUFx8_ASAP7_75t_L.``)
 but the upper levels stayed BUFx16f, the median arrival was 270.5 ps, and the stage's latency report gave
@@ -174,9 +179,11 @@ What failed or was left unchecked
 - Run 18's tree database carries the faulty recovery. Its scripts were mended after the stage, and the stage's
   results were kept (their dates were moved forward by hand so that make would not build the tree again), so
   run 18 from global route on is not what 2b037a3 builds from a clean checkout.
-- Detailed routing had not ended (iteration 0 took 36 minutes and left 13,293 markers, iteration 1 was at 60%
-  with 10,301 after 27 minutes), so none of release 1.3's goals, the routed-layout repair by sizing and
-  buffering, the hold-class count on a routed layout, DRC with other seeds or the hand-off views were reached.
+- Detailed routing had not ended when this record was closed at 00:35 UTC: iteration 0 took 36 minutes and left
+  13,293 markers, iteration 1 left 2,351, iteration 2 left 2,035, and iteration 3 was running. Release 1.2's
+  router ended with no markers in about 90 minutes. None of release 1.3's goals, the routed-layout repair by
+  sizing and buffering, the hold-class count on a routed layout, DRC with other seeds or the hand-off views
+  were reached.
 - Hold buffers rose to 4,461 against release 1.2's 3,100, most of them on input ports whose entries' clocks
   arrive about 55 ps after the budgets' reference at SS. The gated groups' place on the tree, not the hold
   margins, drives this.

@@ -160,6 +160,9 @@ and weak where no check fails:
 - Release 1.3 has no routed layout yet. Run 18 reached global route. The routed-layout repair by sizing and
   buffering (`flow/eco.tcl`), the power recovery on the routed layout, and the tree's hold margin taken from a
   tree-to-routed comparison have not run yet.
+- Run 18's detailed router converged slowly: 13,293, 2,351 and 2,035 markers after its first three
+  iterations, in about two hours, where release 1.2's ended clean in about 90 minutes. Whether the extra hold
+  buffers crowd the channels has not been looked at on a congestion map.
 - Release 1.3's gated FIFO and fill entries are clocked about 55 ps after the input budgets' reference register
   at SS (run 18's tree), so the client and fill inputs took 1,474 hold buffers at the tree and the block 4,461
   in all by global route. The resizer placed about one for each input bit, as the design review's P1 asks, but

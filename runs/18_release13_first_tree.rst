@@ -126,6 +126,12 @@ on the global-route database, with the ``wdclk`` clocks deleted, gave the worst 
     Lane 2: setup 13.0 / 19.8 ps, hold 5.4 / 20.3 ps (SS / FF)
     Lane 3: setup 13.5 / 19.9 ps, hold 5.3 / 20.6 ps (SS / FF)
 
+The picture of the global-route database, drawn by ``flow/layout_image.py``, keeps release 1.2's floorplan::
+
+    python3 flow/layout_image.py build/flow/results/asap7/shiraz_wdb/base/5_1_grt.odb shiraz_wdb_grt_run18.png
+
+.. image:: ../doc/images/shiraz_wdb_grt_run18.png
+
 .. list-table:: Against release 1.2 (counts of core cells from the databases; release 1.2 from its record)
    :header-rows: 1
 

@@ -55,6 +55,14 @@ of the trial below, the flops' late arrivals at SS spread from 255.2 to 295.3 ps
 flops and from 252.6 to 301.7 ps for the gated groups, so the gated groups stretch the spread by about 10 ps at
 each end.
 
+The project's ``clock-report`` check on a copy of the tree database (``DATABASE`` set, parasitics estimated from
+placement) gave skew within target and missed the port-register window at SS by 1.0 ps::
+
+    clock_report SS core_clk: insertion 301.7 ps late, 212.0 ps early, skew 45.0 ps over 10775 sinks; 5627 port registers within 31.0 ps of their mean 263.3 ps
+    clock_report SS: MISS with estimated parasitics, core_clk port registers 31.0 ps from their mean, over 30
+    clock_report FF core_clk: insertion 201.8 ps late, 133.7 ps early, skew 40.1 ps over 10775 sinks; 5627 port registers within 21.2 ps of their mean 172.8 ps
+    CLOCK REPORT FAIL: 4_cts.odb misses its targets at SS
+
 Every tree buffer is BUFx16f, LVT. The builder named BUFx16f as its characterization and sink buffer, so the
 smaller sizes of ``CTS_BUF_LIST`` went unused. The tree stage's setup repair found 207 endpoints under its
 20 ps margin (worst -181.6 ps, ``scan_en`` to scan-enable pins) and ended at +18.9 ps.
@@ -194,4 +202,5 @@ What failed or was left unchecked
   arrive about 55 ps after the budgets' reference at SS. The gated groups' place on the tree, not the hold
   margins, drives this.
 - Every tree buffer is BUFx16f, so the tree-by-stage plan's smaller leaf buffers were not used.
-- The project's ``clock-report`` check was not run on the tree database.
+- The project's ``clock-report`` check failed on the tree database: the gated port registers widen the port
+  registers' window to 31.0 ps at SS, against 30.

@@ -171,6 +171,8 @@ and weak where no check fails:
   every path through it read without wire until the parasitics were estimated again (mended in the recovery).
   Whether the routed layout's flavor swaps in `flow/eco.tcl` and the lanes' stage choice, which read the SPEF,
   have the same weakness has not been checked.
+- On run 18's tree database the project's `clock-report` check gives `core_clk` 301.7 ps of insertion and 45.0 ps
+  of skew at SS, within target, but port registers within 31.0 ps of their mean against 30, so it fails there.
 - The tree builder used BUFx16f (LVT) for every tree buffer in run 18, so the smaller leaf sizes of the tree plan
   went unused, and the clock network's power is not yet known.
 

@@ -476,7 +476,7 @@ if { $setup_worst < $setup_margin || $hold_worst < $hold_margin } {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
   # Route the changed nets
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 12 \
+  detailed_route -droute_end_iter 12 \
     -output_drc $::env(REPORTS_DIR)/5_3_eco_route_drc.rpt -verbose 1
   set unrouted 0
   dict for {name net} $touched {

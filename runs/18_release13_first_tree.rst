@@ -187,17 +187,61 @@ BUFx8_ASAP7_75t_L`` added. The leaf buffers then were BUFx8 (``[INFO CTS-0051] S
 but the upper levels stayed BUFx16f, the median arrival was 270.5 ps, and the stage's latency report gave
 216.6 to 308.3 ps at SS (91.8 ps), no better than run 18's tree. That setting was not taken into the flow.
 
+The routed layout
+-----------------
+
+Detailed routing ended clean after five iterations (``Completing 100% with 0 violations.``, 7,890 s; 13,293,
+2,351, 2,035 and 98 markers after the first four). The project's checks on a copy of the routed database before
+the routed-layout repair (``5_2_route.odb``, parasitics extracted by the hold-class check itself)::
+
+    UTILIZATION PASS: 5_2_route.odb, 56.4% of the L, SLVT 1.3% of cells
+    HOLD CLASSES FAIL: 5_2_route.odb, 233 of 4461 hold buffers (5.2%) needed by neither corner at +5 ps, limit 5%
+
+Standard cells take 7,434.7 um2 there and the SRAMs 2,715.3 um2. Of the 233 buffers that no corner needs, 165
+serve scan shift inputs, 164 register-to-register endpoints and 44 SRAM inputs (a buffer can serve more than one
+class). The input ports' 1,855 buffers are all needed, 1,508 of them at both corners.
+
+The change of each endpoint's bypassed hold slack from the tree database to the routed one
+(``scripts/hold_change.tcl`` on the two checks' record files) is the trial that the tree's hold margin rests on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Endpoints
+     - Median (ps)
+     - 5% (ps)
+     - 95% (ps)
+   * - SS
+     - 8,093
+     - -1.6
+     - -9.4
+     - +5.1
+   * - FF
+     - 8,093
+     - +0.2
+     - -3.7
+     - +4.6
+
+At FF, which sets most of the need, routing moves the median endpoint by +0.2 ps and costs one endpoint in twenty
+3.7 ps or more, so a tree margin above zero would mostly buy buffers that the routed layout does not need. The
+tree's margin of 0 ps and global route's 6 ps stand on this. The input ports lose 3.0 ps at SS at the median.
+
+The routed-layout repair (``flow/eco.tcl``) then ran. Its flavor steps took the routed layout from -10.1 ps of
+setup at SS and -2.8 ps of hold at FF to -1.9 ps and +5.5 ps, moved 10,781 cells to another flavor (the LVT to
+RVT recovery kept most of them) and set every lane at least 6.7 ps inside its window. The sizing step then added
+2 cells and resized or moved 6, and stopped on ``[ERROR DRT-0509] -bottom_routing_layer is deprecated``, mended in
+the next commit, so the fill stage was run again.
+
 What failed or was left unchecked
 ---------------------------------
 
 - Run 18's tree database carries the faulty recovery. Its scripts were mended after the stage, and the stage's
   results were kept (their dates were moved forward by hand so that make would not build the tree again), so
   run 18 from global route on is not what 2b037a3 builds from a clean checkout.
-- Detailed routing had not ended when this record was closed at 00:35 UTC: iteration 0 took 36 minutes and left
-  13,293 markers, iteration 1 left 2,351, iteration 2 left 2,035, and iteration 3 was running. Release 1.2's
-  router ended with no markers in about 90 minutes. None of release 1.3's goals, the routed-layout repair by
-  sizing and buffering, the hold-class count on a routed layout, DRC with other seeds or the hand-off views
-  were reached.
+- Detailed routing took 2 h 12 min, against about 90 minutes for release 1.2. None of release 1.3's goals, DRC
+  with other seeds or the hand-off views were reached when this was written, and the hold-class count is of the
+  routed layout before its repair.
 - Hold buffers rose to 4,461 against release 1.2's 3,100, most of them on input ports whose entries' clocks
   arrive about 55 ps after the budgets' reference at SS. The gated groups' place on the tree, not the hold
   margins, drives this.

@@ -1,12 +1,12 @@
-Run 18: first clock tree and global route of release 1.3 (trial)
-================================================================
+Run 18: first clock tree and routing of release 1.3 (trial)
+===========================================================
 
 Run 18 took release 1.3's RTL (register clock gating, commit 92c41e5's RTL) from synthesis through the clock
 tree and global routing with the flow of commit 2b037a3, in the working checkout with an empty build folder, at
 the flow's 8 threads on 2026-12-22. It was the first run of the tree-stage scripts. Three faults of those
 scripts were found and mended on the way, so the run is a trial and not a release candidate. Detailed routing
-was started at 22:22 UTC and had not ended when this record was written, so no routed layout, sign-off run or
-hold-class count on a routed layout exists for release 1.3 yet.
+ran from 22:22 to 00:40 UTC and ended clean. The routed-layout repair stopped on a fault of its own and was run
+again, so no sign-off run of release 1.3 is recorded here.
 
 Steps
 -----

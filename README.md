@@ -35,9 +35,10 @@ head of `main` and is **not signed off**: no release 1.3 layout has been routed 
   cells, and 4,461 hold buffers, against about 3,100 in release 1.2. The tree database of run 18 carries a fault
   of the power recovery, mended in 2b037a3 and tried on the tree stage alone (setup met at SS, hold -0.5 ps,
   SLVT 2.7%).
-- Detailed routing of run 18 had not ended when this was written, so release 1.3 has no routed layout, no
-  sign-off run and none of its goals measured. The hand-off views, DRC with other seeds and the own checks on
-  a routed layout wait for it.
+- Run 18's detailed routing ended clean (2 h 12 min). On the routed layout before its repair, standard cells take
+  7,434.7 µm², SLVT 1.3% (`UTILIZATION PASS`), and 233 of 4,461 hold buffers (5.2%) are needed by neither corner
+  at +5 ps, against 5% (`HOLD CLASSES FAIL`). The routed-layout repair stopped on a fault of its own (mended) and
+  was run again. No sign-off run of release 1.3 is recorded, so none of its goals has a sign-off figure.
 
 Release 1.2, ECO 1 (ERROR_CAUSE write-one-to-clear) on release 1.1's routed database, is **signed off** at run 17
 (`runs/17_eco1_release.rst`). Release 1.1 (run 14) stays signed off, and run 17 judged its layout again.
@@ -157,12 +158,12 @@ Release 1.3's open goals are listed in `signoff/pending`. Every own check of rel
 hold-buffer check of release 1.3 has not yet judged a routed layout. Open,
 and weak where no check fails:
 
-- Release 1.3 has no routed layout yet. Run 18 reached global route. The routed-layout repair by sizing and
-  buffering (`flow/eco.tcl`), the power recovery on the routed layout, and the tree's hold margin taken from a
-  tree-to-routed comparison have not run yet.
-- Run 18's detailed router converged slowly: 13,293, 2,351 and 2,035 markers after its first three
-  iterations, in about two hours, where release 1.2's ended clean in about 90 minutes. Whether the extra hold
-  buffers crowd the channels has not been looked at on a congestion map.
+- Release 1.3 has no signed-off layout. Run 18's routed-layout repair by sizing and buffering (`flow/eco.tcl`)
+  had not completed a run when this was written. The tree-to-routed hold change of run 18 (median +0.2 ps at FF,
+  5% of endpoints 3.7 ps or more worse) supports the tree's 0 ps hold margin.
+- Run 18's detailed router took 2 h 12 min to end clean (13,293, 2,351, 2,035 and 98 markers after its first
+  four iterations), where release 1.2's took about 90 minutes. Whether the extra hold buffers crowd the channels
+  has not been looked at on a congestion map.
 - Release 1.3's gated FIFO and fill entries are clocked about 55 ps after the input budgets' reference register
   at SS (run 18's tree), so the client and fill inputs took 1,474 hold buffers at the tree and the block 4,461
   in all by global route. The resizer placed about one for each input bit, as the design review's P1 asks, but

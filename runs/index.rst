@@ -203,11 +203,11 @@ The report excerpts in ``reports/`` show the build folder of the machine that ra
    * - 18
      - 2b037a3 (tree by stage, register gates on the tree, power recovery by flavor), RTL of 92c41e5; the tree
        database of the recovery fault kept, so a trial
-     - global route; detailed routing unfinished
-     - +17.8 at global route (``wdclk`` deleted); -38.7 at the tree
+     - detailed routing (clean); routed-layout repair run again after a fault
+     - -10.1 routed before repair, -1.9 after its flavor steps; +17.8 at global route (``wdclk`` deleted)
      - 0 at global route
-     - -5.9 at global route (probe session)
+     - -2.8 routed before repair, +5.5 after its flavor steps
      - 0
-     - not routed
-     - 7,428 of standard cells at global route, SLVT 1.3%, 4,461 hold buffers
+     - 0 router markers; no sign-off run
+     - 7,434.7 of standard cells routed, SLVT 1.3%, 4,461 hold buffers (5.2% needed by neither corner)
      - ``18_release13_first_tree.rst``

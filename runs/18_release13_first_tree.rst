@@ -6,7 +6,7 @@ tree and global routing with the flow of commit 2b037a3, in the working checkout
 the flow's 8 threads on 2026-12-22. It was the first run of the tree-stage scripts. Three faults of those
 scripts were found and mended on the way, so the run is a trial and not a release candidate. Detailed routing
 ran from 22:22 to 00:40 UTC and ended clean. The routed-layout repair stopped on a fault of its own and was run
-again, so no sign-off run of release 1.3 is recorded here.
+again, and its second run had not ended at the close, so no sign-off run of release 1.3 is recorded here.
 
 Steps
 -----
@@ -231,7 +231,11 @@ The routed-layout repair (``flow/eco.tcl``) then ran. Its flavor steps took the 
 setup at SS and -2.8 ps of hold at FF to -1.9 ps and +5.5 ps, moved 10,781 cells to another flavor (the LVT to
 RVT recovery kept most of them) and set every lane at least 6.7 ps inside its window. The sizing step then added
 2 cells and resized or moved 6, and stopped on ``[ERROR DRT-0509] -bottom_routing_layer is deprecated``, mended in
-the next commit, so the fill stage was run again.
+the next commit, so the fill stage was run again from 01:05 UTC. The second run made the same changes (19 nets to
+route again), but its detailed route went over the whole block: its first iteration took 27 minutes and ended
+with 736 markers, and a second iteration was running at 02:11 UTC, when this record was closed. So the sizing
+step costs about as much as a full detailed route here, and it had not ended. No fill, final report, GDS or
+sign-off run followed in this session.
 
 What failed or was left unchecked
 ---------------------------------
@@ -239,6 +243,8 @@ What failed or was left unchecked
 - Run 18's tree database carries the faulty recovery. Its scripts were mended after the stage, and the stage's
   results were kept (their dates were moved forward by hand so that make would not build the tree again), so
   run 18 from global route on is not what 2b037a3 builds from a clean checkout.
+- The routed-layout sizing step's detailed route went over the whole block and left 736 markers after its first
+  iteration (27 minutes). Routing only the changed nets, as ECO 1 did in a scratch session, is not yet done.
 - Detailed routing took 2 h 12 min, against about 90 minutes for release 1.2. None of release 1.3's goals, DRC
   with other seeds or the hand-off views were reached when this was written, and the hold-class count is of the
   routed layout before its repair.

@@ -38,7 +38,8 @@ head of `main` and is **not signed off**: no release 1.3 layout has been routed 
 - Run 18's detailed routing ended clean (2 h 12 min). On the routed layout before its repair, standard cells take
   7,434.7 µm², SLVT 1.3% (`UTILIZATION PASS`), and 233 of 4,461 hold buffers (5.2%) are needed by neither corner
   at +5 ps, against 5% (`HOLD CLASSES FAIL`). The routed-layout repair stopped on a fault of its own (mended) and
-  was run again. No sign-off run of release 1.3 is recorded, so none of its goals has a sign-off figure.
+  was run again. Its sizing step's detailed route then went over the whole block (736 markers after a first
+  iteration of 27 minutes) and had not ended at the close of run 18's record. No sign-off run of release 1.3 is recorded, so none of its goals has a sign-off figure.
 
 Release 1.2, ECO 1 (ERROR_CAUSE write-one-to-clear) on release 1.1's routed database, is **signed off** at run 17
 (`runs/17_eco1_release.rst`). Release 1.1 (run 14) stays signed off, and run 17 judged its layout again.
@@ -159,7 +160,8 @@ hold-buffer check of release 1.3 has not yet judged a routed layout. Open,
 and weak where no check fails:
 
 - Release 1.3 has no signed-off layout. Run 18's routed-layout repair by sizing and buffering (`flow/eco.tcl`)
-  had not completed a run when this was written. The tree-to-routed hold change of run 18 (median +0.2 ps at FF,
+  had not completed a run when this was written. Its detailed route visits the whole block, as long as a full
+  route, and routing only the changed nets is still to be done. The tree-to-routed hold change of run 18 (median +0.2 ps at FF,
   5% of endpoints 3.7 ps or more worse) supports the tree's 0 ps hold margin.
 - Run 18's detailed router took 2 h 12 min to end clean (13,293, 2,351, 2,035 and 98 markers after its first
   four iterations), where release 1.2's took about 90 minutes. Whether the extra hold buffers crowd the channels

@@ -309,3 +309,164 @@ dict for {gate driver} $choice {
     [gate_sink $gate] [expr { $arrival - $median }] [lindex [dict get $errors $gate] [dict get $levels $gate]]]
 }
 puts "Clock gate feeders: [llength $feeders]"
+
+# Delay the register groups that the tree builder left early
+# The builder balances a gated subtree against the free branches only coarsely. In release
+# 1.3's first tree (SS, middle of early and late arrival) the port registers' mean was
+# 263.3 ps, while the flops of one ingress 0 gate arrived at 232.7 ps and those of eight
+# more at 239 to 244 ps, each gate's own flops within 3 ps of one another; the port
+# registers spread 31.0 ps about their mean against the 30 ps target. A group is a register
+# gate with its subtree, or a free leaf buffer with its flops. The reference is the median
+# late arrival over the flops of every group, gated ones included: the median of the free
+# flops alone (the SRAM and lane gates' reference above) lies before most gated entries,
+# which are most of the port registers, and against it the ingress 0 gates read only 5 to
+# 9 ps early. Each group whose flops arrive on average more than the tolerance before the
+# reference gets one more delay buffer ahead of its gate or leaf buffer, in rounds; a
+# buffer that leaves its group further from the reference than before is taken out again,
+# and that group is not tried again. A late group is left as it is.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_tolerance 10.0
+
+# Return the register clock pins below a driver, through clock buffers
+proc group_pins { driver } {
+  set pins {}
+  set nets [list [[$driver findITerm [expr { [string match "ICG*" [[$driver getMaster] getName]] ? "GCLK" : "Y" }]] getNet]]
+  for { set depth 0 } { $depth < 8 && $nets != {} } { incr depth } {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if { [[$iterm getMTerm] getName] == "CLK" && [string match "*DF*" $master] } {
+          lappend pins "[$inst getName]/CLK"
+        } elseif { [string match "BUF*" $master] } {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+
+# Return a group's mean arrival less the reference, from a sample of its pins
+proc group_error { pins } {
+  upvar reference median
+  set sum 0.0
+  set count 0
+  foreach pin [lrange $pins 0 15] {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if { $arrival != "" } {
+      set sum [expr { $sum + $arrival }]
+      incr count
+    }
+  }
+  return [expr { $count ? $sum / $count - $median : 0.0 }]
+}
+
+# The groups: register gates on the tree, and free leaf buffers
+set groups [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { $master == "ICGx4_ASAP7_75t_L" } {
+    set input [$inst findITerm CLK]
+  } elseif { [lsearch -exact $leaf_buffers $inst] >= 0 } {
+    set input [$inst findITerm A]
+  } else {
+    continue
+  }
+  if { [$input getNet] == "NULL" || [clock_port $input] != "core_clk" } {
+    continue
+  }
+  set pins [group_pins $inst]
+  if { $pins != {} } {
+    dict set groups $inst [list $input $pins]
+  }
+}
+estimate_parasitics -placement
+report_wns
+set arrivals {}
+dict for {inst group} $groups {
+  foreach pin [lindex $group 1] {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if { $arrival != "" } {
+      lappend arrivals $arrival
+    }
+  }
+}
+set arrivals [lsort -real $arrivals]
+set reference [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
+puts [format "Clock delay reference: median arrival %.1f ps at SS over %d registers of %d groups" $reference \
+  [llength $arrivals] [dict size $groups]]
+set errors [dict create]
+dict for {inst group} $groups {
+  dict set errors $inst [group_error [lindex $group 1]]
+}
+set delay_buffers 0
+set refused [dict create]
+for { set round 0 } { $round < 4 } { incr round } {
+  set added [dict create]
+  dict for {inst group} $groups {
+    if { [dict get $errors $inst] >= -$delay_tolerance || [dict exists $refused $inst] } {
+      continue
+    }
+    set input [lindex $group 0]
+    set name "clkdelay_[$inst getName]_$round"
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    dict set added $inst $buffer
+  }
+  if { [dict size $added] == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+  report_wns
+  set kept 0
+  set removed 0
+  dict for {inst buffer} $added {
+    set input [lindex [dict get $groups $inst] 0]
+    set error [group_error [lindex [dict get $groups $inst] 1]]
+    if { abs($error) < abs([dict get $errors $inst]) } {
+      dict set errors $inst $error
+      incr kept
+    } else {
+      set net [[$buffer findITerm A] getNet]
+      set own [$input getNet]
+      $input disconnect
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
+      $input connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $own
+      dict set refused $inst 1
+      incr removed
+    }
+  }
+  incr delay_buffers $kept
+  puts "Clock delay round $round: [dict size $added] groups tried one buffer later, $kept kept, $removed taken out"
+  if { $removed > 0 } {
+    estimate_parasitics -placement
+    report_wns
+  }
+}
+set early 0
+set late 0
+dict for {inst error} $errors {
+  if { $error < -$delay_tolerance } {
+    incr early
+  } elseif { $error > $delay_tolerance } {
+    incr late
+  }
+}
+puts [format "Clock delay buffers: %d over %d groups; %d groups still more than %.0f ps early, %d more than %.0f ps late" \
+  $delay_buffers [dict size $groups] $early $delay_tolerance $late $delay_tolerance]

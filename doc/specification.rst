@@ -868,6 +868,14 @@ quarter of the flops, and the inverter hangs on the buffer nearest the gate. The
 clock nets alone, so the path shared by the lane data and ``wdclk`` ends at the gate's output. ``hclk`` gets its
 own tree for the AHB registers and the ``hclk`` synchronizers, with its root buffer next to its pin too.
 
+The builder balances a gated subtree against the ungated branches only coarsely: in release 1.3's first tree the
+flops of one ingress gate arrived 31 ps before the port registers' mean at SS, and the port registers spread
+31.0 ps about their mean. After the SRAM and lane gates hang, each register group (a register gate with its
+subtree, or an ungated leaf buffer with its flops) is measured against the median arrival over the flops of all
+groups. A group more than 10 ps early gets a BUFx4 (LVT) ahead of its gate or leaf buffer, in up to four rounds;
+a buffer that leaves its group further from the median than before is taken out, and the group is not tried
+again. Late groups are left as they are.
+
 The SRAM clock pins sit behind their wrappers' clock gates and count in the skew. The read of an SRAM to the read
 register takes 218 ps plus the 10% derate, about 240 ps, and about 350 ps with the pair select and the wire
 (estimate), which leaves about 380 ps of the 728 ps for the register's setup and margin. The SRAMs need 50 ps

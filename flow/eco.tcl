@@ -2,8 +2,15 @@
 
 source [file join [file dirname [info script]] lanes.tcl]
 set block [ord::get_db_block]
+# The flavor steps work to 6 ps of setup and hold slack. The sizing step, whose detailed
+# route goes over the whole block, runs only for what they leave under 5.5 ps: in a trial
+# on run 18's routed layout, flavors left hold at 5.5 ps (two endpoints a few hundredths
+# under it), and two hold buffers then sent the block through the router for four nets.
+# Release 1.2's sign-off read hold 0.4 ps under this repair's own figure, against the
+# +5 ps target.
 set setup_margin 6.0
-set hold_margin 5.5
+set hold_margin 6.0
+set sizing_margin 5.5
 
 # Time with the built tree
 set ::clock_tree_built 1
@@ -134,35 +141,40 @@ proc path_cells { paths } {
 foreach lane {0 1 2 3} {
   delete_generated_clock [get_clocks wdclk$lane]
 }
-set setup_swaps 0
-for { set pass 0 } { $pass < 4 } { incr pass } {
-  set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 2000 -endpoint_path_count 1]
-  puts "ECO setup pass $pass: [llength $paths] endpoints under $setup_margin ps"
-  set swapped 0
-  foreach names [path_cells $paths] {
-    foreach inst $names {
-      if { $inst == "NULL" || [[$inst getMaster] isSequential] || [string match "ICG*" [[$inst getMaster] getName]] } {
-        continue
-      }
-      set flavor [next_flavor $inst -1]
-      if { $flavor == "" } {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      set setup_before [worst_slack $inst max]
-      swap_flavor $inst $flavor
-      if { [worst_slack $inst min] < $hold_margin || [worst_slack $inst max] <= $setup_before } {
-        swap_cell $inst $master
-      } else {
-        incr swapped
+proc repair_setup_flavors { } {
+  upvar 1 setup_margin setup_margin hold_margin hold_margin
+  set setup_swaps 0
+  for { set pass 0 } { $pass < 4 } { incr pass } {
+    set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 2000 -endpoint_path_count 1]
+    puts "ECO setup pass $pass: [llength $paths] endpoints under $setup_margin ps"
+    set swapped 0
+    foreach names [path_cells $paths] {
+      foreach inst $names {
+        if { $inst == "NULL" || [[$inst getMaster] isSequential] || [string match "ICG*" [[$inst getMaster] getName]] } {
+          continue
+        }
+        set flavor [next_flavor $inst -1]
+        if { $flavor == "" } {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        set setup_before [worst_slack $inst max]
+        swap_flavor $inst $flavor
+        if { [worst_slack $inst min] < $hold_margin || [worst_slack $inst max] <= $setup_before } {
+          swap_cell $inst $master
+        } else {
+          incr swapped
+        }
       }
     }
+    incr setup_swaps $swapped
+    if { $swapped == 0 } {
+      break
+    }
   }
-  incr setup_swaps $swapped
-  if { $swapped == 0 } {
-    break
-  }
+  return $setup_swaps
 }
+set setup_swaps [repair_setup_flavors]
 puts "ECO: $setup_swaps cells moved to a faster flavor for setup"
 
 # Repair hold by flavor
@@ -171,54 +183,59 @@ puts "ECO: $setup_swaps cells moved to a faster flavor for setup"
 # drives the next one's D directly has no other cell on the path: in run 10 the worst hold
 # at FF (+0.3 ps, u_channel1/u_commit mask_data to data_write_data) was such a path, and
 # no cell could change. The lanes' launch flops are left to the lane balancing below.
-set hold_swaps 0
-for { set pass 0 } { $pass < 4 } { incr pass } {
-  set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 2000 -endpoint_path_count 1]
-  puts "ECO hold pass $pass: [llength $paths] endpoints under $hold_margin ps"
+proc repair_hold_flavors { } {
+  upvar 1 setup_margin setup_margin hold_margin hold_margin
+  set hold_swaps 0
+  for { set pass 0 } { $pass < 4 } { incr pass } {
+    set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 2000 -endpoint_path_count 1]
+    puts "ECO hold pass $pass: [llength $paths] endpoints under $hold_margin ps"
 
-  set swapped 0
-  foreach names [path_cells $paths] {
-    set position 0
-    foreach inst $names {
-      set name [$inst getName]
-      set launch [expr { $position == 0 }]
-      incr position
-      if { $inst == "NULL" || [string match "ICG*" [[$inst getMaster] getName]] } {
-        continue
-      }
-      if { [[$inst getMaster] isSequential] && (!$launch || [string match "u_lane*" $name]) } {
-        continue
-      }
-      set flavor [next_flavor $inst 1]
-      if { $flavor == "" } {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if { [[$inst getMaster] isSequential] } {
-        # A flop's own D and SI keep their hold, and its outputs gain
-        set inputs_before [pin_min_slack $inst input]
-        set outputs_before [pin_min_slack $inst output]
-        swap_flavor $inst $flavor
-        set kept [expr { [pin_min_slack $inst input] >= min($inputs_before, $hold_margin) \
-          && [pin_min_slack $inst output] > $outputs_before }]
-      } else {
-        set hold_before [worst_slack $inst min]
-        swap_flavor $inst $flavor
-        set kept [expr { [worst_slack $inst min] > $hold_before }]
-      }
-      if { [worst_slack $inst max] < $setup_margin || !$kept } {
-        swap_cell $inst $master
-      } else {
-        incr swapped
-        puts "ECO hold: $name $master -> $flavor"
+    set swapped 0
+    foreach names [path_cells $paths] {
+      set position 0
+      foreach inst $names {
+        set name [$inst getName]
+        set launch [expr { $position == 0 }]
+        incr position
+        if { $inst == "NULL" || [string match "ICG*" [[$inst getMaster] getName]] } {
+          continue
+        }
+        if { [[$inst getMaster] isSequential] && (!$launch || [string match "u_lane*" $name]) } {
+          continue
+        }
+        set flavor [next_flavor $inst 1]
+        if { $flavor == "" } {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if { [[$inst getMaster] isSequential] } {
+          # A flop's own D and SI keep their hold, and its outputs gain
+          set inputs_before [pin_min_slack $inst input]
+          set outputs_before [pin_min_slack $inst output]
+          swap_flavor $inst $flavor
+          set kept [expr { [pin_min_slack $inst input] >= min($inputs_before, $hold_margin) \
+            && [pin_min_slack $inst output] > $outputs_before }]
+        } else {
+          set hold_before [worst_slack $inst min]
+          swap_flavor $inst $flavor
+          set kept [expr { [worst_slack $inst min] > $hold_before }]
+        }
+        if { [worst_slack $inst max] < $setup_margin || !$kept } {
+          swap_cell $inst $master
+        } else {
+          incr swapped
+          puts "ECO hold: $name $master -> $flavor"
+        }
       }
     }
+    incr hold_swaps $swapped
+    if { $swapped == 0 } {
+      break
+    }
   }
-  incr hold_swaps $swapped
-  if { $swapped == 0 } {
-    break
-  }
+  return $hold_swaps
 }
+set hold_swaps [repair_hold_flavors]
 puts "ECO: $hold_swaps cells moved to a slower flavor for hold"
 
 # Recover power by flavor
@@ -228,6 +245,15 @@ set refresh "foreach corner {slow fast} { read_spef -corner \$corner $spef }"
 recover_flavor SL L $setup_margin 8 $refresh
 recover_flavor L R $setup_margin 8 $refresh
 report_flavors "after recovery"
+
+# Repair setup by flavor again
+# Recovery moves back only the cells of each endpoint's worst path, pass by pass, and stops
+# after ten passes. In run 18's routed repair the LVT-to-RVT recovery ended with one
+# endpoint still under the margin after moving two cells back in each of its last seven
+# passes, and left -1.9 ps at SS, which sent the block to the sizing step and its
+# detailed route.
+puts "ECO: [repair_setup_flavors] cells moved to a faster flavor for setup after recovery"
+puts "ECO: [repair_hold_flavors] cells moved to a slower flavor for hold after recovery"
 
 # Repair slew by flavor
 # Each driver of a pin over its limit moves to a faster flavor while hold stays above the margin.
@@ -409,7 +435,7 @@ foreach lane {0 1 2 3} {
 set setup_worst [worst_slack_of max]
 set hold_worst [worst_slack_of min]
 puts [format "ECO sizing: worst setup %.1f ps, worst hold %.1f ps" $setup_worst $hold_worst]
-if { $setup_worst < $setup_margin || $hold_worst < $hold_margin } {
+if { $setup_worst < $sizing_margin || $hold_worst < $sizing_margin } {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
@@ -438,6 +464,7 @@ if { $setup_worst < $setup_margin || $hold_worst < $hold_margin } {
 
   # Take the wires off every net whose pins changed or moved
   set touched [dict create]
+  set changed_boxes {}
   set added 0
   set resized 0
   foreach inst [$block getInsts] {
@@ -455,6 +482,7 @@ if { $setup_worst < $setup_margin || $hold_worst < $hold_margin } {
     if { !$moved } {
       continue
     }
+    lappend changed_boxes [$inst getBBox]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net != "NULL" && ![$net isSpecial] } {
@@ -462,6 +490,35 @@ if { $setup_worst < $setup_margin || $hold_worst < $hold_margin } {
       }
     }
   }
+  # The nets of the cells beside a new or moved one lose their wires too
+  # The router finds each pin's access anew, and a new neighbour can take the access of a pin
+  # whose net keeps its wires: in run 18's sizing step the router stopped after 98 minutes with
+  # DRT-1231 on the scan input of a flop beside a changed cell. Cells within a row height
+  # above or below and 2 um to either side count as beside.
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set reach [expr { 2 * [$block getDbUnitsPerMicron] }]
+  set neighbours 0
+  foreach box $changed_boxes {
+    set x0 [expr { [$box xMin] - $reach }]
+    set x1 [expr { [$box xMax] + $reach }]
+    set y0 [expr { [$box yMin] - $row_height }]
+    set y1 [expr { [$box yMax] + $row_height }]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if { [$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1 \
+             || [[$inst getMaster] getType] != "CORE" } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]] } {
+          dict set touched [$net getName] $net
+          incr neighbours
+        }
+      }
+    }
+  }
+  puts "ECO sizing: $neighbours nets of neighbouring cells to route again"
   foreach net [$block getNets] {
     if { [$net getWire] == "NULL" && ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
       dict set touched [$net getName] $net

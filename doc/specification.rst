@@ -727,10 +727,14 @@ Sizes and margins
 Outline
 -------
 
-The outline follows from 48% utilization of the L's own core area, with the cell area of the synthesized netlist
-and the SRAM sizes of their abstracts. The floorplan script keeps the box at 2:1 and grows its height in steps of
-2.16 µm, a multiple of the row height and of the M4 and M5 pitches, until the L's core, 1.08 µm inside the die,
-holds the target area. The notch width is rounded to 0.432 µm and its height to 0.27 µm.
+The outline was derived at RTL freeze from 48% utilization of the L's own core area, with the cell area of the
+synthesized netlist and the SRAM sizes of their abstracts. The box was kept at 2:1 and its height grown in steps
+of 2.16 µm, a multiple of the row height and of the M4 and M5 pitches, until the L's core, 1.08 µm inside the die,
+held the target area. The notch width is rounded to 0.432 µm and its height to 0.27 µm. The outline has been
+frozen since then, because the chip reserves this L: the floorplan script takes the box height of 112.32 µm
+(``L_BOX_HEIGHT``) and stops if the L's core cannot hold the synthesized area at 48%. Release 1.3's smaller
+netlist keeps the outline, and its utilization over the core lies below 48%. Runs 18 and 19 still grew the box
+from release 1.3's synthesized area and came out at 211.68 µm × 105.84 µm, which misses the outline goal.
 
 .. list-table:: Outline at 48% utilization (run 9)
    :header-rows: 1

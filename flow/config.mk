@@ -39,6 +39,7 @@ export ABC_AREA = 0
 
 # Floorplan
 export L_UTILIZATION = 48
+export L_BOX_HEIGHT = 112.32
 export PRE_FLOORPLAN_TCL  = $(DESIGN_DIR)/floorplan.tcl
 export FOOTPRINT_TCL      = $(DESIGN_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl

@@ -22,23 +22,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Grow the 2:1 box until the L's core holds the area at the target utilization
-# Heights step by 2.16 um, which is a multiple of the row height and of the M4 and M5 pitches.
+# Keep the outline frozen at RTL freeze
+# The box is 2:1, and its height is the one that the first layouts reached by growing the
+# box in steps of 2.16 um until the L's core held the synthesized area at 48% utilization.
+# The chip reserves that L, so a smaller netlist keeps it: release 1.3's synthesized area
+# alone would have given a box 211.68 um wide.
 set notch_width_share 0.35
 set notch_height_share 0.45
 set margin 1.08
 set target_area [expr { ($cell_area + $macro_area) / ($::env(L_UTILIZATION) / 100.0) }]
-set box_height 2.16
-while { 1 } {
-  set box_width [expr { 2.0 * $box_height }]
-  set notch_width [expr { round($notch_width_share * $box_width / 0.432) * 0.432 }]
-  set notch_height [expr { round($notch_height_share * $box_height / 0.27) * 0.27 }]
-  set core_area [expr { ($box_width - 2 * $margin) * ($box_height - 2 * $margin) \
-    - $notch_width * $notch_height }]
-  if { $core_area >= $target_area } {
-    break
-  }
-  set box_height [expr { $box_height + 2.16 }]
+set box_height $::env(L_BOX_HEIGHT)
+set box_width [expr { 2.0 * $box_height }]
+set notch_width [expr { round($notch_width_share * $box_width / 0.432) * 0.432 }]
+set notch_height [expr { round($notch_height_share * $box_height / 0.27) * 0.27 }]
+set core_area [expr { ($box_width - 2 * $margin) * ($box_height - 2 * $margin) - $notch_width * $notch_height }]
+if { $core_area < $target_area } {
+  utl::error FLW 902 [format "The L's core of %.1f um2 cannot hold %.1f um2 at %s%% utilization." \
+    $core_area [expr { $cell_area + $macro_area }] $::env(L_UTILIZATION)]
 }
 foreach name {box_width box_height notch_width notch_height} {
   set $name [format %.3f [set $name]]

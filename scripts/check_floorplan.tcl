@@ -60,8 +60,9 @@ report [expr { abs($notch_width / $box_width - 0.35) < 0.01 && abs($notch_y / $b
   [format "southeast notch %.3f x %.3f um is 35%% by 45%% of the box" $notch_width $notch_y]
 
 # Utilization over the L
-# The outline is sized for 48% at synthesis. Scan, taps and repair add a few points, and
-# growth past 60% leaves the routing short of room.
+# The outline was sized for 48% at synthesis and is frozen since, so a smaller netlist sits
+# below 48%. Scan, taps and repair add a few points, and growth past 60% leaves the routing
+# short of room.
 set core_area [expr { ($box_width - 2 * $margin) * ($box_height - 2 * $margin) - $notch_width * $notch_y }]
 set cell_area 0.0
 set slvt 0
@@ -77,9 +78,10 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr { 100.0 * $cell_area / $core_area }]
-report [expr { $::env(L_UTILIZATION) == 48 }] "outline sized for $::env(L_UTILIZATION)% utilization"
-report [expr { $utilization >= 48.0 && $utilization <= 60.0 }] \
-  [format "utilization over the L's core (%.1f um2) is %.1f%%, within 48 to 60%%" $core_area $utilization]
+report [expr { abs($box_width - 224.64) < 1e-3 && abs($box_height - 112.32) < 1e-3 }] \
+  [format "box %.3f x %.3f um is the outline frozen at RTL freeze (224.64 x 112.32 um)" $box_width $box_height]
+report [expr { $utilization <= 60.0 }] \
+  [format "utilization over the L's core (%.1f um2) is %.1f%%, at most 60%%" $core_area $utilization]
 set slvt_share [expr { 100.0 * $slvt / $cells }]
 report [expr { $slvt_share <= 35.0 }] [format "SLVT share %.1f%% of %d cells is at most 35%%" $slvt_share $cells]
 

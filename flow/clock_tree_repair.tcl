@@ -77,6 +77,7 @@ foreach rounds {2 1} {
 }
 check_placement -verbose
 source [file join [file dirname [info script]] supplies.tcl]
+source [file join [file dirname [info script]] clock_names.tcl]
 estimate_parasitics -placement
 
 # Report the tree and the lanes

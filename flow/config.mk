@@ -126,5 +126,5 @@ $(HOOK_RESULTS)/3_3_place_gp.odb: $(addprefix $(DESIGN_DIR)/,scan_stitch.tcl sca
 $(HOOK_RESULTS)/3_5_place_dp.odb: $(DESIGN_DIR)/supplies.tcl
 $(HOOK_RESULTS)/5_1_grt.odb: $(addprefix $(DESIGN_DIR)/,route_repair_begin.tcl route_repair_end.tcl recover_flavors.tcl)
 $(HOOK_RESULTS)/5_3_fillcell.odb: $(addprefix $(DESIGN_DIR)/,eco.tcl eco_extract.tcl lanes.tcl recover_flavors.tcl)
-$(HOOK_RESULTS)/4_1_cts.odb: $(addprefix $(DESIGN_DIR)/,clock_tree.tcl clock_tree_repair.tcl clock_gates.tcl clock_roots.tcl lanes.tcl clock_report.tcl supplies.tcl recover_flavors.tcl)
+$(HOOK_RESULTS)/4_1_cts.odb: $(addprefix $(DESIGN_DIR)/,clock_tree.tcl clock_tree_repair.tcl clock_gates.tcl clock_names.tcl clock_roots.tcl lanes.tcl clock_report.tcl supplies.tcl recover_flavors.tcl)
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(addprefix $(DESIGN_DIR)/,final_outline.tcl final_timing.tcl lanes.tcl clock_report.tcl)

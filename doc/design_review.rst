@@ -275,5 +275,9 @@ by the lane data and ``wdclk`` still ends at the lane gate), and the insertion d
      - List of gated groups in *Shiraz-WDB specification*, section *Register clock gating*, and reset paths in
        the routed timing report of release 1.3's closing run (not yet recorded)
 
-Release 1.3 has no routed layout yet, so its closing run, which carries the covers of P1 to P4, has not been
-recorded. Of these covers only the list of gated groups can be checked now, and the RTL matches it.
+Release 1.3's closing run, which carries the covers of P1 to P4, has not been made, because no layout with the
+frozen outline exists yet. The trial layouts of run 19 give part of them. The list of gated groups matches the
+RTL (P4). The tree-to-routed hold change of run 18 supports the tree's 0 ps margin (P2). ``hold-classes`` judged
+run 19's routed layout and failed it (P1): 510 of 4,607 hold buffers (11.1%) were needed by neither corner, and
+sign-off read hold at FF as +5.4 ps. The enable paths of the register gates were not read in run 19's reports
+(P3), though sign-off's setup check passed at +6.4 ps with them among the endpoints.

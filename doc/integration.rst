@@ -343,39 +343,40 @@ run 14, which gave the same 89.6 mW, of which 69.9 mW is internal power, 18.2 mW
 
    * - Group
      - Release 1.2
-     - Release 1.3
+     - Release 1.3, run 19
      - Note
    * - Eight data SRAMs and two mask SRAMs
      - 37.0 mW
-     - not yet measured
+     - 37.0 mW
      - 3.31 mW for each data SRAM, 5.24 and 5.22 mW for the mask SRAMs, estimate
-   * - Flops (10,904)
+   * - Flops (10,904 in release 1.2)
      - 20.2 mW
-     - not yet measured
+     - 17.0 mW
      - Clock pins included
-   * - Clock network (1,752 cells)
+   * - Clock network
      - 16.4 mW
-     - not yet measured
-     - Tree buffers, feeders and clock gates
+     - 9.9 mW
+     - Tree buffers, feeders, delay buffers and clock gates
    * - Other standard cells
      - 16.1 mW
-     - not yet measured
+     - 14.0 mW
      -
    * - Total
      - 89.6 mW
-     - not yet measured
+     - 77.8 mW
      - Estimate, because of the SRAMs
    * - Leakage, part of the groups above
      - 1.5 mW
-     - not yet measured
+     - 1.3 mW
      -
 
 The clock network is the set of cells that the power analysis places in it. The activity comes from a simulation
 without cell delays, so glitch power is left out. Each SRAM's typical Liberty already gives more than the 3 mW
 that the requirements assume per SRAM, so no power was added for them.
 
-Release 1.3 has no routed layout yet. Its column will be filled in from its closing run, which has not been
-recorded yet, and release 1.3's goal for the total is at most 82.0 mW.
+Release 1.3 is not signed off. Its column comes from the sign-off run of run 19, a trial layout whose outline is
+smaller than the frozen one (211.68 µm × 105.84 µm against 224.64 µm × 112.32 µm), so the release's own figures
+will differ a little. Release 1.3's goal for the total is at most 82.0 mW.
 
 Clocks
 ======

@@ -211,3 +211,15 @@ The report excerpts in ``reports/`` show the build folder of the machine that ra
      - 0 router markers; no sign-off run
      - 7,434.7 of standard cells routed, SLVT 1.3%, 4,461 hold buffers (5.2% needed by neither corner)
      - ``18_release13_first_tree.rst``
+   * - 19
+     - b95a19a, moved to d6e393f during global routing (``make signoff`` in a clean clone, 12 threads); trial R
+       on run 18's routed layout with d6e393f's routed repair
+     - GDS and sign-off run of a layout with a smaller outline than the frozen one: ``SIGNOFF OPEN``, 26 passed,
+       goals open on ``die_area_um2``; hand-off failed
+     - +6.4 at sign-off (trial R +6.3)
+     - 0 at sign-off
+     - +5.4 at sign-off (trial R +5.9)
+     - 0
+     - 0 router markers; DRC and LVS pass beyond stock rules
+     - 7,457.5 of cells, 77.8 mW, SLVT 1.5%, 4,607 hold buffers (11.1% needed by neither corner)
+     - ``19_release13_routed_trials.rst``

@@ -16,30 +16,39 @@ edge (yellow), pins in red. The southeast notch is left for the scheduler.*
 
 Release 1.2 is the signed-off release. Release 1.3, a new layout of the block with release 1.2's function that
 takes back power and area (*Shiraz-WDB specification*, section *Register clock gating*), is in progress at the
-head of `main` and is **not signed off**: no release 1.3 layout has been routed yet, and its goals stand in
-`signoff/pending`. What the head holds so far:
+head of `main` and is **not signed off**. No release 1.3 layout has yet been built with the outline frozen at RTL
+freeze, and its open items stand in `signoff/pending`. Figures in this section are from runs 18 and 19
+(`runs/18_release13_first_tree.rst`, `runs/19_release13_routed_trials.rst`), which are trials:
 
 - The ERROR_CAUSE write-one-to-clear logic is part of `rtl/`, `tb/` is release 1.2's testbench as the lock holds
   it (`signoff lock`: LOCK PASS), and the crossing of the clears is in `signoff/shiraz_wdb.toml`, with release
   1.3's goals (power at most 82.0 mW, cell area at most 8,100 µm², setup and hold at least +5 ps).
 - The ingress FIFO entries, the fill entries and the status snapshot are clocked through 92 register clock gates
-  in place of recirculating multiplexers. The testbench's 12 runs pass on that RTL (Verilator, 2026-12-22), and
-  synthesis with the flow's settings (`make synth` at 92c41e5, 2026-12-22) gives 40,737 cells and 8,473 µm² including
-  the SRAMs, against 54,300 cells and 9,566 µm² for release 1.2's RTL (run 17's synthesis). `make place` at the same
-  RTL ran to detailed placement.
-- Run 18 (`runs/18_release13_first_tree.rst`, 2026-12-22) took that RTL through the clock tree and global
-  routing with the flow of 2b037a3, as a trial. The register gates stay on the register tree, which balances
-  their subtrees, and the SRAM and lane gates are hung on it afterwards within 14.1 ps of the median register
-  at SS. Global routing had no overflow and met setup at SS with +17.8 ps at worst. At global route the block has
-  46,917 standard cells and 7,428 µm² of them (the sum of core cells, not sign-off's figure), SLVT on 1.3% of
-  cells, and 4,461 hold buffers, against about 3,100 in release 1.2. The tree database of run 18 carries a fault
-  of the power recovery, mended in 2b037a3 and tried on the tree stage alone (setup met at SS, hold -0.5 ps,
-  SLVT 2.7%).
-- Run 18's detailed routing ended clean (2 h 12 min). On the routed layout before its repair, standard cells take
-  7,434.7 µm², SLVT 1.3% (`UTILIZATION PASS`), and 233 of 4,461 hold buffers (5.2%) are needed by neither corner
-  at +5 ps, against 5% (`HOLD CLASSES FAIL`). The routed-layout repair stopped on a fault of its own (mended) and
-  was run again. Its sizing step's detailed route then went over the whole block (736 markers after a first
-  iteration of 27 minutes) and had not ended at the close of run 18's record. No sign-off run of release 1.3 is recorded, so none of its goals has a sign-off figure.
+  in place of recirculating multiplexers. The testbench's 12 runs pass on that RTL, and synthesis gives 40,727
+  cells against 54,290 for release 1.2's RTL (sign-off's `synth_cells`).
+- Trial R took run 18's routed layout through the mended routed-layout repair of d6e393f, the final stages and a
+  sign-off run of its own without `--record` (2026-12-23): 77.6 mW at TT in the sustained workload (release 1.2:
+  89.6 mW), 7,434.7 µm² of cells (8,287), setup +6.3 ps at SS and hold +5.9 ps at FF, SLVT 1.2% of cells. Its
+  verdict was `SIGNOFF FAIL`, 26 passed, with the goals open on `die_area_um2` (22,404 µm², smaller than the
+  frozen outline) and the record failing against release 1.2's row.
+- Trial R also failed `hold-classes` (432 of 4,461 hold buffers, 9.7%, needed by neither corner, against 5%),
+  `clock-report` (port registers 35.5 ps from their mean at SS, on run 18's tree) and the hand-off check (746
+  cell arcs of clock buffers with an escaped divider in their names missed by the annotated SDF copy).
+- Run 19, `make signoff` from a clean clone (b95a19a, moved to d6e393f during global routing) with an empty
+  build folder and `HOME` empty at 12 threads, carries the tree's new delay step for early register groups.
+  Sign-off's own run gave `SIGNOFF OPEN shiraz_wdb (not signed off): 26 passed; open: goals`, with 77.8 mW,
+  7,457.5 µm² of cells, setup +6.4 ps and hold +5.4 ps, and the goals open only on `die_area_um2`, since it
+  still has run 18's smaller outline. Its routed layout passes `clock-report` (port registers within 22.8 ps of
+  their mean at SS and 18.4 ps at FF, skew 53.0 and 44.3 ps, insertion 299.8 and 198.6 ps), and fails
+  `hold-classes` (510 of 4,607, 11.1%) and the hand-off check.
+- Mended after run 19's floorplan and not yet run through a layout: the frozen outline (18a1eac, with
+  `make check-floorplan` holding it; CI's steps pass on it), and the clock buffers' names (1559387). Global route
+  recovering power before its hold repair, tried for the hold buffers, stopped with EST-0104 and is not in the
+  flow.
+
+![Final layout of run 19](doc/images/shiraz_wdb_final_run19.png)
+
+*Run 19's final layout, with the smaller outline that the floorplan no longer builds.*
 
 Release 1.2, ECO 1 (ERROR_CAUSE write-one-to-clear) on release 1.1's routed database, is **signed off** at run 17
 (`runs/17_eco1_release.rst`). Release 1.1 (run 14) stays signed off, and run 17 judged its layout again.
@@ -155,29 +164,23 @@ release 1.1's shipped models fail the check on 38 arcs (worst 154.4 ps, `fill_re
 
 ## Open items
 
-Release 1.3's open goals are listed in `signoff/pending`. Every own check of release 1.2 passes on its layout, and the
-hold-buffer check of release 1.3 has not yet judged a routed layout. Open,
-and weak where no check fails:
+Release 1.3's open items are listed in `signoff/pending`. Every own check of release 1.2 passes on its layout.
+Open, and weak where no check fails:
 
-- Release 1.3 has no signed-off layout. Run 18's routed-layout repair by sizing and buffering (`flow/eco.tcl`)
-  had not completed a run when this was written. Its detailed route visits the whole block, as long as a full
-  route, and routing only the changed nets is still to be done. The tree-to-routed hold change of run 18 (median +0.2 ps at FF,
-  5% of endpoints 3.7 ps or more worse) supports the tree's 0 ps hold margin.
-- Run 18's detailed router took 2 h 12 min to end clean (13,293, 2,351, 2,035 and 98 markers after its first
-  four iterations), where release 1.2's took about 90 minutes. Whether the extra hold buffers crowd the channels
-  has not been looked at on a congestion map.
-- Release 1.3's gated FIFO and fill entries are clocked about 55 ps after the input budgets' reference register
-  at SS (run 18's tree), so the client and fill inputs took 1,474 hold buffers at the tree and the block 4,461
-  in all by global route. The resizer placed about one for each input bit, as the design review's P1 asks, but
-  the count takes back part of the area gain.
-- A cell swapped by the database alone left its nets without estimated parasitics in run 18's tree stage, so
-  every path through it read without wire until the parasitics were estimated again (mended in the recovery).
-  Whether the routed layout's flavor swaps in `flow/eco.tcl` and the lanes' stage choice, which read the SPEF,
-  have the same weakness has not been checked.
-- On run 18's tree database the project's `clock-report` check gives `core_clk` 301.7 ps of insertion and 45.0 ps
-  of skew at SS, within target, but port registers within 31.0 ps of their mean against 30, so it fails there.
-- The tree builder used BUFx16f (LVT) for every tree buffer in run 18, so the smaller leaf sizes of the tree plan
-  went unused, and the clock network's power is not yet known.
+- Release 1.3 has no signed-off layout, and no layout with the frozen outline has been routed. Run 19's sign-off
+  run is recorded in `runs/19_release13_routed_trials.rst`.
+- The routed-layout repair's sizing step has not run since it was mended (d6e393f). Its detailed route still
+  visits the whole block: in run 18 it stopped after 1 h 38 min with DRT-1231 on a pin beside a changed cell.
+  Trial R and run 19 needed no sizing, since the flavor steps left at least +6.3 ps of setup and +5.8 ps of hold.
+- Hold buffers needed by neither corner exceed the 5% target after the routed repair (trial R, 9.7%). Release
+  1.3's gated entries take about one hold buffer per client and fill input bit, as the design review's P1 asks.
+- Detailed routing took 2 h 12 min at 8 threads in run 18 and 1 h 47 min at 12 threads in run 19, against about
+  90 minutes for release 1.2. The congestion map has not been read for the cause.
+- A cell swapped by the database alone left its nets without estimated parasitics in run 18's tree stage
+  (mended in the recovery). The routed repair's flavor swaps re-read the SPEF after each recovery, but its
+  setup and hold passes judge each swap on the parasitics held before it; that has not been checked further.
+- The tree builder used BUFx16f (LVT) for every tree buffer in runs 18 and 19, so the smaller leaf sizes of the
+  tree plan went unused.
 
 - Sign-off's DRC deck ran on 56 of the die's 276 windows, which it draws itself; the rest were not checked in run
   17's sign-off runs.

@@ -292,9 +292,10 @@ inside an incremental global route::
 
 A probe session repeated it with 200 swaps by ``replace_cell`` after ``estimate_parasitics -global_routing``,
 another estimate, and ``repair_timing -hold`` (``PROBE A failed: EST-0104``). So the resizer's hold repair on
-global-route parasitics does not accept cells swapped by ``replace_cell`` before it. The change was left out of
-the flow, and the hold-buffer goal stays open after this attempt. Swapping the flavors through the database, as
-the routed repair does, has not been tried before a global-route repair.
+global-route parasitics does not accept the swapped cells. A third trial swapped the flavors through the
+database (``swapMaster``), as the routed repair does, and stopped in the same way after the same recovery
+(9,991 cells kept on RVT). What leaves the estimator in that state has not been found. The change was left out
+of the flow, and the hold-buffer goal stays open after these attempts.
 
 Left open
 ---------

@@ -435,17 +435,205 @@ foreach lane {0 1 2 3} {
 set setup_worst [worst_slack_of max]
 set hold_worst [worst_slack_of min]
 puts [format "ECO sizing: worst setup %.1f ps, worst hold %.1f ps" $setup_worst $hold_worst]
-if { $setup_worst < $sizing_margin || $hold_worst < $sizing_margin } {
+
+# Trim the hold buffers that no corner needs on the routed wires
+# Global route and the tree repair hold with estimated wires, each buffer adding 15 to 45 ps
+# at FF to a path that may lack only a few. On run 19's routed layout 510 of its 4,607 hold
+# buffers served endpoints that kept 5 ps of hold at SS and FF with every hold buffer
+# bypassed (309 of them global route's BUFx2 on scan inputs), and the share of hold buffers
+# that no corner needs is held to 5%. This step reads hold on the extracted wires and takes
+# out each hold buffer whose every endpoint keeps LIMIT ps at both corners without it.
+#
+# The slack of an endpoint without a buffer is the slack of its worst path through the
+# buffer less the buffer's delay on that path, read at each corner. Paths that miss the
+# buffer keep their slack. Buffers are judged in one timing state, so each endpoint also
+# carries the delay of every buffer already taken out ahead of it, as if all lay on one path.
+# The removed buffer's input net then drives its loads, and the caller routes that net again.
+# A buffer is kept when its driver's setup slack is under SETUP_LIMIT ps, since the driver
+# takes on the loads, when its output drives more than MAX_LOADS pins or a port, or when no
+# timed hold path runs through it at a corner (the lanes' paths, whose generated clocks the
+# caller leaves out of a session with both corners).
+#
+# choose_hold_trim returns the buffers, and remove_hold_buffers takes them out (inside global
+# route's incremental mode) and returns the nets to route again.
+#
+# In a trial on run 19's routed layout at 4 threads, the step chose 656 of the 4,607 buffers
+# and took them out. The detailed route of their 654 nets then took 53 minutes over its
+# first pass of the whole block (963 markers), and the session was killed for memory (26 GB,
+# beside another flow run) in its second pass, so no layout has been routed with the step yet.
+
+proc hold_buffer_names { block } {
+  set names {}
+  foreach inst [$block getInsts] {
+    if { [regexp {^hold[0-9]+$} [lindex [split [$inst getName] /] end]] } {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+# Return the delay through a buffer on a path, in the path's units, or "" off the path
+proc path_buffer_delay { path input output } {
+  set in_arrival ""
+  foreach point [get_property $path points] {
+    set pin [get_full_name [get_property $point pin]]
+    if { $pin == $input } {
+      set in_arrival [get_property $point arrival]
+    } elseif { $pin == $output && $in_arrival != "" } {
+      return [expr { [get_property $point arrival] - $in_arrival }]
+    }
+  }
+  return ""
+}
+
+proc choose_hold_trim { limit setup_limit max_loads } {
+  set block [ord::get_db_block]
+  set names [hold_buffer_names $block]
+  set removed_delay [dict create]
+  set chosen {}
+  set kept_setup 0
+  set kept_loads 0
+  set kept_hold 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    set input_pin [sta::find_pin $name/A]
+    set output_pin [sta::find_pin $name/Y]
+    if { $input_pin == "NULL" || $output_pin == "NULL" || $input_pin == "" || $output_pin == "" } {
+      incr kept_loads
+      continue
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if { $in_net == "NULL" || $out_net == "NULL" || [llength [$out_net getBTerms]] > 0 \
+           || [llength [$out_net getITerms]] - 1 > $max_loads } {
+      incr kept_loads
+      continue
+    }
+
+    # The driver takes on the loads
+    set driver_slack 1e9
+    foreach iterm [$in_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if { $pin != "NULL" && $pin != "" } {
+          set slack [get_property $pin slack_max]
+          if { $slack != "" && $slack < $driver_slack } {
+            set driver_slack $slack
+          }
+        }
+      }
+    }
+    if { $driver_slack < $setup_limit } {
+      incr kept_setup
+      continue
+    }
+
+    # Each endpoint through the buffer keeps the limit at both corners without it
+    set input [get_full_name $input_pin]
+    set output [get_full_name $output_pin]
+    set ok 1
+    set charge [dict create]
+    foreach corner {slow fast} {
+      set paths [find_timing_paths -corner $corner -path_delay min -through $output_pin \
+                   -group_path_count 100000 -endpoint_path_count 1]
+      if { [llength $paths] == 0 } {
+        set ok 0
+        break
+      }
+      foreach path $paths {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        set delay [path_buffer_delay $path $input $output]
+        if { $delay == "" } {
+          set ok 0
+          break
+        }
+        set before 0.0
+        if { [dict exists $removed_delay $corner,$endpoint] } {
+          set before [dict get $removed_delay $corner,$endpoint]
+        }
+        if { [get_property $path slack] - $delay - $before < $limit } {
+          set ok 0
+          break
+        }
+        dict set charge $corner,$endpoint [expr { $before + $delay }]
+      }
+      if { !$ok } {
+        break
+      }
+    }
+    if { !$ok } {
+      incr kept_hold
+      continue
+    }
+    dict for {key value} $charge {
+      dict set removed_delay $key $value
+    }
+    lappend chosen $name
+  }
+  puts "Hold trim: [llength $chosen] of [llength $names] hold buffers chosen with $limit ps kept at SS and FF;\
+    kept for hold $kept_hold, for the driver's setup $kept_setup, for their loads $kept_loads"
+  return $chosen
+}
+
+# Take the chosen buffers out, and return the nets that drive their loads now
+proc remove_hold_buffers { chosen } {
+  set block [ord::get_db_block]
+  # Each buffer's loads move to its input net, and the buffer and its output net go
+  # The resizer's remove_buffers refused every one of them (RSZ-0097) in a trial on run 19's
+  # routed layout, so the netlist is changed in the database, which the timer follows.
+  set left [dict create]
+  foreach name $chosen {
+    set inst [$block findInst $name]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+      if { [[$iterm getInst] getName] != $name } {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    dict set left [$in_net getName] 1
+  }
+  set gone 0
+  foreach name $chosen {
+    if { [$block findInst $name] == "NULL" } {
+      incr gone
+    }
+  }
+  puts "Hold trim: $gone hold buffers removed"
+  if { $gone != [llength $chosen] } {
+    utl::error FLW 986 "Hold trim removed $gone of the [llength $chosen] hold buffers it chose."
+  }
+  # A net that a later buffer of the same chain took out is gone
+  set nets {}
+  foreach name [dict keys $left] {
+    if { [$block findNet $name] != "NULL" } {
+      lappend nets $name
+    }
+  }
+  return $nets
+}
+
+# Each buffer goes if every endpoint behind it keeps the hold margin and half a picosecond at
+# SS and FF without it, the half picosecond standing for the new wire of the merged net.
+set trim_chosen [choose_hold_trim [expr { $hold_margin + 0.5 }] [expr { $setup_margin + 10.0 }] 4]
+set sizing [expr { $setup_worst < $sizing_margin || $hold_worst < $sizing_margin }]
+if { $sizing || [llength $trim_chosen] > 0 } {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
 
   global_route -start_incremental
-  set hold_cells [get_lib_cells HB*xp67_ASAP7*]
-  unset_dont_use $hold_cells
-  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
-  set_dont_use $hold_cells
+  set trimmed_nets [remove_hold_buffers $trim_chosen]
+  if { $sizing } {
+    set hold_cells [get_lib_cells HB*xp67_ASAP7*]
+    unset_dont_use $hold_cells
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+    set_dont_use $hold_cells
+  }
 
   # Legalize only the new and resized cells
   set locked {}
@@ -519,6 +707,9 @@ if { $setup_worst < $sizing_margin || $hold_worst < $sizing_margin } {
     }
   }
   puts "ECO sizing: $neighbours nets of neighbouring cells to route again"
+  foreach name $trimmed_nets {
+    dict set touched $name [$block findNet $name]
+  }
   foreach net [$block getNets] {
     if { [$net getWire] == "NULL" && ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
       dict set touched [$net getName] $net

@@ -414,7 +414,10 @@ for { set round 0 } { $round < 4 } { incr round } {
       continue
     }
     set input [lindex $group 0]
-    set name "clkdelay_[$inst getName]_$round"
+    # A name without the gate's hierarchy divider: in run 19 the nets named with it were
+    # missed by the routed repair's SPEF reader (STA-1650), which reads the divider
+    # as hierarchy, so the repair timed the groups behind them without their wires.
+    set name "clkdelay_[string map [list "\\/" _ / _] [$inst getName]]_$round"
     set buffer [odb::dbInst_create $block $delay_master $name]
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK

@@ -723,9 +723,52 @@ if { $sizing || [llength $trim_chosen] > 0 } {
   puts "ECO sizing: $added cells added, $resized resized or moved, [dict size $touched] nets to route again"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-  # Route the changed nets
-  detailed_route -droute_end_iter 12 \
-    -output_drc $::env(REPORTS_DIR)/5_3_eco_route_drc.rpt -verbose 1
+  # Route the changed nets, and again after a pin without access
+  # In run 20 the router stopped in its third pass with DRT-1231 on the D and SI pins of two
+  # ingress flops, although the neighbours' nets had lost their wires. Each such pin's cell
+  # and its neighbours then lose the wires of all their nets, and the router runs again, up
+  # to three times.
+  for { set attempt 1 } { 1 } { incr attempt } {
+    utl::redirectStringBegin
+    set failed [catch { detailed_route -droute_end_iter 12 \
+      -output_drc $::env(REPORTS_DIR)/5_3_eco_route_drc.rpt -verbose 1 } message]
+    set text [utl::redirectStringEnd]
+    puts $text
+    if { !$failed } {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if { $attempt >= 3 || [llength $pins] == 0 } {
+      utl::error FLW 987 "ECO route failed on attempt $attempt: $message"
+    }
+    set freed 0
+    foreach {line pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
+      if { $inst == "NULL" } {
+        utl::error FLW 988 "ECO route: no cell for pin $pin of DRT-1231."
+      }
+      set box [$inst getBBox]
+      set x0 [expr { [$box xMin] - $reach }]
+      set x1 [expr { [$box xMax] + $reach }]
+      set y0 [expr { [$box yMin] - $row_height }]
+      set y1 [expr { [$box yMax] + $row_height }]
+      foreach other [$block getInsts] {
+        set obox [$other getBBox]
+        if { [$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1 } {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+            odb::dbWire_destroy [$net getWire]
+            dict set touched [$net getName] $net
+            incr freed
+          }
+        }
+      }
+    }
+    puts "ECO sizing: attempt $attempt stopped on [expr { [llength $pins] / 2 }] pins without access; $freed nets around them lose their wires"
+  }
   set unrouted 0
   dict for {name net} $touched {
     if { [$net getWire] == "NULL" } {

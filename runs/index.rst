@@ -223,3 +223,15 @@ The report excerpts in ``reports/`` show the build folder of the machine that ra
      - 0 router markers; DRC and LVS pass beyond stock rules
      - 7,457.5 of cells, 77.8 mW, SLVT 1.5%, 4,607 hold buffers (11.1% needed by neither corner)
      - ``19_release13_routed_trials.rst``
+   * - 20
+     - e7522b1 (``make signoff`` in a clean clone, 12 threads); trial T3 on run 19's routed layout with the
+       hold-buffer trim of dcf708f
+     - Frozen outline routed clean; stopped in the routed repair's detailed route (DRT-1231), no GDS or sign-off
+       run. Trial T3 killed for memory in its detailed route
+     - +6.4 after the routed repair's flavor steps (before its sizing)
+     - 0 after the flavor steps
+     - +1.8 after the flavor steps, which sent the block to the sizing step
+     - 0 at global route
+     - 0 router markers after detailed route; the routed repair's route stopped with 774 violations after pass 1
+     - 4,250 hold buffers before the routed repair (6.2% needed by neither corner)
+     - ``20_release13_frozen_outline.rst``

@@ -16,9 +16,10 @@ edge (yellow), pins in red. The southeast notch is left for the scheduler.*
 
 Release 1.2 is the signed-off release. Release 1.3, a new layout of the block with release 1.2's function that
 takes back power and area (*Shiraz-WDB specification*, section *Register clock gating*), is in progress at the
-head of `main` and is **not signed off**. No release 1.3 layout has yet been built with the outline frozen at RTL
-freeze, and its open items stand in `signoff/pending`. Figures in this section are from runs 18 and 19
-(`runs/18_release13_first_tree.rst`, `runs/19_release13_routed_trials.rst`), which are trials:
+head of `main` and is **not signed off**. No release 1.3 layout with the outline frozen at RTL freeze has reached
+the end of the flow: run 20 routed one clean and then stopped in the routed-layout repair. Release 1.3's open items
+stand in `signoff/pending`. Figures in this section are from runs 18, 19 and 20 (`runs/18_release13_first_tree.rst`,
+`runs/19_release13_routed_trials.rst`, `runs/20_release13_frozen_outline.rst`), none of which is a release:
 
 - The ERROR_CAUSE write-one-to-clear logic is part of `rtl/`, `tb/` is release 1.2's testbench as the lock holds
   it (`signoff lock`: LOCK PASS), and the crossing of the clears is in `signoff/shiraz_wdb.toml`, with release
@@ -41,14 +42,26 @@ freeze, and its open items stand in `signoff/pending`. Figures in this section a
   still has run 18's smaller outline. Its routed layout passes `clock-report` (port registers within 22.8 ps of
   their mean at SS and 18.4 ps at FF, skew 53.0 and 44.3 ps, insertion 299.8 and 198.6 ps), and fails
   `hold-classes` (510 of 4,607, 11.1%) and the hand-off check.
-- Mended after run 19's floorplan and not yet run through a layout: the frozen outline (18a1eac, with
-  `make check-floorplan` holding it; CI's steps pass on it), and the clock buffers' names (1559387). Global route
-  recovering power before its hold repair, tried for the hold buffers, stopped with EST-0104 and is not in the
-  flow.
+- Run 20, `make signoff` from a clean clone of e7522b1 with an empty build folder and `HOME` empty at 12 threads
+  (2026-12-23, 08:52 to 12:35 UTC), built the frozen outline (224.640 × 112.320 µm box) and renamed 762 clock
+  cells, and its detailed route ended with 0 violations. The routed repair's flavor steps then left hold at
+  +1.8 ps at FF (54 endpoints under its 6 ps margin), its sizing step added 41 hold buffers, and the detailed
+  router that it runs over the whole block stopped in its third pass with DRT-1231 (a pin without access point).
+  `make signoff` ended with rc 2: no final layout, sign-off run, own checks or views. Before that repair, 263 of
+  the layout's 4,250 hold buffers (6.2%) were needed by neither corner (`make hold-classes` on its routed
+  database).
+- At the head, not yet run through a layout: the routed repair takes out hold buffers that no corner needs on
+  the extracted wires (dcf708f; a trial on run 19's layout chose 656 of 4,607, and its detailed route was killed
+  for memory beside run 20), routes again after DRT-1231 with the wires taken off the nets around the named
+  pins (dadf45f), and the tree's delay buffers and their nets are named without a hierarchy divider (5cf9deb).
+  Global route recovering power before its hold repair, tried for the hold buffers, stopped with EST-0104 and
+  is not in the flow.
 
-![Final layout of run 19](doc/images/shiraz_wdb_final_run19.png)
+![Routed layout of run 20](doc/images/shiraz_wdb_routed_run20.png)
 
-*Run 19's final layout, with the smaller outline that the floorplan no longer builds.*
+*Run 20's routed layout before the routed repair, with the frozen outline (`flow/layout_image.py` on its
+`5_2_route.odb`). Run 19's final layout, with the smaller outline that the floorplan no longer builds, is
+`doc/images/shiraz_wdb_final_run19.png`.*
 
 Release 1.2, ECO 1 (ERROR_CAUSE write-one-to-clear) on release 1.1's routed database, is **signed off** at run 17
 (`runs/17_eco1_release.rst`). Release 1.1 (run 14) stays signed off, and run 17 judged its layout again.
@@ -167,15 +180,19 @@ release 1.1's shipped models fail the check on 38 arcs (worst 154.4 ps, `fill_re
 Release 1.3's open items are listed in `signoff/pending`. Every own check of release 1.2 passes on its layout.
 Open, and weak where no check fails:
 
-- Release 1.3 has no signed-off layout, and no layout with the frozen outline has been routed. Run 19's sign-off
-  run is recorded in `runs/19_release13_routed_trials.rst`.
-- The routed-layout repair's sizing step has not run since it was mended (d6e393f). Its detailed route still
-  visits the whole block: in run 18 it stopped after 1 h 38 min with DRT-1231 on a pin beside a changed cell.
-  Trial R and run 19 needed no sizing, since the flavor steps left at least +6.3 ps of setup and +5.8 ps of hold.
-- Hold buffers needed by neither corner exceed the 5% target after the routed repair (trial R, 9.7%). Release
-  1.3's gated entries take about one hold buffer per client and fill input bit, as the design review's P1 asks.
-- Detailed routing took 2 h 12 min at 8 threads in run 18 and 1 h 47 min at 12 threads in run 19, against about
-  90 minutes for release 1.2. The congestion map has not been read for the cause.
+- Release 1.3 has no signed-off layout, and no layout with the frozen outline has reached GDS. Run 19's sign-off
+  run is recorded in `runs/19_release13_routed_trials.rst`, run 20's stop in `runs/20_release13_frozen_outline.rst`.
+- The routed-layout repair's detailed route visits the whole block in passes of 17 to 53 minutes and has not
+  ended clean in a release 1.3 run: runs 18 and 20 stopped with DRT-1231 on pins beside changed cells (run 20
+  after taking the wires off 439 neighbouring nets), and trial T3 was killed for memory (26 GB beside another
+  run of 29 GB, on 47 GB). The retry after DRT-1231 (dadf45f) has not run. Two such routes cannot run side by
+  side on this machine.
+- Hold buffers needed by neither corner exceed the 5% target: 6.2% on run 20's routed layout before its repair,
+  11.1% after run 19's. The trim of dcf708f has not produced a routed layout. Release 1.3's gated entries take
+  about one hold buffer per client and fill input bit, as the design review's P1 asks.
+- Detailed routing took 2 h 12 min at 8 threads in run 18, 1 h 47 min at 12 threads in run 19 and 1 h 31 min in
+  run 20 (frozen outline), against about 90 minutes for release 1.2. The congestion map has not been read for the
+  cause.
 - A cell swapped by the database alone left its nets without estimated parasitics in run 18's tree stage
   (mended in the recovery). The routed repair's flavor swaps re-read the SPEF after each recovery, but its
   setup and hold passes judge each swap on the parasitics held before it; that has not been checked further.
@@ -213,8 +230,8 @@ Open, and weak where no check fails:
 - Margins are thin but positive: setup +6.5 ps at SS on a lane output, hold +5.7 ps at FF in release 1.1 and
   +5.1 ps in release 1.2 (on the ECO's capture flop), and the lanes 6.0 ps inside their windows. Flat timing at a
   top can read hold inside a block a few ps worse than the block alone.
-- The routed-layout repair stage of the flow changes flavors only. It cannot fix a miss that needs a new size or a
-  buffer.
+- The routed-layout repair's sizing step can add and resize cells, but needs the whole-block detailed route above,
+  which has not ended clean in release 1.3's runs.
 
 ## Layout of the repository
 

@@ -138,7 +138,34 @@ Trial T4: the routed repair of the head on run 20's routed layout
 Trial T4 runs the fill stage of dadf45f (hold-buffer trim, sizing, and the route again after DRT-1231) on a copy
 of run 20's routed database at 12 threads, started at 12:41 UTC.
 
-At this commit the trial was still in its routed repair; its result follows in a later commit of this record.
+Its routed repair read the same figures as run 20's up to the sizing step (setup +6.4 ps, hold +1.8 ps), and
+then::
+
+    Hold trim: 280 of 4250 hold buffers chosen with 6.5 ps kept at SS and FF; kept for hold 3967, for the driver's setup 3, for their loads 0
+    Hold trim: 280 hold buffers removed
+    [INFO RSZ-0046] Found 91 endpoints with hold violations.
+    ...     0 |       0 |       0 |            0 |    +0.0% |   0.988 |   0.000 | u_channel0/u_data1/u_sram/wdata_in[25]
+    ECO sizing: 1082 nets of neighbouring cells to route again
+    ECO sizing: 61 cells added, 0 resized or moved, 1450 nets to route again
+
+With the 280 buffers out, the resizer found 91 endpoints under the 6 ps margin (worst 0.99 ps at an SRAM data
+input) where run 20 had 54 (worst 1.8 ps), and added 61 hold buffers where run 20 added 41. The trim's half
+picosecond for the merged net's new wire did not cover the change. The likely cause, not checked: the net that
+remains keeps only its own part of the extracted parasitics, without the moved loads, until it is routed and
+extracted again, so the timer reads those endpoints faster than the routed layout will. Some of the 61 new
+buffers may stand where the trim took one out; that was not counted.
+
+The detailed route's first attempt took passes 0 and 1 (3,307 and then 849 violations) and stopped in pass 2 with
+DRT-1231 on the same two pins as run 20. The route-again step of dadf45f caught it::
+
+    [ERROR DRT-1231] Pin u_ingress0/g_entry\[2\].g_group\[4\].group_bits\[11\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_ingress1/g_entry\[0\].g_group\[0\].group_bits\[18\]$_DFF_P_/D does not have access point
+    ECO sizing: attempt 1 stopped on 2 pins without access; 114 nets around them lose their wires
+
+and the second attempt was running at 14:13 UTC, when this record was written. The trial was stopped before that
+attempt ended, so whether the route ends clean, and the trial's ``hold-classes`` figure, are not known. That the same two pins
+failed with and without the trim, and with 1,082 instead of 439 neighbouring nets unrouted, points at those two
+flops' own pin access rather than at the cells beside them; their placement has not been looked at.
 
 What failed and what is open
 ----------------------------
@@ -154,3 +181,7 @@ What failed and what is open
   clkdelay_u_ingress0/g_entry\[1\]... not found``), whose names carried the gate's hierarchy divider, so the
   repair timed those register groups without the wires of their delay buffers. The tree stage names them without
   the divider from 5cf9deb; no tree has been built with it yet.
+- The hold-buffer trim took out 280 buffers on run 20's layout, but then read 91 endpoints under the margin where
+  there had been 54, and the sizing step added 61 hold buffers instead of 41. The trim's 0.5 ps for the new wire
+  is not enough as the step stands.
+- The same two ingress flop pins failed pin access in run 20 and in trial T4.

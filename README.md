@@ -50,10 +50,11 @@ stand in `signoff/pending`. Figures in this section are from runs 18, 19 and 20 
   `make signoff` ended with rc 2: no final layout, sign-off run, own checks or views. Before that repair, 263 of
   the layout's 4,250 hold buffers (6.2%) were needed by neither corner (`make hold-classes` on its routed
   database).
-- At the head, not yet run through a layout: the routed repair takes out hold buffers that no corner needs on
-  the extracted wires (dcf708f; a trial on run 19's layout chose 656 of 4,607, and its detailed route was killed
-  for memory beside run 20), routes again after DRT-1231 with the wires taken off the nets around the named
-  pins (dadf45f), and the tree's delay buffers and their nets are named without a hierarchy divider (5cf9deb).
+- At the head, with no complete layout built: the routed repair takes out hold buffers that no corner needs on
+  the extracted wires (dcf708f; trials T3 and T4 took out 656 of 4,607 on run 19's layout and 280 of 4,250 on run
+  20's, and neither detailed route ended), routes again after DRT-1231 with the wires taken off the nets around
+  the named pins (dadf45f; seen to catch the stop in trial T4), and the tree's delay buffers and their nets are
+  named without a hierarchy divider (5cf9deb, not yet run).
   Global route recovering power before its hold repair, tried for the hold buffers, stopped with EST-0104 and
   is not in the flow.
 
@@ -185,11 +186,14 @@ Open, and weak where no check fails:
 - The routed-layout repair's detailed route visits the whole block in passes of 17 to 53 minutes and has not
   ended clean in a release 1.3 run: runs 18 and 20 stopped with DRT-1231 on pins beside changed cells (run 20
   after taking the wires off 439 neighbouring nets), and trial T3 was killed for memory (26 GB beside another
-  run of 29 GB, on 47 GB). The retry after DRT-1231 (dadf45f) has not run. Two such routes cannot run side by
-  side on this machine.
+  run of 29 GB, on 47 GB). Two such routes cannot run side by side on this machine. In trial T4 on run 20's
+  layout the retry after DRT-1231 (dadf45f) caught the stop on the same two ingress flop pins and started a
+  second attempt, whose end was not seen.
 - Hold buffers needed by neither corner exceed the 5% target: 6.2% on run 20's routed layout before its repair,
-  11.1% after run 19's. The trim of dcf708f has not produced a routed layout. Release 1.3's gated entries take
-  about one hold buffer per client and fill input bit, as the design review's P1 asks.
+  11.1% after run 19's. The trim of dcf708f has not produced a routed layout; in trial T4 it took out 280 of
+  4,250, after which the sizing step read 91 endpoints under its margin (54 without the trim) and added 61 hold
+  buffers (41). Release 1.3's gated entries take about one hold buffer per client and fill input bit, as the
+  design review's P1 asks.
 - Detailed routing took 2 h 12 min at 8 threads in run 18, 1 h 47 min at 12 threads in run 19 and 1 h 31 min in
   run 20 (frozen outline), against about 90 minutes for release 1.2. The congestion map has not been read for the
   cause.

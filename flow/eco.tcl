@@ -616,9 +616,11 @@ proc remove_hold_buffers { chosen } {
   return $nets
 }
 
-# Each buffer goes if every endpoint behind it keeps the hold margin and half a picosecond at
-# SS and FF without it, the half picosecond standing for the new wire of the merged net.
-set trim_chosen [choose_hold_trim [expr { $hold_margin + 0.5 }] [expr { $setup_margin + 10.0 }] 4]
+# Each buffer goes if every endpoint behind it keeps the hold margin and 2 ps more at SS and
+# FF without it, the 2 ps standing for the new wire of the merged net. With half a picosecond
+# (trial T4 on run 20's routed layout) the step took out 280 buffers, and the resizer then read
+# 91 endpoints under the margin, against 54 without the trim.
+set trim_chosen [choose_hold_trim [expr { $hold_margin + 2.0 }] [expr { $setup_margin + 10.0 }] 4]
 set sizing [expr { $setup_worst < $sizing_margin || $hold_worst < $sizing_margin }]
 if { $sizing || [llength $trim_chosen] > 0 } {
   set before [dict create]

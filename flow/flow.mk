@@ -7,9 +7,11 @@ FLOW_VARIANT ?= base
 
 # Pin the thread count
 # Placement results depend on the number of threads, and a fixed count makes runs repeat.
-# Release 1.3's detailed route ran 2 h 13 min at 8 threads (run 18, 731% of a core), so
-# the flow uses 12 of the build machine's 15 cores and leaves the rest to the checks.
-FLOW_THREADS = 12
+# Release 1.3's detailed route ran 2 h 13 min at 8 threads (run 18, 731% of a core) and
+# 1 h 31 min at 12 (run 20). The flow's stages run one at a time and the checks only after
+# them, so the flow uses 14 of the build machine's 15 cores; one detailed route at 12 threads
+# held 26 to 30 GB of the 47.
+FLOW_THREADS = 14
 
 # DFFHQx4 has no scan twin, so it is barred in synthesis and every flop maps to DFFHQN.
 # The platform sets DONT_USE_CELLS itself, so the list must come from the command line.

@@ -728,9 +728,24 @@ if { $sizing || [llength $trim_chosen] > 0 } {
   # Route the changed nets, and again after a pin without access
   # In run 20 the router stopped in its third pass with DRT-1231 on the D and SI pins of two
   # ingress flops, although the neighbours' nets had lost their wires. Each such pin's cell
-  # and its neighbours then lose the wires of all their nets, and the router runs again, up
-  # to three times.
+  # and its neighbours then lose the wires of all their nets, and the router runs again. Its
+  # pin access step had found an access point for every pin (no pin without one), and a probe
+  # of the kit's pin access on run 20's routed database, with the two flops at LVT and at RVT,
+  # found one for both pins; so the stop is not understood. If the second attempt stops as
+  # well, every signal net loses its wires and the third routes the whole block from its
+  # guides, as the first detailed route did.
   for { set attempt 1 } { 1 } { incr attempt } {
+    if { $attempt == 3 } {
+      set cleared 0
+      foreach net [$block getNets] {
+        if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+          dict set touched [$net getName] $net
+          incr cleared
+        }
+      }
+      puts "ECO sizing: attempt 3 routes the whole block from its guides ($cleared nets lose their wires)"
+    }
     utl::redirectStringBegin
     set failed [catch { detailed_route -droute_end_iter 12 \
       -output_drc $::env(REPORTS_DIR)/5_3_eco_route_drc.rpt -verbose 1 } message]
@@ -742,6 +757,10 @@ if { $sizing || [llength $trim_chosen] > 0 } {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
     if { $attempt >= 3 || [llength $pins] == 0 } {
       utl::error FLW 987 "ECO route failed on attempt $attempt: $message"
+    }
+    if { $attempt == 2 } {
+      puts "ECO sizing: attempt 2 stopped on [expr { [llength $pins] / 2 }] pins without access"
+      continue
     }
     set freed 0
     foreach {line pin} $pins {

@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/shiraz_wdb.toml
 RTL := $(filter-out rtl/shiraz_wdb.sv,$(wildcard rtl/*.sv)) rtl/shiraz_wdb.sv
 CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 
-.PHONY: all lint bench model signoff-ci signoff-early signoff ci clean
+.PHONY: all lint bench model signoff-ci signoff-early signoff ci power-groups clean
 
 all: bench
 
@@ -56,6 +56,11 @@ signoff: final ir-sources
 	tail -n 40 $(BUILD)/signoff/shiraz_wdb.log; \
 	grep -h "OWN CHECKS\|HANDOFF CHECK" $(BUILD)/signoff/checks.log; \
 	exit $${status:-0}
+
+# Power by group (SRAMs, flops, clock network, other cells, leakage) from the power analysis of
+# the last sign-off run, for the integration notes
+power-groups:
+	python3 scripts/power_groups.py $(BUILD)/signoff/shiraz_wdb
 
 clean:
 	rm -rf $(BUILD)/*

@@ -724,6 +724,8 @@ if { $sizing || [llength $trim_chosen] > 0 } {
   }
   puts "ECO sizing: $added cells added, $resized resized or moved, [dict size $touched] nets to route again"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  # The sized layout before its detailed route, for a route tried again without the steps above
+  write_db $::env(RESULTS_DIR)/5_3_eco_unrouted.odb
 
   # Route the changed nets, and again after a pin without access
   # In run 20 the router stopped in its third pass with DRT-1231 on the D and SI pins of two

@@ -421,10 +421,11 @@ source $::env(TIMING_SDC)
 
 # Repair what the flavors left by sizing and buffering
 # A miss that no flavor clears is repaired by the resizer on the extracted parasitics. Cells
-# that it does not change are locked while the new ones are legalized, the nets whose pins
-# changed or moved lose their wires, and the detailed router runs on the block again (every
-# other wire stays). New nets are timed without wire during repair, which makes a new hold
-# buffer read faster than routed and a setup path read slower by the same wire.
+# that it does not change are locked while the new ones are legalized, global route gives
+# the changed nets new guides, the detailed router routes the whole block again, and the
+# flavor steps run once more on the new wires. New nets are timed without wire during
+# repair, which makes a new hold buffer read faster than routed and a setup path read slower
+# by the same wire.
 proc worst_slack_of { delay } {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
   return [expr { [llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9 }]
@@ -654,7 +655,6 @@ if { $sizing || [llength $trim_chosen] > 0 } {
 
   # Take the wires off every net whose pins changed or moved
   set touched [dict create]
-  set changed_boxes {}
   set added 0
   set resized 0
   foreach inst [$block getInsts] {
@@ -672,7 +672,6 @@ if { $sizing || [llength $trim_chosen] > 0 } {
     if { !$moved } {
       continue
     }
-    lappend changed_boxes [$inst getBBox]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net != "NULL" && ![$net isSpecial] } {
@@ -680,126 +679,52 @@ if { $sizing || [llength $trim_chosen] > 0 } {
       }
     }
   }
-  # The nets of the cells beside a new or moved one lose their wires too
-  # The router finds each pin's access anew, and a new neighbour can take the access of a pin
-  # whose net keeps its wires: in run 18's sizing step the router stopped after 98 minutes with
-  # DRT-1231 on the scan input of a flop beside a changed cell. Cells within a row height
-  # above or below and 2 um to either side count as beside.
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set reach [expr { 2 * [$block getDbUnitsPerMicron] }]
-  set neighbours 0
-  foreach box $changed_boxes {
-    set x0 [expr { [$box xMin] - $reach }]
-    set x1 [expr { [$box xMax] + $reach }]
-    set y0 [expr { [$box yMin] - $row_height }]
-    set y1 [expr { [$box yMax] + $row_height }]
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if { [$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1 \
-             || [[$inst getMaster] getType] != "CORE" } {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if { $net != "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]] } {
-          dict set touched [$net getName] $net
-          incr neighbours
-        }
-      }
-    }
-  }
-  puts "ECO sizing: $neighbours nets of neighbouring cells to route again"
   foreach name $trimmed_nets {
     dict set touched $name [$block findNet $name]
   }
-  foreach net [$block getNets] {
-    if { [$net getWire] == "NULL" && ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-      dict set touched [$net getName] $net
-    }
-  }
-  dict for {name net} $touched {
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO sizing: $added cells added, $resized resized or moved, [dict size $touched] nets to route again"
+  puts "ECO sizing: $added cells added, $resized resized or moved, [dict size $touched] nets changed"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  # The sized layout before its detailed route, for a route tried again without the steps above
+  # The sized layout before its detailed route
   write_db $::env(RESULTS_DIR)/5_3_eco_unrouted.odb
 
-  # Route the changed nets, and again after a pin without access
-  # In run 20 the router stopped in its third pass with DRT-1231 on the D and SI pins of two
-  # ingress flops, although the neighbours' nets had lost their wires. Each such pin's cell
-  # and its neighbours then lose the wires of all their nets, and the router runs again. Its
-  # pin access step had found an access point for every pin (no pin without one), and a probe
-  # of the kit's pin access on run 20's routed database, with the two flops at LVT and at RVT,
-  # found one for both pins; so the stop is not understood. If the second attempt stops as
-  # well, every signal net loses its wires and the third routes the whole block from its
-  # guides, as the first detailed route did.
-  for { set attempt 1 } { 1 } { incr attempt } {
-    if { $attempt == 3 } {
-      set cleared 0
-      foreach net [$block getNets] {
-        if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-          odb::dbWire_destroy [$net getWire]
-          dict set touched [$net getName] $net
-          incr cleared
-        }
-      }
-      puts "ECO sizing: attempt 3 routes the whole block from its guides ($cleared nets lose their wires)"
-    }
-    utl::redirectStringBegin
-    set failed [catch { detailed_route -droute_end_iter 12 \
-      -output_drc $::env(REPORTS_DIR)/5_3_eco_route_drc.rpt -verbose 1 } message]
-    set text [utl::redirectStringEnd]
-    puts $text
-    if { !$failed } {
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if { $attempt >= 3 || [llength $pins] == 0 } {
-      utl::error FLW 987 "ECO route failed on attempt $attempt: $message"
-    }
-    if { $attempt == 2 } {
-      puts "ECO sizing: attempt 2 stopped on [expr { [llength $pins] / 2 }] pins without access"
-      continue
-    }
-    set freed 0
-    foreach {line pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
-      if { $inst == "NULL" } {
-        utl::error FLW 988 "ECO route: no cell for pin $pin of DRT-1231."
-      }
-      set box [$inst getBBox]
-      set x0 [expr { [$box xMin] - $reach }]
-      set x1 [expr { [$box xMax] + $reach }]
-      set y0 [expr { [$box yMin] - $row_height }]
-      set y1 [expr { [$box yMax] + $row_height }]
-      foreach other [$block getInsts] {
-        set obox [$other getBBox]
-        if { [$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1 } {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-            odb::dbWire_destroy [$net getWire]
-            dict set touched [$net getName] $net
-            incr freed
-          }
-        }
-      }
-    }
-    puts "ECO sizing: attempt $attempt stopped on [expr { [llength $pins] / 2 }] pins without access; $freed nets around them lose their wires"
+  # Route the whole block again from its guides
+  # Four detailed routes of the changed nets alone, every other wire kept and the nets of the
+  # changed cells' neighbours freed, stopped in their third pass with DRT-1231 on a flop pin
+  # "without access point": run 18's sizing step, run 20's, and trials T4 and T5 on run 20's
+  # routed layout. T4 and T5 then freed the nets around each named pin and routed again, and
+  # neither second route ended (T4 was stopped, T5's machine was lost). The router's pin
+  # access report had found access for every pin, and a probe of the kit's pin access on run
+  # 20's routed database found access for both of run 20's pins; the cause was not found.
+  # The first detailed route, of the same placements, never stopped so (runs 18 to 21). So every
+  # signal net loses its wires and the router routes the whole block from the guides that
+  # global route keeps in the database, with the flow's detailed-route iterations. This
+  # takes about as long as the first detailed route, which ended clean in run 20 in 1 h 31 min
+  # at 12 threads.
+  if { ![grt::have_routes] } {
+    utl::error FLW 989 "ECO route: the database holds no global routes to route from."
   }
+  set cleared 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "ECO sizing: the whole block is routed again from its guides ($cleared nets lose their wires)"
+  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -output_drc $::env(REPORTS_DIR)/5_3_eco_route_drc.rpt -verbose 1
   set unrouted 0
-  dict for {name net} $touched {
-    if { [$net getWire] == "NULL" } {
-      incr unrouted
+  set signal 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      incr signal
+      if { [$net getWire] == "NULL" } {
+        incr unrouted
+      }
     }
   }
   if { $unrouted > 0 } {
-    utl::error FLW 985 "ECO sizing left $unrouted of [dict size $touched] changed nets without wires."
+    utl::error FLW 985 "ECO route left $unrouted of $signal signal nets without wires."
   }
   puts "ECO sizing: the router ended with [drt::detailed_route_num_drvs] markers"
 
@@ -812,6 +737,22 @@ if { $sizing || [llength $trim_chosen] > 0 } {
     read_spef -corner $corner $spef
   }
   report_eco "sized"
+
+  # Flavors again on the new wires
+  # Every net has new wires, so every slack has moved a little from the one that the steps
+  # above worked to. The flavor steps and the lanes' choice run once more; they keep each wire.
+  puts "ECO: [repair_setup_flavors] cells moved to a faster flavor for setup on the new wires"
+  puts "ECO: [repair_hold_flavors] cells moved to a slower flavor for hold on the new wires"
+  source $::env(TIMING_SDC)
+  lane_measure_mode 1
+  choose_wdclk_flavors
+  balance_lane_bits 6.0 120
+  choose_wdclk_flavors
+  lane_measure_mode 0
+  foreach lane {0 1 2 3} {
+    delete_generated_clock [get_clocks wdclk$lane]
+  }
+  report_eco "sized and routed"
 } else {
   puts "ECO sizing: nothing to repair"
 }

@@ -235,3 +235,15 @@ The report excerpts in ``reports/`` show the build folder of the machine that ra
      - 0 router markers after detailed route; the routed repair's route stopped with 774 violations after pass 1
      - 4,250 hold buffers before the routed repair (6.2% needed by neither corner)
      - ``20_release13_frozen_outline.rst``
+   * - 21
+     - 42ea1c8, moved to d670aca during the clock tree (``make signoff`` in a clean clone, 14 threads); trial T5 on
+       run 20's routed layout with 0bd4990's routed repair
+     - Run 21 stopped in detailed route after rebuilding run 20's layout; T5 stopped with DRT-1231 in its first
+       sizing route, and its second was lost with the machine
+     - +6.4 after T5's flavor steps
+     - 0 after the flavor steps
+     - +1.8 after the flavor steps; the sizing step then read 68 endpoints under 6 ps
+     - 0 at global route
+     - 17,432 violations after run 21's pass 0, as in run 20; T5's sizing route 787 after pass 1
+     - T5's trim chose 207 of 4,250 hold buffers
+     - ``21_release13_route_retry.rst``

@@ -18,8 +18,9 @@ Release 1.2 is the signed-off release. Release 1.3, a new layout of the block wi
 takes back power and area (*Shiraz-WDB specification*, section *Register clock gating*), is in progress at the
 head of `main` and is **not signed off**. No release 1.3 layout with the outline frozen at RTL freeze has reached
 the end of the flow: run 20 routed one clean and then stopped in the routed-layout repair. Release 1.3's open items
-stand in `signoff/pending`. Figures in this section are from runs 18, 19 and 20 (`runs/18_release13_first_tree.rst`,
-`runs/19_release13_routed_trials.rst`, `runs/20_release13_frozen_outline.rst`), none of which is a release:
+stand in `signoff/pending`. Figures in this section are from runs 18 to 21 (`runs/18_release13_first_tree.rst`,
+`runs/19_release13_routed_trials.rst`, `runs/20_release13_frozen_outline.rst`,
+`runs/21_release13_route_retry.rst`), none of which is a release:
 
 - The ERROR_CAUSE write-one-to-clear logic is part of `rtl/`, `tb/` is release 1.2's testbench as the lock holds
   it (`signoff lock`: LOCK PASS), and the crossing of the clears is in `signoff/shiraz_wdb.toml`, with release
@@ -50,10 +51,19 @@ stand in `signoff/pending`. Figures in this section are from runs 18, 19 and 20 
   `make signoff` ended with rc 2: no final layout, sign-off run, own checks or views. Before that repair, 263 of
   the layout's 4,250 hold buffers (6.2%) were needed by neither corner (`make hold-classes` on its routed
   database).
-- At the head, with no complete layout built: the routed repair takes out hold buffers that no corner needs on
-  the extracted wires (dcf708f; trials T3 and T4 took out 656 of 4,607 on run 19's layout and 280 of 4,250 on run
-  20's, and neither detailed route ended), routes again after DRT-1231 with the wires taken off the nets around
-  the named pins (dadf45f; seen to catch the stop in trial T4), and the tree's delay buffers and their nets are
+- Run 21, `make signoff` from a clean clone of 42ea1c8 at the flow's new 14 threads (2026-12-23), rebuilt run
+  20's layout with the same figures at every stage that ended (1,605 hold buffers at global route, 17,432
+  violations after the detailed route's pass 0) and was stopped in its detailed route. Trial T5 ran 0bd4990's
+  routed repair on run 20's routed layout: the trim took out 207 of 4,250 hold buffers, the sizing step read 68
+  endpoints under its 6 ps margin and added 51 cells, and its route of the changed nets stopped with DRT-1231 on
+  the same two pins as run 20; the second attempt was lost with the build machine
+  (`runs/21_release13_route_retry.rst`).
+- At the head (0b0c9fe), with no complete layout built: after the sizing step the routed repair takes the
+  wires off every signal net and routes the whole block again from its guides, then runs its flavor steps once
+  more on the new wires, since four routes of the changed nets alone stopped with DRT-1231. Before that, the
+  routed repair takes out hold buffers that no corner needs on
+  the extracted wires (dcf708f; trials T3, T4 and T5 took out 656 of 4,607 on run 19's layout, and 280 and 207
+  of 4,250 on run 20's, and no detailed route of theirs ended), and the tree's delay buffers and their nets are
   named without a hierarchy divider (5cf9deb, not yet run).
   Global route recovering power before its hold repair, tried for the hold buffers, stopped with EST-0104 and
   is not in the flow.
@@ -186,9 +196,11 @@ Open, and weak where no check fails:
 - The routed-layout repair's detailed route visits the whole block in passes of 17 to 53 minutes and has not
   ended clean in a release 1.3 run: runs 18 and 20 stopped with DRT-1231 on pins beside changed cells (run 20
   after taking the wires off 439 neighbouring nets), and trial T3 was killed for memory (26 GB beside another
-  run of 29 GB, on 47 GB). Two such routes cannot run side by side on this machine. In trial T4 on run 20's
-  layout the retry after DRT-1231 (dadf45f) caught the stop on the same two ingress flop pins and started a
-  second attempt, whose end was not seen.
+  run of 29 GB, on 47 GB). Two such routes cannot run side by side on this machine. In trials T4 and T5 on run
+  20's layout the retry after DRT-1231 caught the stop on the same two ingress flop pins and started a second
+  attempt, whose end was not seen. The cause of DRT-1231 on pins that pin access had given access points is
+  not known. The head routes the whole block again instead, at the cost of a second full detailed route
+  (about 1 h 30 min), which has not yet run.
 - Hold buffers needed by neither corner exceed the 5% target: 6.2% on run 20's routed layout before its repair,
   11.1% after run 19's. The trim of dcf708f has not produced a routed layout; in trial T4 it took out 280 of
   4,250, after which the sizing step read 91 endpoints under its margin (54 without the trim) and added 61 hold

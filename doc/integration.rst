@@ -343,7 +343,7 @@ run 14, which gave the same 89.6 mW, of which 69.9 mW is internal power, 18.2 mW
 
    * - Group
      - Release 1.2
-     - Release 1.3, run 19
+     - Release 1.3 candidate, run 22
      - Note
    * - Eight data SRAMs and two mask SRAMs
      - 37.0 mW
@@ -359,11 +359,11 @@ run 14, which gave the same 89.6 mW, of which 69.9 mW is internal power, 18.2 mW
      - Tree buffers, feeders, delay buffers and clock gates
    * - Other standard cells
      - 16.1 mW
-     - 14.0 mW
+     - 13.6 mW
      -
    * - Total
      - 89.6 mW
-     - 77.8 mW
+     - 77.5 mW
      - Estimate, because of the SRAMs
    * - Leakage, part of the groups above
      - 1.5 mW
@@ -374,9 +374,10 @@ The clock network is the set of cells that the power analysis places in it. The 
 without cell delays, so glitch power is left out. Each SRAM's typical Liberty already gives more than the 3 mW
 that the requirements assume per SRAM, so no power was added for them.
 
-Release 1.3 is not signed off. Its column comes from the sign-off run of run 19, a trial layout whose outline is
-smaller than the frozen one (211.68 µm × 105.84 µm against 224.64 µm × 112.32 µm), so the release's own figures
-will differ a little. Release 1.3's goal for the total is at most 82.0 mW.
+Release 1.3 is not signed off. Its column comes from run 22, one ``make signoff`` from a clean clone of commit
+6665c61 with the frozen outline (224.64 µm × 112.32 µm): ``make power-groups`` on that run's sign-off report, whose
+total is sign-off's 77.48 mW (goal: at most 82.0 mW). Sign-off met every goal on that layout, and the project's
+own clock report and hold-buffer count did not pass (see the README's status).
 
 Clocks
 ======

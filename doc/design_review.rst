@@ -275,9 +275,12 @@ by the lane data and ``wdclk`` still ends at the lane gate), and the insertion d
      - List of gated groups in *Shiraz-WDB specification*, section *Register clock gating*, and reset paths in
        the routed timing report of release 1.3's closing run (not yet recorded)
 
-Release 1.3's closing run, which carries the covers of P1 to P4, has not been made, because no layout with the
-frozen outline exists yet. The trial layouts of run 19 give part of them. The list of gated groups matches the
-RTL (P4). The tree-to-routed hold change of run 18 supports the tree's 0 ps margin (P2). ``hold-classes`` judged
-run 19's routed layout and failed it (P1): 510 of 4,607 hold buffers (11.1%) were needed by neither corner, and
-sign-off read hold at FF as +5.4 ps. The enable paths of the register gates were not read in run 19's reports
-(P3), though sign-off's setup check passed at +6.4 ps with them among the endpoints.
+Release 1.3's closing run has not been made: its candidate, run 22 (``make signoff`` from a clean clone of
+6665c61, the frozen outline), met every sign-off goal but failed two own checks, so it is not a release. On run
+22's layout: ``hold-classes`` failed (P1), with 432 of 4,091 hold buffers (10.6%) needed by neither corner, and
+sign-off read hold at FF as +5.6 ps. Hold at FF passed at +5.6 ps with the tree's 0 ps hold margin (P2); the
+change of each endpoint's hold slack from the tree stage to the routed layout was recorded for run 18, not for run
+22. ``scripts/gate_enables.tcl`` read the register gates' enable paths on sign-off's parasitics (P3): the worst of
+the 92 is ``u_ingress2/g_entry[2].g_group[3]``'s gate, with setup +295.9 ps at SS and +543.9 ps at FF and hold
++288.9 ps at SS and +144.2 ps at FF. The list of gated groups matches the RTL (P4), and sign-off's setup check,
+which covers the reset paths, passed at +7.2 ps at SS; the reset paths were not read apart.

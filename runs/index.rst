@@ -247,3 +247,14 @@ The report excerpts in ``reports/`` show the build folder of the machine that ra
      - 17,432 violations after run 21's pass 0, as in run 20; T5's sizing route 787 after pass 1
      - T5's trim chose 207 of 4,250 hold buffers
      - ``21_release13_route_retry.rst``
+   * - 22
+     - 6665c61 (``make signoff`` in a clean clone, 14 threads)
+     - GDS and sign-off: every goal met, ``SIGNOFF FAIL`` only on the stale goals row of the pending list; own
+       checks fail on ``clock-report`` (30.1 ps) and ``hold-classes``; hand-off check passes
+     - +7.2 at sign-off
+     - 0 at sign-off
+     - +5.6 at sign-off
+     - 0 at global route
+     - 0 router markers after both detailed routes; 0 DRC violations in 56 windows
+     - 7,393.6 of cells, 77.5 mW, SLVT 2.6%, 4,091 hold buffers (10.6% needed by neither corner)
+     - ``22_release13_candidate.rst``

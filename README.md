@@ -15,64 +15,46 @@ edge (yellow), pins in red. The southeast notch is left for the scheduler.*
 ## Status
 
 Release 1.2 is the signed-off release. Release 1.3, a new layout of the block with release 1.2's function that
-takes back power and area (*Shiraz-WDB specification*, section *Register clock gating*), is in progress at the
-head of `main` and is **not signed off**. No release 1.3 layout with the outline frozen at RTL freeze has reached
-the end of the flow: run 20 routed one clean and then stopped in the routed-layout repair. Release 1.3's open items
-stand in `signoff/pending`. Figures in this section are from runs 18 to 21 (`runs/18_release13_first_tree.rst`,
-`runs/19_release13_routed_trials.rst`, `runs/20_release13_frozen_outline.rst`,
-`runs/21_release13_route_retry.rst`), none of which is a release:
+takes back power and area (*Shiraz-WDB specification*, section *Register clock gating*), is **not signed off**.
+Its candidate is run 22 (`runs/22_release13_candidate.rst`): one `make signoff` from a clean clone of 6665c61
+with an empty build folder and `HOME` empty, at 14 threads, 2026-12-23, 19:47 to 23:00 UTC. Figures in this
+section are run 22's unless another run is named. Release 1.3's open items stand in `signoff/pending`.
 
-- The ERROR_CAUSE write-one-to-clear logic is part of `rtl/`, `tb/` is release 1.2's testbench as the lock holds
-  it (`signoff lock`: LOCK PASS), and the crossing of the clears is in `signoff/shiraz_wdb.toml`, with release
-  1.3's goals (power at most 82.0 mW, cell area at most 8,100 µm², setup and hold at least +5 ps).
-- The ingress FIFO entries, the fill entries and the status snapshot are clocked through 92 register clock gates
-  in place of recirculating multiplexers. The testbench's 12 runs pass on that RTL, and synthesis gives 40,727
-  cells against 54,290 for release 1.2's RTL (sign-off's `synth_cells`).
-- Trial R took run 18's routed layout through the mended routed-layout repair of d6e393f, the final stages and a
-  sign-off run of its own without `--record` (2026-12-23): 77.6 mW at TT in the sustained workload (release 1.2:
-  89.6 mW), 7,434.7 µm² of cells (8,287), setup +6.3 ps at SS and hold +5.9 ps at FF, SLVT 1.2% of cells. Its
-  verdict was `SIGNOFF FAIL`, 26 passed, with the goals open on `die_area_um2` (22,404 µm², smaller than the
-  frozen outline) and the record failing against release 1.2's row.
-- Trial R also failed `hold-classes` (432 of 4,461 hold buffers, 9.7%, needed by neither corner, against 5%),
-  `clock-report` (port registers 35.5 ps from their mean at SS, on run 18's tree) and the hand-off check (746
-  cell arcs of clock buffers with an escaped divider in their names missed by the annotated SDF copy).
-- Run 19, `make signoff` from a clean clone (b95a19a, moved to d6e393f during global routing) with an empty
-  build folder and `HOME` empty at 12 threads, carries the tree's new delay step for early register groups.
-  Sign-off's own run gave `SIGNOFF OPEN shiraz_wdb (not signed off): 26 passed; open: goals`, with 77.8 mW,
-  7,457.5 µm² of cells, setup +6.4 ps and hold +5.4 ps, and the goals open only on `die_area_um2`, since it
-  still has run 18's smaller outline. Its routed layout passes `clock-report` (port registers within 22.8 ps of
-  their mean at SS and 18.4 ps at FF, skew 53.0 and 44.3 ps, insertion 299.8 and 198.6 ps), and fails
-  `hold-classes` (510 of 4,607, 11.1%) and the hand-off check.
-- Run 20, `make signoff` from a clean clone of e7522b1 with an empty build folder and `HOME` empty at 12 threads
-  (2026-12-23, 08:52 to 12:35 UTC), built the frozen outline (224.640 × 112.320 µm box) and renamed 762 clock
-  cells, and its detailed route ended with 0 violations. The routed repair's flavor steps then left hold at
-  +1.8 ps at FF (54 endpoints under its 6 ps margin), its sizing step added 41 hold buffers, and the detailed
-  router that it runs over the whole block stopped in its third pass with DRT-1231 (a pin without access point).
-  `make signoff` ended with rc 2: no final layout, sign-off run, own checks or views. Before that repair, 263 of
-  the layout's 4,250 hold buffers (6.2%) were needed by neither corner (`make hold-classes` on its routed
-  database).
-- Run 21, `make signoff` from a clean clone of 42ea1c8 at the flow's new 14 threads (2026-12-23), rebuilt run
-  20's layout with the same figures at every stage that ended (1,605 hold buffers at global route, 17,432
-  violations after the detailed route's pass 0) and was stopped in its detailed route. Trial T5 ran 0bd4990's
-  routed repair on run 20's routed layout: the trim took out 207 of 4,250 hold buffers, the sizing step read 68
-  endpoints under its 6 ps margin and added 51 cells, and its route of the changed nets stopped with DRT-1231 on
-  the same two pins as run 20; the second attempt was lost with the build machine
+- RTL: the ERROR_CAUSE write-one-to-clear logic is part of `rtl/`, and `tb/` is release 1.2's testbench as the
+  lock holds it (`signoff lock`: LOCK PASS). The ingress FIFO entries, the fill entries and the status snapshot
+  are clocked through 92 register clock gates in place of recirculating multiplexers (40,727 cells after
+  synthesis, against 54,290 for release 1.2's RTL).
+- Closed on run 22: the frozen outline (224.640 × 112.320 µm) routed to GDS with 0 router and 0 DRC violations,
+  and sign-off met every goal of release 1.3: 77.48 mW at TT in the sustained workload (release 1.2: 89.6 mW),
+  7,393.6 µm² of cells (8,287), setup +7.2 ps at SS (+6.5) and hold +5.6 ps at FF (+5.1), the frozen die area,
+  32 bytes per cycle and the 7-cycle release latency. Every other sign-off group passed. Its verdict was
+  `SIGNOFF FAIL` only because the pending list still held the goals row (`nothing fails under the pending row
+  shiraz_wdb:goals: remove the row`); the row is gone since d7ca3de, and the sign-off runs on run 22's layout at
+  that commit are in run 22's record.
+- Own checks on run 22: reset four-state check (RTL and netlist), scan flush, lane skew (every lane at least
+  6.1 ps inside its window at SS) and utilization (SLVT 2.6% of cells, against at most 20%) pass. The hand-off
+  check passes (views named `shiraz_wdb_1_3`, most optimistic arc 0.4 ps). Power by group: SRAMs 37.0 mW, flops
+  17.0, clock network 9.9, other cells 13.6, leakage 1.34 within them (`make power-groups`).
+- Open on run 22: `clock-report` fails at SS, with the port registers 30.1 ps from their mean against 30 (the
+  fill entries' group 4 the latest, a change of the tree stage; 21.1 ps at FF, insertion 320.4 ps and skew
+  62.9 ps at SS within target). `hold-classes` fails: 432 of 4,091 hold buffers (10.6%) are needed by neither
+  corner, against 5%, after three attempts (see `signoff/pending`). Sign-off's DRC ran on 56 of the die's 276
+  windows, and four runs with other seeds add the windows counted in run 22's record.
+- The routed repair (`flow/eco.tcl`, since 0b0c9fe): flavor steps on the extracted wires, a trim of hold buffers
+  that no corner needs, and, where flavors leave hold or setup under 5.5 ps, the resizer's sizing and hold
+  buffers, after which the whole block is routed again from its guides and the flavor steps run once more. In
+  run 22 the second route took 29 minutes and ended with 0 violations; routes of the changed nets alone had
+  stopped with DRT-1231 four times (runs 18 and 20, trials T4 and T5), a cause not found.
+- Earlier release 1.3 runs, none a release: runs 18 and 19 (`runs/18_release13_first_tree.rst`,
+  `runs/19_release13_routed_trials.rst`) on a smaller outline than the frozen one, run 20
+  (`runs/20_release13_frozen_outline.rst`) stopped in the routed repair, run 21 and trial T5
   (`runs/21_release13_route_retry.rst`).
-- At the head (0b0c9fe), with no complete layout built: after the sizing step the routed repair takes the
-  wires off every signal net and routes the whole block again from its guides, then runs its flavor steps once
-  more on the new wires, since four routes of the changed nets alone stopped with DRT-1231. Before that, the
-  routed repair takes out hold buffers that no corner needs on
-  the extracted wires (dcf708f; trials T3, T4 and T5 took out 656 of 4,607 on run 19's layout, and 280 and 207
-  of 4,250 on run 20's, and no detailed route of theirs ended), and the tree's delay buffers and their nets are
-  named without a hierarchy divider (5cf9deb, not yet run).
-  Global route recovering power before its hold repair, tried for the hold buffers, stopped with EST-0104 and
-  is not in the flow.
 
-![Routed layout of run 20](doc/images/shiraz_wdb_routed_run20.png)
+![Final layout of run 22](doc/images/shiraz_wdb_final_run22.png)
 
-*Run 20's routed layout before the routed repair, with the frozen outline (`flow/layout_image.py` on its
-`5_2_route.odb`). Run 19's final layout, with the smaller outline that the floorplan no longer builds, is
-`doc/images/shiraz_wdb_final_run19.png`.*
+*Run 22's final layout, the release 1.3 candidate (`flow/layout_image.py` on its `6_final.odb`): client FIFOs
+along the north edge (green), pseudo-channels 1 (orange) and 0 (blue) above their lanes, fill buffer at the
+notch (cyan), AHB registers at the west edge (yellow), pins in red.*
 
 Release 1.2, ECO 1 (ERROR_CAUSE write-one-to-clear) on release 1.1's routed database, is **signed off** at run 17
 (`runs/17_eco1_release.rst`). Release 1.1 (run 14) stays signed off, and run 17 judged its layout again.
@@ -191,24 +173,21 @@ release 1.1's shipped models fail the check on 38 arcs (worst 154.4 ps, `fill_re
 Release 1.3's open items are listed in `signoff/pending`. Every own check of release 1.2 passes on its layout.
 Open, and weak where no check fails:
 
-- Release 1.3 has no signed-off layout, and no layout with the frozen outline has reached GDS. Run 19's sign-off
-  run is recorded in `runs/19_release13_routed_trials.rst`, run 20's stop in `runs/20_release13_frozen_outline.rst`.
-- The routed-layout repair's detailed route visits the whole block in passes of 17 to 53 minutes and has not
-  ended clean in a release 1.3 run: runs 18 and 20 stopped with DRT-1231 on pins beside changed cells (run 20
-  after taking the wires off 439 neighbouring nets), and trial T3 was killed for memory (26 GB beside another
-  run of 29 GB, on 47 GB). Two such routes cannot run side by side on this machine. In trials T4 and T5 on run
-  20's layout the retry after DRT-1231 caught the stop on the same two ingress flop pins and started a second
-  attempt, whose end was not seen. The cause of DRT-1231 on pins that pin access had given access points is
-  not known. The head routes the whole block again instead, at the cost of a second full detailed route
-  (about 1 h 30 min), which has not yet run.
-- Hold buffers needed by neither corner exceed the 5% target: 6.2% on run 20's routed layout before its repair,
-  11.1% after run 19's. The trim of dcf708f has not produced a routed layout; in trial T4 it took out 280 of
-  4,250, after which the sizing step read 91 endpoints under its margin (54 without the trim) and added 61 hold
-  buffers (41). Release 1.3's gated entries take about one hold buffer per client and fill input bit, as the
-  design review's P1 asks.
+- Release 1.3 is not signed off. Run 22's layout met every sign-off goal, and fails the own `clock-report` at
+  SS (port registers 30.1 ps from their mean, against 30; the fill entries' group 4 subtrees the latest) and
+  `hold-classes` (10.6% against 5%, missed after three attempts). A release needs a `make signoff` from a clean
+  checkout at a commit with the goals row gone, its own checks passing and a `--release` run of its own.
+- DRT-1231 (a pin "without access point" in the third pass of a route of the changed nets alone, four times) is
+  not understood; the routed repair avoids it by routing the whole block again, which costs a second detailed
+  route (29 minutes in run 22).
+- The hold-buffer trim keeps a buffer unless its endpoints keep 8 ps at SS and FF without it, while
+  `hold-classes` counts it as unneeded at 5 ps; 406 of run 22's 432 unneeded buffers serve scan inputs. Release
+  1.3's gated entries take about one hold buffer per client and fill input bit, as the design review's P1 asks.
+- `make handoff` depends on the flow's `final` target, and in run 22 it wrote `6_final.gds` again (the GDS merge)
+  while sign-off was reading it; why the flow's make ran the merge again was not traced.
 - Detailed routing took 2 h 12 min at 8 threads in run 18, 1 h 47 min at 12 threads in run 19 and 1 h 31 min in
-  run 20 (frozen outline), against about 90 minutes for release 1.2. The congestion map has not been read for the
-  cause.
+  run 20 (frozen outline), against about 90 minutes for release 1.2; run 22 took 43 minutes at 14 threads on a
+  faster machine. The congestion map has not been read for the cause.
 - A cell swapped by the database alone left its nets without estimated parasitics in run 18's tree stage
   (mended in the recovery). The routed repair's flavor swaps re-read the SPEF after each recovery, but its
   setup and hold passes judge each swap on the parasitics held before it; that has not been checked further.
@@ -246,8 +225,6 @@ Open, and weak where no check fails:
 - Margins are thin but positive: setup +6.5 ps at SS on a lane output, hold +5.7 ps at FF in release 1.1 and
   +5.1 ps in release 1.2 (on the ECO's capture flop), and the lanes 6.0 ps inside their windows. Flat timing at a
   top can read hold inside a block a few ps worse than the block alone.
-- The routed-layout repair's sizing step can add and resize cells, but needs the whole-block detailed route above,
-  which has not ended clean in release 1.3's runs.
 
 ## Layout of the repository
 
@@ -287,4 +264,7 @@ Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), and for `mak
 | `make signoff` | the block to GDS, `signoff` with `--record`, and beside it the own checks and the hand-off views |
 | `make handoff` | the release views in `build/handoff` (GDS, netlist and SPEF named for the release, abstract LEF, Liberty at SS, TT and FF, SDC of each mode, lane table), each read back by `flow/handoff_check.tcl`; named for release 1.3 |
 | `make ir-sources` | writes the IR feed points of the floorplan into `signoff/shiraz_wdb.sources.toml` |
+| `make power-groups` | power by group (SRAMs, flops, clock network, other cells, leakage) from the last sign-off run's per-instance power report |
+| `$PYTHON_EXE scripts/drc_windows.py 276 DIR...` | counts the different DRC windows that sign-off runs (each `--out` folder) checked together |
+| `CORNER=SS DATABASE=... SPEF=... openroad -exit -no_init scripts/gate_enables.tcl` | worst setup and hold at the register gates' enable pins in one corner |
 | `bash .ci/run` | what CI runs on every landing |

@@ -172,9 +172,17 @@ The clock report's miss, read with the report's own method and the same parasiti
 ``scripts/clock_report.tcl`` that also lists the extreme port registers): the latest port registers are the fill
 entries' group 4 (``u_fill/g_entry[0]`` and ``[1]``, ``g_group[4]``), at 296.4 ps, 30.1 ps after the mean of 266.3
 ps, and they also carry the block's latest arrival (320.4 ps late); the earliest are ``u_ingress1/g_entry[3]``'s
-group 2, at 241.3 ps. On the flow's own extraction (``6_final.spef``) the same report reads 26.1 ps. The fill
-gates' subtrees are hung deepest by the tree stage; moving them up is a change of the tree stage, so it needs a
-new run from the tree.
+group 2, at 241.3 ps. On the flow's own extraction (``6_final.spef``) the same report reads 26.1 ps. Traced up
+through the database, the two fill group 4 gates, at (145.4, 58.1) and (144.8, 59.7) µm, hang on
+``u_fill/delaybuf_2_core_clk`` at (123.3, 66.7) µm, below ``clkbuf_leaf_22_core_clk`` at (100.7, 74.8) µm,
+``delaybuf_4_core_clk`` at (77.7, 85.9) µm and ``clkbuf_1_0_0_core_clk``, the root's west branch: two delay
+buffers that the tree builder inserted itself, and about 70 µm of clock route east to the notch. The fill group 3
+gate of entry 0, at (197.9, 72.6) µm, hangs on ``clkbuf_leaf_20_core_clk`` beside it, one level below the east
+branch, and the earliest port registers' gate (``u_ingress1/g_entry[3].g_group[2]``) likewise. The same fill
+flops are the worst hold endpoints of the tree stage's repair (-49.7 ps on
+``u_fill/g_entry[1].g_group[4].group_bits[4]`` D at the start of its hold table). Mending this is a change of the
+tree stage (where the builder hangs these two gates, or its delay buffers), so it needs a new run from the
+tree.
 
 The hold-buffer count by class: 406 of the 432 buffers that neither corner needs serve scan inputs. The trim
 takes a buffer out only if its endpoints keep 8 ps at SS and FF without it, and the check counts it as unneeded

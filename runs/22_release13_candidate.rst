@@ -193,13 +193,53 @@ sign-off's parasitics of each corner: the 92 gates' worst enable path is
 ``u_ingress2/g_entry[2].g_group[3].u_clock_gate/u_gate/ENA`` at both corners, setup +295.9 ps at SS and +543.9
 ps at FF, hold +288.9 ps at SS and +144.2 ps at FF.
 
+Sign-off at d7ca3de, the release bars and four more DRC draws
+--------------------------------------------------------------
+
+Commit d7ca3de takes the goals row out of ``signoff/pending`` and commits ``runs/signoff.csv`` as run 22's
+``--record`` wrote it; neither file is read by the flow. A checkout of d7ca3de beside the locked copy, with its
+build folder linked to run 22's, ran from 22:55 to about 23:40 UTC, side by side (``runs/reports/run22_release.txt``):
+
+- ``signoff run signoff/shiraz_wdb.toml -j 4 --out build/signoff/plain_d7ca3de``:
+  ``SIGNOFF PASS shiraz_wdb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``;
+- ``signoff run signoff/shiraz_wdb.toml --release -j 4 --out build/signoff/release_d7ca3de``:
+  ``SIGNOFF PASS shiraz_wdb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with
+  ``lock`` 3 of 3, ``goals`` 8 of 8 and ``record`` 22 of 22;
+- ``signoff run signoff/shiraz_wdb.toml --only drc --seed N -j 1 --out build/signoff/drc_seedN`` for N = 2, 3, 4
+  and 5: each passed, with 0 violations in its 56 windows (``runs/reports/run22_drc_windows.txt``).
+
+``scripts/drc_windows.py``, which tells windows apart by the shapes of their clips, counts 154 different windows
+of the die's 276 over the default draw and the four seeds; 122 windows were checked by none of them. The two runs
+of the default draw above gave the same 56 windows, as they should.
+
+These passes judge run 22's layout, not a release: the own checks of the previous section fail, and the layout
+was built at 6665c61, whose pending list still held the goals row.
+
+Trial T6: the tree builder without its own latency balancing
+------------------------------------------------------------
+
+The fill group 4 gates hang below two of the tree builder's delay buffers (``Balancing latency for clock
+core_clk``, ``inserted 7 delay buffers``). Trial T6 ran the tree stage again on a copy of run 22's placement at 6
+threads, with one argument added to the builder:
+
+- ``-delay_buffer_derate 0``: the builder still inserted 7 delay buffers; stopped.
+- ``-no_insertion_delay``: no latency balancing by the builder, but its tree then left the register groups
+  far apart, and the tree stage's own delay step, which delays early groups only, added
+  ``Clock delay buffers: 995 over 347 groups; 22 groups still more than 10 ps early, 98 more than 10 ps late``,
+  against run 22's 45, 11 and 53; the median register arrival rose from 286.8 to 329.8 ps at SS. Stopped before
+  the stage's hold repair, and not adopted.
+
 What was seen and left
 ----------------------
 
 - ``make handoff`` depends on the flow's ``final`` target, and in this run it wrote ``6_final.gds`` again (the
   flow's GDS merge, 22:44) while sign-off was running on the same file; sign-off's GDS-to-database comparison
   passed. The merge's inputs had not changed, and why the flow's make ran it again was not traced.
-- Sign-off's own ``lock`` check is not applicable in a clone without the locked copy beside it. The runs of
-  the next section were made from a checkout that has one.
+- Sign-off's own ``lock`` check is not applicable in a clone without the locked copy beside it; the runs at
+  d7ca3de above were made from a checkout that has one.
+- ``scripts/timing_session.tcl`` takes sign-off's SPEF for any database older than it, so an own check pointed
+  at an earlier stage's database (``DATABASE=...4_1_cts.odb``) after a sign-off run reads the final layout's
+  parasitics on the tree's netlist. It was seen doing so once in this session (a clock report of run 22's tree
+  database gave the final layout's figures), and that report was not used.
 - The resizer's hold table ended at 6.003 ps with 3 hold buffers in its last line, where the step's own count
   is 48 cells added; the table counts per row.

@@ -29,8 +29,9 @@ section are run 22's unless another run is named. Release 1.3's open items stand
   7,393.6 µm² of cells (8,287), setup +7.2 ps at SS (+6.5) and hold +5.6 ps at FF (+5.1), the frozen die area,
   32 bytes per cycle and the 7-cycle release latency. Every other sign-off group passed. Its verdict was
   `SIGNOFF FAIL` only because the pending list still held the goals row (`nothing fails under the pending row
-  shiraz_wdb:goals: remove the row`); the row is gone since d7ca3de, and the sign-off runs on run 22's layout at
-  that commit are in run 22's record.
+  shiraz_wdb:goals: remove the row`). At d7ca3de, which takes the row out and commits run 22's `runs/signoff.csv`,
+  sign-off on run 22's layout gave `SIGNOFF PASS shiraz_wdb: 29 passed`, and so did a `--release` run of its own
+  (lock, goals 8 of 8, record 22 of 22; `runs/reports/run22_release.txt`).
 - Own checks on run 22: reset four-state check (RTL and netlist), scan flush, lane skew (every lane at least
   6.1 ps inside its window at SS) and utilization (SLVT 2.6% of cells, against at most 20%) pass. The hand-off
   check passes (views named `shiraz_wdb_1_3`, most optimistic arc 0.4 ps). Power by group: SRAMs 37.0 mW, flops
@@ -38,8 +39,9 @@ section are run 22's unless another run is named. Release 1.3's open items stand
 - Open on run 22: `clock-report` fails at SS, with the port registers 30.1 ps from their mean against 30 (the
   fill entries' group 4 the latest, a change of the tree stage; 21.1 ps at FF, insertion 320.4 ps and skew
   62.9 ps at SS within target). `hold-classes` fails: 432 of 4,091 hold buffers (10.6%) are needed by neither
-  corner, against 5%, after three attempts (see `signoff/pending`). Sign-off's DRC ran on 56 of the die's 276
-  windows, and four runs with other seeds add the windows counted in run 22's record.
+  corner, against 5%, after three attempts (see `signoff/pending`). Sign-off's DRC checks 56 of the die's 276
+  windows a run; the default draw and seeds 2 to 5 checked 154 different windows with no violation, and 122
+  windows were checked by none (`scripts/drc_windows.py`).
 - The routed repair (`flow/eco.tcl`, since 0b0c9fe): flavor steps on the extracted wires, a trim of hold buffers
   that no corner needs, and, where flavors leave hold or setup under 5.5 ps, the resizer's sizing and hold
   buffers, after which the whole block is routed again from its guides and the flavor steps run once more. In
@@ -173,10 +175,15 @@ release 1.1's shipped models fail the check on 38 arcs (worst 154.4 ps, `fill_re
 Release 1.3's open items are listed in `signoff/pending`. Every own check of release 1.2 passes on its layout.
 Open, and weak where no check fails:
 
-- Release 1.3 is not signed off. Run 22's layout met every sign-off goal, and fails the own `clock-report` at
-  SS (port registers 30.1 ps from their mean, against 30; the fill entries' group 4 subtrees the latest) and
-  `hold-classes` (10.6% against 5%, missed after three attempts). A release needs a `make signoff` from a clean
-  checkout at a commit with the goals row gone, its own checks passing and a `--release` run of its own.
+- Release 1.3 is not signed off. Run 22's layout passes sign-off and its release bars at d7ca3de, and fails the
+  own `clock-report` at SS (port registers 30.1 ps from their mean, against 30) and `hold-classes` (10.6%
+  against 5%, missed after three attempts). The latest port registers are the fill entries' group 4, whose two
+  gates the tree builder hung on the root's west branch through two delay buffers of its own, about 70 µm from
+  them; trial T6 of the builder's own options (`-delay_buffer_derate 0`, `-no_insertion_delay`) did not mend it.
+  A release needs a `make signoff` from a clean checkout whose own checks pass, or whose misses stand in
+  `signoff/pending` after three attempts, and a `--release` run of its own.
+- `scripts/timing_session.tcl` takes sign-off's SPEF for any database older than it, so an own check pointed at
+  an earlier stage's database after a sign-off run reads the final layout's parasitics.
 - DRT-1231 (a pin "without access point" in the third pass of a route of the changed nets alone, four times) is
   not understood; the routed repair avoids it by routing the whole block again, which costs a second detailed
   route (29 minutes in run 22).

@@ -5,8 +5,10 @@ kit = "asap7"
 # Planned size ceiling (estimate 50,000 cells)
 cells = 100000
 
+# The 2% per rail is shared with the top, whose drop in M8 and M9 adds at the cells;
+# the block's share, from its M7 supply pins, is 1.5%, which leaves 0.5% for the top
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 1.5
 
 # M1 to M7 are the block's; M8 and M9 carry the top's power
 [routing]

@@ -766,7 +766,7 @@ Resets
 Rules for clients and the scheduler
 ===================================
 
-You must follow these rules. The block stays consistent when one of the first five is broken, with the outcome
+You must follow these rules. The block stays consistent when one of the first six is broken, with the outcome
 given for each.
 
 * The scheduler releases each pseudo-channel at most once every four cycles. The release port itself carries at
@@ -782,6 +782,10 @@ given for each.
 * After a release requested in cycle n, a beat that names the slot's next version is stale if it reaches the write
   stage before cycle n+7, which a beat accepted at the end of cycle n+1 or earlier can do. The allocator must not
   hand out the next version in time for such a beat, or the client must accept a stale answer.
+* Every beat and fill must be accepted before its slot has been freed a fifth time since the version that it names
+  was current. The allocator and the scheduler keep this, since they see every release, for example by opening no
+  new line on a slot while a beat for one of its earlier lines can still be offered. A beat or fill accepted later
+  can match a later line's version and commit into it.
 * At a core reset, clients drop every response that they still expect, including those of beats accepted after
   ``core_rst_n`` fell, and the scheduler drops every status word, fill response and lane beat that it still
   expects. All slots are free at version 0 after the reset, so the scheduler makes no release before it has seen a

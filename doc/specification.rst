@@ -22,7 +22,8 @@ cycles.
 
 Every slot carries a 3-bit version. A beat or fill names the slot and the version it expects, and commits only if
 the slot is open at that version. Otherwise it writes nothing and is answered stale. A release frees the slot and
-increments its version, so that late beats for the old line cannot reach the new one.
+increments its version, so that late beats for the old line cannot reach a later one, provided that each is
+accepted no more than 4 frees after its version was current (section *Wait to the write stage and version wrap*).
 
 The ports, the registers and the cycle relations seen at them are specified in *Shiraz-WDB interface*.
 

@@ -552,8 +552,10 @@ edge of metastability allowed in each synchronizer. *Shiraz-WDB specification*, 
        ``hclk`` cycles over all its runs.
    * - Event to read
      - The counters trail the channels' events by 2 ``core_clk`` cycles. The event of a stale or malformed operation
-       is its response, and that of an illegal release requested in cycle n is cycle n+2. An event is included in
-       every read whose address phase ends 9·Th + 2·Tc (19.7 ns) or more after the edge that starts its cycle.
+       is its response, and that of an illegal release requested in cycle n is cycle n+2. In OCCUPANCY, the event
+       of an opening merge is its write stage, the cycle before its response, and that of a free is cycle n+6 of
+       its release. An event is included in every read whose address phase ends 9·Th + 2·Tc (19.7 ns) or more
+       after the edge that starts its cycle.
    * - Core reset
      - Reads whose address phase ends at least 9 ``hclk`` + 5 ``core_clk`` cycles (22.2 ns) after ``core_rst_n``
        falls return no value from before the reset. With the minimum reset of 8 ``core_clk`` cycles, that is within

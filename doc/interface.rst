@@ -297,8 +297,8 @@ i ≥ 32 − 4·offset, so that the beat does not cross its sector. Any other be
 nothing, is answered stale, counts in ERROR_COUNT (not STALE_COUNT) and sets ERROR_CAUSE bit 0.
 
 ``clientN_ready`` is low when the FIFO has no space for another beat, when the port's enable bit in CONTROL is
-clear, and in every cycle in which the core logic is in reset. A port whose enable is cleared still answers the
-beats it has accepted.
+clear, and in every cycle of the internal core reset, and high in every other cycle. A port whose enable is cleared
+still answers the beats it has accepted.
 
 Each accepted beat gets exactly one response. A beat accepted at the end of cycle c is answered at the earliest in
 cycle c+6 and at the latest in cycle c + 5·``INGRESS_DEPTH`` + 5 (c+25 at the default depth of 4). The response
@@ -310,9 +310,10 @@ opens the slot.
 Fills
 =====
 
-``fill_ready`` is low when the two-entry fill buffer is full, when CONTROL bit 4 is clear, and in every reset cycle
-of the core logic. A fill accepted at the end of cycle c is answered at the earliest in cycle c+6 and at the latest
-in cycle c+15. Fill responses come back in the order of the fills, at most one per cycle.
+``fill_ready`` is low when the two-entry fill buffer is full, when CONTROL bit 4 is clear, and in every cycle of the
+internal core reset, and high in every other cycle. A fill accepted at the end of cycle c is answered at the
+earliest in cycle c+6 and at the latest in cycle c+15. Fill responses come back in the order of the fills, at most
+one per cycle.
 
 A fill commits only when its slot is open at its version. It never overwrites a committed byte, and it leaves the
 sector valid and full. A fill to a free slot or with another version is stale. A fill to a sector that is already

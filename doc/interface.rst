@@ -746,9 +746,11 @@ Resets
    * - Case
      - Outcome
    * - Core reset alone
-     - ``clientN_ready`` and ``fill_ready`` are low in every cycle of the internal reset. Beats and fills not yet
-       answered, status words and lane beats in flight are lost, and releases during the reset are ignored. Every
-       slot is free at version 0. The counts and causes are cleared, and the RO registers show this as given in the
+     - ``clientN_ready`` and ``fill_ready`` are low in every cycle of the internal reset. The responses and status
+       words of the operations in the write stage in the cycle before the internal reset rises go out in its first
+       cycle, and no response or status word goes out later in the reset. Other beats and fills not yet answered,
+       status words and lane beats in flight are lost, and releases during the reset are ignored. Every slot is
+       free at version 0. The counts and causes are cleared, and the RO registers show this as given in the
        *Snapshot bounds* table. CONTROL and the AHB port are not affected.
    * - ``hclk`` reset alone
      - CONTROL returns to 0x1F, and the ready outputs follow as after a CONTROL write. The RO registers read 0 until

@@ -550,7 +550,8 @@ A core reset alone does the following, while ``hclk`` and the AHB block go on wo
 * STALE_COUNT, ERROR_COUNT and ERROR_CAUSE are cleared on the core side, with any ERROR_CAUSE clear that the core
   holds. A clear written shortly before the reset ends can still arrive after it and clear a cause set since. The RO registers read the new values
   within the bounds of the *Snapshot bounds* table in *Shiraz-WDB interface*.
-* The lanes carry zero by the end of the reset.
+* The beat due may still be on the lanes in the first two cycles in which ``core_reset`` is high, and the lanes
+  carry zero from the third such cycle on.
 * ``clientN_ready`` and ``fill_ready`` are low in every cycle in which ``core_reset`` is high, so no beat or fill is
   accepted while the logic behind the port is in reset. Releases presented in those cycles are ignored.
 * The enables the core sees keep following CONTROL through their synchronizers, which have no reset.

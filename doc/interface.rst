@@ -8,8 +8,9 @@ register and the cycle relations that you can check at the pins. The internal pi
 the byte placement in the SRAMs are in *Shiraz-WDB specification*.
 
 All signals are active high unless the name ends in ``_n``. A cycle is one period of the port's clock, and a
-transfer happens on a rising edge at which ``valid`` and ``ready`` are both high. The top parameter
-``INGRESS_DEPTH`` (2 to 4, default 4) sets the depth of each client FIFO.
+transfer happens on a rising edge at which ``valid`` and ``ready`` are both high. Before its transfer, ``valid`` may
+fall and the offered beat or fill may change in any cycle. The top parameter ``INGRESS_DEPTH`` (2 to 4, default 4)
+sets the depth of each client FIFO.
 
 Ports
 =====

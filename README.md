@@ -210,10 +210,11 @@ Open, and weak where no check fails:
   2 µm box does not show is not counted (five such on `net7735` in run 17, which sign-off's routing check did not
   report either), and a marker's place becomes an obstruction that keeps the rerouted net off it. Sign-off's
   routing and DRC checks are what judge the result.
-- Set-wins of a cause event against a clear in the same cycle cannot be seen at the pins: without metastability
-  the clear lands inside the window in which either outcome is allowed, so an RTL in which the clear wins passes
-  the patched testbench. Only an internal check could hold it. The testbench's slowest clear read clear 20 ns
-  after its write, against the 30 ns bound of the interface.
+- The testbench does not check which wins when a cause event sets an ERROR_CAUSE bit in the core cycle in which a
+  clear of that bit is applied. The outcome can be seen at the pins, because with STALE_COUNT rising in every core
+  cycle and read at every `hclk` edge, the values of back-to-back reads give the core cycle of each snapshot copy,
+  and the core applies the clear one core cycle after the copy (*Shiraz-WDB interface*, section *Registers*). The
+  testbench's slowest clear read clear 20 ns after its write, against the 30 ns bound of the interface.
 - The ECO's `hclk` cells are placed at the mean of everything they join, which draws them along the west edge
   from 22 to 70 µm up, below the AHB registers (`doc/images/shiraz_wdb_eco1_west.png`, ECO cells in black). The
   `hclk` paths have over 1.5 ns of slack.

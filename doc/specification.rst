@@ -919,7 +919,13 @@ input and output delays are 0, so every interface keeps a full hold check.
      - 940 ps
      - 940 ps
 
-Resets and scan ports take 30% of their clock's period outside, in both modes.
+In functional mode, ``scan_in`` and ``scan_out`` take 30% of their clock's period outside (250 ps for chains 0 to 7
+on ``core_clk``, 600 ps for chain 8 on ``hclk``), and ``scan_en`` is held at 0 by case analysis. ``core_rst_n`` and
+``hrst_n`` get the same 30% as input delays (250 ps and 600 ps), and the path from each reset pin is also bounded to
+833 ps, one ``core_clk`` period, with no hold check. In scan shift, ``scan_in`` and ``scan_out`` take 3,000 ps
+outside, 30% of the 10 ns period, and ``scan_en`` is held at 1 by case analysis. The reset pins carry no port budget
+in shift, and the path from each is bounded to 833 ps from the pin, one functional ``core_clk`` period, with no hold
+check.
 
 The client input budget of 433 ps covers the strobe check against the offset and the fan-out of ``valid`` AND the
 ready register to the write enables of every FIFO entry (303 bits per entry, with the malformed flag), and ends at

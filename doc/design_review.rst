@@ -201,7 +201,7 @@ a round, power-up). The faults found are below. The testbench runs named here ar
      - Sign-off check ``crossings`` on the ECO netlist, ``test=resets`` (clear in flight across an ``hclk``
        reset alone)
    * - E5
-     - Set-wins was stated at the cycle in which the clear is applied, which cannot be seen at the pins.
+     - Set-wins was stated at the cycle in which the clear is applied, which the testbench does not check.
      - minor
      - *Shiraz-WDB interface* gives the window around a clear, from the write's data phase, in which a cause event
        may end set or clear. Outside it the order is fixed.

@@ -685,11 +685,13 @@ cycles on run 14, with the lanes and ``wdclk`` held.
 
 Hold ``scan_en`` low in functional mode. For shift, hold ``scan_en`` high for the whole shift and run both clocks at
 100 MHz. With ``scan_en`` high the four lane clock gates are closed, so the lane outputs hold their values and
-``wdclk`` stays high. The shift constraints give every input and output 3,000 ps outside, 30% of the 10 ns period,
-counted from the mean arrival of its clock at the port registers, and bound the crossing from ``hclk`` to
-``core_clk`` to 833 ps. In functional mode, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` take 250 ps outside
-on ``core_clk``, and ``scan_in[8]`` and ``scan_out[8]`` take 600 ps on ``hclk``. Hold in shift passes at every
-corner in sign-off run 5.
+``wdclk`` stays high. The shift constraints hold ``scan_en`` at 1 by case analysis and give every other input and
+output except the reset pins 3,000 ps outside, 30% of the 10 ns period, counted from the mean arrival of its clock at
+the port registers. The reset pins carry no port budget in shift, and the path from each is bounded to 833 ps from
+the pin with no hold check. The crossing from ``hclk`` to ``core_clk`` is bounded to 833 ps. In functional mode,
+``scan_in[7:0]`` and ``scan_out[7:0]`` take 250 ps outside on ``core_clk``, ``scan_in[8]`` and ``scan_out[8]`` take
+600 ps on ``hclk``, and ``scan_en`` is held at 0 by case analysis. Hold in shift passes at every corner in sign-off
+run 5.
 
 Shift corrupts the slot tables and the SRAM contents, and the ``hclk`` chain runs through CONTROL and the ``hclk``
 copy of the counters, so you must apply both resets after shift.

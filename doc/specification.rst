@@ -721,7 +721,9 @@ Each lane's clock gate is placed at the middle of the lane's edge. If the gate n
 is taken after that same buffer, so that the path common to data and ``wdclk`` ends at one pin.
 
 The power grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps as the block's supply pins, onto which the
-top's M8 lands.
+top's M8 lands. A pair of M5 straps (VSS and VDD) stands every 2.7 µm and a pair of M6 straps every 5.4 µm, and the
+M7 pairs are 5.4 µm apart. The core's M5 straps stop at each SRAM's halo, and each SRAM has its own M5 pairs every
+2.16 µm, which drop onto its M4 supply bars and rise to the M6 straps.
 
 Sizes and margins
 =================
@@ -970,18 +972,19 @@ again.
 IR drop
 -------
 
-The static drop on each supply net is at most 2% of the supply (14 mV at the kit's nominal 0.7 V), measured from the
-block's own M7 supply pins at the workload's power. Each SRAM counts with at least 3 mW, so the ten SRAMs contribute
-at least 30 mW (estimate). Without clock gating the SRAM's typical Liberty would charge 1.345 pJ on every edge of
-both clocks, about 6.5 mW per SRAM (estimate), which is why each wrapper gates its read and write clocks with the
-enables. Cell power comes from the sustained workload's activity. The drop in the top's M8 and M9 is the top's share
-and is not part of this budget.
+The requirements' limit of 2% per rail (14 mV at the kit's nominal 0.7 V) applies at the cells and is shared
+between the levels, because the top's drop in its M8 and M9 adds to the block's. The block's share is 1.5% per
+rail (10.5 mV), measured from its own M7 supply pins at the workload's power, and the top's M8 and M9 get the
+remaining 0.5% (3.5 mV). Each SRAM counts with at least 3 mW, so the ten SRAMs contribute at least 30 mW
+(estimate). Without clock gating the SRAM's typical Liberty would charge 1.345 pJ on every edge of both clocks,
+about 6.5 mW per SRAM (estimate), which is why each wrapper gates its read and write clocks with the enables. Cell
+power comes from the sustained workload's activity.
 
 The block is fed where the top's M8 is assumed to cross its M7 straps. The assumption is an M8 strap of each net
-every 10.8 µm, the pitch of the block's own M7 straps, with VDD at y = 5.4 + 10.8·k µm and VSS 0.672 µm above it.
-That gives 165 feed points on VDD and 170 on VSS, which ``flow/ir_sources.tcl`` writes from the floorplan for the
-sign-off configuration to include. A coarser M8 raises the block's drop. Sign-off run 2 measured 1.72% on VDD and 1.58% on VSS on run 9's layout (estimates, with
-the SRAMs' typical models), and *Shiraz-WDB integration notes* give the split with the top.
+every 10.8 µm, with VDD at y = 5.4 + 10.8·k µm and VSS 0.672 µm above it. That gives 340 feed points on each net,
+which ``flow/ir_sources.tcl`` writes from the floorplan for the sign-off configuration to include. A coarser M8
+raises the block's drop. *Shiraz-WDB integration notes*, section *Static IR drop*, give the measured drop of each
+layout against the share.
 
 Planned figures
 ===============
@@ -997,7 +1000,7 @@ estimated and will be replaced by measured values from the sources named.
      - Planned value
      - Comes from
    * - SRAM read path, SRAM power, IR drop
-     - about 350 ps, at least 3 mW, at most 2%
+     - about 350 ps, at least 3 mW, at most 1.5% per rail from the M7 pins
      - SRAM abstract and typical model (estimates), then sign-off
    * - Lane OCV branch and mismatch
      - about 140 ps and 18 ps

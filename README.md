@@ -134,7 +134,9 @@ part of the RTL.
 
 ECO 1 makes the four ERROR_CAUSE bits write-one-to-clear (*Shiraz-WDB interface*, section *Registers*). At commit
 592acb1 the released RTL, testbench and flow stay as they are, so `make final` there still builds release 1.1. The
-ECO's files named below are those of commit 592acb1; from release 1.3 on the change is part of the RTL. The ECO's RTL and
+ECO's files named below are those of commit 592acb1; from release 1.3 on the change is part of the RTL. The `eco/`
+folder keeps them as they were at 592acb1, where they run. At the head no make target or CI step reads them, and
+the ECO's sign-off configuration is at 592acb1 alone. The ECO's RTL and
 testbench changes are `eco/rtl.patch` and `eco/tb.patch`, which `make eco-src` applies to a copy in
 `build/eco/src`, and `eco/eco1.tcl` applies the change to release 1.1's routed database (`make eco`), with its own
 sign-off configuration `signoff/shiraz_wdb_eco1.toml` (the same locked limits, a `[frozen]` table and goals).

@@ -258,3 +258,14 @@ The report excerpts in ``reports/`` show the build folder of the machine that ra
      - 0 router markers after both detailed routes; 0 DRC violations in 56 windows
      - 7,393.6 of cells, 77.5 mW, SLVT 2.6%, 4,091 hold buffers (10.6% needed by neither corner)
      - ``22_release13_candidate.rst``
+   * - 23
+     - 372b458 (``make signoff`` in a clean clone beside the lock, 14 threads; grid for the 1.5% IR share)
+     - GDS and sign-off: IR 0.73% on VDD and 0.74% on VSS, ``SIGNOFF FAIL`` on the hold goal alone (+1.76 ps at
+       FF); own checks fail on ``hold-classes`` alone; hand-off check passes
+     - +6.3 at sign-off
+     - 0 at sign-off
+     - +1.76 at sign-off
+     - 0 at global route
+     - 0 router markers after both detailed routes; 0 DRC violations in 56 windows
+     - 7,345.2 of cells, 77.4 mW, SLVT 1.8%, 3,616 hold buffers (10.4% needed by neither corner)
+     - ``23_ir_share_grid.rst``

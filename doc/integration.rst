@@ -277,56 +277,67 @@ M7 supply straps at y = 50.85.
 Power
 =====
 
-The block's supply pins are its M7 straps, which run north to south. Your M8 crosses them and lands on them.
+The block's supply pins are its M7 straps, which run north to south. Your M8 crosses them and lands on them. The
+grid at the head, first built in run 23, has an M7 pair every 5.4 µm, twice as many as release 1.2, which keeps
+run 14's grid. Its signal pins on M5 and M7 stand aside from the new straps, so their centres can differ from run
+14's by up to 12 tracks of their layer.
 
-.. list-table:: M7 supply straps (run 14, unchanged from run 10)
+.. list-table:: M7 supply straps
    :header-rows: 1
-   :widths: 24 76
+   :widths: 16 42 42
 
    * - Item
-     - Value
+     - Release 1.2 (run 14, unchanged from run 10)
+     - Run 23 on
    * - Width
+     - 0.544
      - 0.544
    * - Pitch
      - 10.8 for each net. VSS and VDD alternate, 0.672 apart centre to centre.
+     - 5.4 for each net. VSS and VDD alternate, 0.672 apart centre to centre.
    * - Positions
      - VSS centred at x = 3.08 + 10.8·k and VDD at x = 3.752 + 10.8·k, for k = 0 to 20. 21 straps of each net.
+     - VSS centred at x = 3.08 + 5.4·k and VDD at x = 3.752 + 5.4·k, for k = 0 to 40. 41 straps of each net.
    * - Extent
      - 14 pairs over the long leg from y = 1.071 to 111.249 (k = 0 to 13), and 7 pairs east of the notch from
        y = 50.85 to 111.249 (k = 14 to 20)
+     - 27 pairs over the long leg from y = 1.071 to 111.249 (k = 0 to 26), and 14 pairs east of the notch to
+       y = 111.249 (k = 27 to 40), which start at y = 50.85 except VSS k = 28 and 36 and VDD k = 30 and 38,
+       which start at y = 50.562
 
 Static IR drop
 --------------
 
-The requirement's limit of 2% per rail (14 mV at the kit's 0.7 V) is shared between the block and the top, because
-the two drops add at the cells. The block's share is measured from its own M7 pins, fed where your M8 is assumed to
-cross them. The assumption is an M8 strap of each net every 10.8 µm, VDD at y = 5.4 + 10.8·k and VSS 0.672 above
-it, which gives 175 feed points on each net over the 21 straps. ``flow/ir_sources.tcl`` writes these points from
-the floorplan into the sign-off configuration.
+The requirements' limit of 2% per rail (14 mV at the kit's 0.7 V) applies at the cells and is shared between the
+block and the top, because the two drops add there. The block's share is 1.5% (10.5 mV), measured from its own M7
+pins, and your M8 and M9 get the remaining 0.5% (3.5 mV). The block's share is measured with the feed where your M8
+is assumed to cross the M7 pins. The assumption is an M8 strap of each net every 10.8 µm, VDD at y = 5.4 + 10.8·k
+and VSS 0.672 above it, which gives 340 feed points on each net over run 23's 41 straps of each net (175 over
+release 1.2's 21). ``flow/ir_sources.tcl`` writes these points from the floorplan into the sign-off configuration.
 
-.. list-table:: Static IR drop at the sustained workload's power, TT (sign-off run 5 on run 14)
+.. list-table:: Static IR drop at the sustained workload's power, TT, from the M7 pins
    :header-rows: 1
-   :widths: 20 26 26 28
+   :widths: 30 16 16 38
 
-   * - Net
-     - Block, M7 pins to cells
-     - Left for your M8 and M9
-     - Block's limit
-   * - VDD
+   * - Layout
+     - VDD
+     - VSS
+     - Against the block's 1.5%
+   * - Releases 1.1 and 1.2 (sign-off run 5 on run 14)
      - 1.72% (12.1 mV)
-     - 0.28%
-     - 2%
-   * - VSS
      - 1.45% (10.1 mV)
-     - 0.55%
-     - 2%
+     - VDD above the share, which leaves your M8 and M9 0.28% of the 2% on VDD
+   * - Run 23, the grid at the head (sign-off of run 23)
+     - 0.73% (5.12 mV)
+     - 0.74% (5.18 mV)
+     - within the share on both rails
 
-The middle column is what remains if your chip holds the cells to the same 2% in total. Your drop from the bumps to
-the feed points, on M8 and M9, must stay within it, or within whatever your own chip budget leaves after the block's
-figures. The block's figures hold only for the assumed feed. Your M8 must cross the block with a strap of each net at
-most every 10.8 µm, in rows near those given, and land on every M7 strap it crosses. A coarser M8 raises the block's
-share above the figures measured. The analysis was static, with ideal supplies at the feed points, and its currents
-include the SRAMs' power from their typical models, so both figures are estimates.
+Releases 1.1 and 1.2 measured 1.72% on VDD, above the block's share, and neither is signed off against it. Your
+drop from the bumps to the feed points, on M8 and M9, must stay within 0.5%, or within whatever your own chip budget
+leaves after the block's figures. The block's figures hold only for the assumed feed. Your M8 must cross the block
+with a strap of each net at most every 10.8 µm, in rows near those given, and land on every M7 strap it crosses. A
+coarser M8 raises the block's share above the figures measured. The analysis was static, with ideal supplies at the
+feed points, and its currents include the SRAMs' power from their typical models, so both figures are estimates.
 
 Power at the sustained workload
 -------------------------------
@@ -1005,8 +1016,8 @@ abstract and no layout. Every figure that rests on them is an estimate.
        tree*) and the hold buffers at the SRAM inputs.
    * - SRAM power, 37.0 of the 89.6 mW
      - Taken from the typical view's power tables (sign-off run 5)
-   * - Static IR drop, 1.72% and 1.45%
-     - Its currents include the SRAM power above (sign-off run 5)
+   * - Static IR drop, 1.72% and 1.45% (release 1.2), 0.73% and 0.74% (run 23)
+     - Its currents include the SRAMs' power from their typical views (sign-off run 5, sign-off of run 23)
    * - SRAM sizes and the row in the long leg
      - Taken from the abstracts
    * - LVS and DRC around the SRAMs

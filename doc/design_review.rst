@@ -68,10 +68,11 @@ checking*.
    * - R7
      - The block shows 1.8% drop at its M7 pins and the top adds 0.5% in M8 and M9, so the cells see 2.3%.
      - serious
-     - None to the limit. The 2% is the block's own share, measured from its supply pins. *Shiraz-WDB integration
-       notes* give the split, and will give the block's measured drop from the sign-off run, so that the top budgets
-       its part.
-     - Sign-off checks ``ir`` and ``power``, integration notes
+     - The block's share is 1.5% from its M7 pins, which leaves 0.5% for the top's M8 and M9 (*Shiraz-WDB
+       specification*, section *IR drop*). The grid was strengthened to meet it: each SRAM has M5 pairs of its own
+       every 2.16 µm, the core's M5 pairs stand every 2.7 µm and the M7 pairs every 5.4 µm. Run 23 measured 0.73% on
+       VDD and 0.74% on VSS. Releases 1.1 and 1.2, on the earlier grid, measured 1.72% on VDD, above the share.
+     - Sign-off checks ``ir`` (1.5%) and ``power``, integration notes
    * - R8
      - Under strict fill priority, back-to-back fills to one pseudo-channel hold a client head long enough for its
        slot to be reused eight times, and the waiting beat commits into a later line.

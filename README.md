@@ -14,52 +14,58 @@ edge (yellow), pins in red. The southeast notch is left for the scheduler.*
 
 ## Status
 
-Release 1.2 is the signed-off release. Release 1.3, a new layout of the block with release 1.2's function that
-takes back power and area (*Shiraz-WDB specification*, section *Register clock gating*), is **not signed off**.
-Its candidate is run 22 (`runs/22_release13_candidate.rst`): one `make signoff` from a clean clone of 6665c61
-with an empty build folder and `HOME` empty, at 14 threads, 2026-12-23, 19:47 to 23:00 UTC. Figures in this
-section are run 22's unless another run is named. Release 1.3's open items stand in `signoff/pending`.
+No release is signed off against the present locked limits. Release 1.2 was signed off (run 17) when the limit
+was 2% of static IR drop from the block's M7 pins. The limit is now the block's share of the requirements' 2%,
+1.5% from its M7 pins (0.5% is left for the top's M8 and M9), and releases 1.1 and 1.2 measured 1.72% on VDD,
+above it. Release 1.3, a new layout of the block with release 1.2's function that takes back power and area
+(*Shiraz-WDB specification*, section *Register clock gating*), is **not signed off**. Its layout at the head is run
+23 (`runs/23_ir_share_grid.rst`): one `make signoff` from a clean clone of 372b458 beside the locked limits, with
+an empty build folder and `HOME` empty, at 14 threads, 2026-12-24, 06:38 to about 09:20 UTC. Figures in this
+section are run 23's unless another run is named. The open items stand in `signoff/pending`.
 
 - RTL: the ERROR_CAUSE write-one-to-clear logic is part of `rtl/`, and `tb/` is release 1.2's testbench as the
   lock holds it (`signoff lock`: LOCK PASS). The ingress FIFO entries, the fill entries and the status snapshot
   are clocked through 92 register clock gates in place of recirculating multiplexers (40,727 cells after
   synthesis, against 54,290 for release 1.2's RTL).
-- Closed on run 22: the frozen outline (224.640 × 112.320 µm) routed to GDS with 0 router and 0 DRC violations,
-  and sign-off met every goal of release 1.3: 77.48 mW at TT in the sustained workload (release 1.2: 89.6 mW),
-  7,393.6 µm² of cells (8,287), setup +7.2 ps at SS (+6.5) and hold +5.6 ps at FF (+5.1), the frozen die area,
-  32 bytes per cycle and the 7-cycle release latency. Every other sign-off group passed. Its verdict was
-  `SIGNOFF FAIL` only because the pending list still held the goals row (`nothing fails under the pending row
-  shiraz_wdb:goals: remove the row`). At d7ca3de, which takes the row out and commits run 22's `runs/signoff.csv`,
-  sign-off on run 22's layout gave `SIGNOFF PASS shiraz_wdb: 29 passed`, and so did a `--release` run of its own
-  (lock, goals 8 of 8, record 22 of 22; `runs/reports/run22_release.txt`).
-- Own checks on run 22: reset four-state check (RTL and netlist), scan flush, lane skew (every lane at least
-  6.1 ps inside its window at SS) and utilization (SLVT 2.6% of cells, against at most 20%) pass. The hand-off
-  check passes (views named `shiraz_wdb_1_3`, most optimistic arc 0.4 ps). Power by group: SRAMs 37.0 mW, flops
-  17.0, clock network 9.9, other cells 13.6, leakage 1.34 within them (`make power-groups`).
-- Open on run 22: `clock-report` fails at SS, with the port registers 30.1 ps from their mean against 30 (the
-  fill entries' group 4 the latest, a change of the tree stage; 21.1 ps at FF, insertion 320.4 ps and skew
-  62.9 ps at SS within target). `hold-classes` fails: 432 of 4,091 hold buffers (10.6%) are needed by neither
-  corner, against 5%, after three attempts (see `signoff/pending`). Sign-off's DRC checks 56 of the die's 276
-  windows a run; the default draw and seeds 2 to 5 checked 154 different windows with no violation, and 122
-  windows were checked by none (`scripts/drc_windows.py`).
+- Power grid (372b458, `flow/pdn.tcl`): each SRAM has M5 pairs of its own every 2.16 µm onto its M4 supply bars,
+  the core's M5 pairs stand every 2.7 µm and the M7 pairs every 5.4 µm (340 feed points on each net). Trial T7
+  (`scripts/ir_trial.tcl` on a placement) found the drop in the SRAMs' bars, fed from one end by the one or two
+  core straps that crossed them, and at the row ends beside the SRAM halos.
+- Closed on run 23: static IR drop 0.73% on VDD and 0.74% on VSS (`ir` passes at 1.5%), the frozen outline
+  routed to GDS with 0 router and 0 DRC violations, power 77.40 mW at TT in the sustained workload (release 1.2:
+  89.6 mW), 7,345.2 µm² of cells (8,287), setup +6.3 ps at SS (+6.5), 32 bytes per cycle and the 7-cycle release
+  latency. 27 sign-off groups passed, lock among them. The own checks pass but one: clock report (port registers
+  within 25.7 ps of their mean at SS, 17.1 ps at FF), lane skew (at least 6.1 ps inside at SS), utilization (SLVT
+  1.8%), reset four-state check and scan flush. The hand-off check passes (`shiraz_wdb_1_3`). Power by group:
+  SRAMs 37.0 mW, flops 17.0, clock network 9.7, other cells 13.8, leakage 1.34 within them.
+- Open on run 23: `SIGNOFF FAIL` on the hold goal alone, +1.76 ps at FF against +5 ps, on `scan_in[8]` through its
+  port buffer (already RVT) into `u_ahb/data_address[5]`. The flavor steps after the second whole-block route had
+  no cell to slow, and trial T8's buffer after the fill cells stopped in its route of the two changed nets with
+  DRT-1231. `hold-classes` fails: 377 of 3,616 hold buffers (10.4%) are needed by neither corner, against 5%, after
+  three attempts. Sign-off's DRC checked its default 56 of the die's 276 windows on run 23's layout; on run 22's
+  layout five draws checked 154 windows. No `--release` run was made on run 23's layout, and `runs/signoff.csv`
+  still holds run 22's figures.
+- Run 22 (`runs/22_release13_candidate.rst`), on the earlier grid, met every goal (hold +5.6 ps) and passed
+  sign-off at d7ca3de under the 2% limit, with IR 1.72% on VDD and 1.81% on VSS, both above the 1.5% share.
 - The routed repair (`flow/eco.tcl`, since 0b0c9fe): flavor steps on the extracted wires, a trim of hold buffers
   that no corner needs, and, where flavors leave hold or setup under 5.5 ps, the resizer's sizing and hold
   buffers, after which the whole block is routed again from its guides and the flavor steps run once more. In
-  run 22 the second route took 29 minutes and ended with 0 violations; routes of the changed nets alone had
-  stopped with DRT-1231 four times (runs 18 and 20, trials T4 and T5), a cause not found.
+  runs 22 and 23 the second route ended with 0 violations; routes of the changed nets alone stopped with DRT-1231
+  five times (runs 18 and 20, trials T4, T5 and T8), a cause not found.
 - Earlier release 1.3 runs, none a release: runs 18 and 19 (`runs/18_release13_first_tree.rst`,
   `runs/19_release13_routed_trials.rst`) on a smaller outline than the frozen one, run 20
   (`runs/20_release13_frozen_outline.rst`) stopped in the routed repair, run 21 and trial T5
-  (`runs/21_release13_route_retry.rst`).
+  (`runs/21_release13_route_retry.rst`), run 22.
 
-![Final layout of run 22](doc/images/shiraz_wdb_final_run22.png)
+![Final layout of run 23](doc/images/shiraz_wdb_final_run23.png)
 
-*Run 22's final layout, the release 1.3 candidate (`flow/layout_image.py` on its `6_final.odb`): client FIFOs
+*Run 23's final layout, at the head's grid (`flow/layout_image.py` on its `6_final.odb`): client FIFOs
 along the north edge (green), pseudo-channels 1 (orange) and 0 (blue) above their lanes, fill buffer at the
 notch (cyan), AHB registers at the west edge (yellow), pins in red.*
 
-Release 1.2, ECO 1 (ERROR_CAUSE write-one-to-clear) on release 1.1's routed database, is **signed off** at run 17
-(`runs/17_eco1_release.rst`). Release 1.1 (run 14) stays signed off, and run 17 judged its layout again.
+Release 1.2, ECO 1 (ERROR_CAUSE write-one-to-clear) on release 1.1's routed database, was **signed off** at run 17
+(`runs/17_eco1_release.rst`) against the limits of that time, with IR drop up to 2% from the M7 pins; its 1.72% on
+VDD is above the present 1.5% share. Release 1.1 (run 14) stays signed off, and run 17 judged its layout again.
 
 Run 17 was one `make signoff` at commit 103dfd6, in a clone that started clean at commit fca4e65 with an empty
 build folder and `HOME` empty, at 8 threads, on 2026-12-22. The clone first ran `make final ir-sources eco-synth`
@@ -117,13 +123,13 @@ The table gives release 1.1's targets (run 14, sign-off run 5) and release 1.2's
 | Outline | 224.64 × 112.32 µm box, held at RTL freeze | 25,231.6 µm² | 25,231.6 µm², ports and pins frozen | sign-off runs 5 and 11 |
 | Utilization over the L's core | 48% at the start | 54.2% routed | 54.2% | `utilization`, runs 14 and 17 |
 | SLVT share | at most 35% of cells | 26.3% | 26.3% | `utilization`, runs 14 and 17 |
-| Static IR drop, per rail | at most 2% | 1.72% on VDD, 1.45% on VSS (estimate: SRAM models) | 1.72% worst rail (estimate) | sign-off runs 5 and 12 |
+| Static IR drop, per rail | at most 1.5% per rail from the M7 pins (the block's share of 2%) | 1.72% on VDD, above the share; 1.45% on VSS (estimate: SRAM models) | 1.72% worst rail, above the share (estimate); run 23's layout at the head: 0.73% on VDD, 0.74% on VSS | sign-off runs 5 and 12, run 23 |
 | Power in the sustained workload | (no limit) | 89.6 mW at TT (estimate: SRAM models) | 89.6 mW | sign-off runs 5 and 11 |
 | Cells | about 50,000 (estimate) | 54,290 synthesized; sign-off counts 49,575, buffers and ties aside | 54,406 synthesized (patched RTL); 43 cells added to the layout | sign-off runs 5 and 11 |
 
 Timing and power figures that involve the SRAMs rest on their typical-only abstract views and are estimates. The IR
-figure feeds each supply where the top's M8 is assumed to cross the M7 straps, every 10.8 µm for each net
-(`flow/ir_sources.tcl`). Sign-off's DRC deck ran on 56 of the die's 276 windows, which it draws itself; the rest
+figure feeds each supply where the top's M8 is assumed to cross the M7 straps, in rows every 10.8 µm for each net
+(`flow/ir_sources.tcl`), on release 1.2's 21 straps of each net and on the head's 41. Sign-off's DRC deck ran on 56 of the die's 276 windows, which it draws itself; the rest
 were not checked in these runs. LVS on ASAP7 traces metal and vias to the cells' pins and extracts no device, since
 the kit has no LVS deck. Flat timing across a hierarchy does not apply, because the block is one flat level. CI
 (`.ci/run`) lints the RTL, runs `signoff run --only lock,design,bench,coverage,mutants`, places the block, checks the
@@ -177,20 +183,25 @@ release 1.1's shipped models fail the check on 38 arcs (worst 154.4 ps, `fill_re
 Release 1.3's open items are listed in `signoff/pending`. Every own check of release 1.2 passes on its layout.
 Open, and weak where no check fails:
 
-- Release 1.3 is not signed off. Run 22's layout passes sign-off and its release bars at d7ca3de, and fails the
-  own `clock-report` at SS (port registers 30.1 ps from their mean, against 30) and `hold-classes` (10.6%
-  against 5%, missed after three attempts). The latest port registers are the fill entries' group 4, whose two
-  gates the tree builder hung on the root's west branch through two delay buffers of its own, about 70 µm from
-  them; trial T6 of the builder's own options (`-delay_buffer_derate 0`, `-no_insertion_delay`) did not mend it.
-  A release needs a `make signoff` from a clean checkout whose own checks pass, or whose misses stand in
-  `signoff/pending` after three attempts, and a `--release` run of its own.
+- Release 1.3 is not signed off. Run 23's layout, with the grid for the 1.5% IR share, fails sign-off's hold goal
+  (+1.76 ps at FF on `scan_in[8]` into `u_ahb/data_address[5]`, against +5 ps) and the own `hold-classes`
+  (10.4% against 5%, missed after three attempts). A fix of the hold path belongs in the routed repair, which
+  after its second whole-block route can only change flavors; a buffer routed alone stopped with DRT-1231
+  (trial T8). A release needs a `make signoff` from a clean checkout that passes sign-off with its goals, whose
+  own checks pass or whose misses stand in `signoff/pending` after three attempts, and a `--release` run of its
+  own.
+- Run 22's clock-report miss (port registers 30.1 ps from their mean at SS) does not recur on run 23 (25.7 ps),
+  whose placement and tree differ. Its cause, the tree builder's delay buffers above the fill entries' group 4
+  gates, was not changed, so it can return on another placement.
+- Trial T7's drops come from one toggle rate on every net (`scripts/ir_trial.tcl`) and only rank grids. The
+  new grid was judged on its figures and on global routing; sign-off's `ir` on run 23 is the measured figure.
 - `scripts/timing_session.tcl` takes sign-off's SPEF for any database older than it, so an own check pointed at
   an earlier stage's database after a sign-off run reads the final layout's parasitics.
-- DRT-1231 (a pin "without access point" in the third pass of a route of the changed nets alone, four times) is
-  not understood; the routed repair avoids it by routing the whole block again, which costs a second detailed
-  route (29 minutes in run 22).
+- DRT-1231 (a pin "without access point" in a route of the changed nets alone, five times, the last on a pin that
+  the change did not touch) is not understood; the routed repair avoids it by routing the whole block again,
+  which costs a second detailed route (about 30 minutes).
 - The hold-buffer trim keeps a buffer unless its endpoints keep 8 ps at SS and FF without it, while
-  `hold-classes` counts it as unneeded at 5 ps; 406 of run 22's 432 unneeded buffers serve scan inputs. Release
+  `hold-classes` counts it as unneeded at 5 ps; 406 of run 22's 432 unneeded buffers served scan inputs. Release
   1.3's gated entries take about one hold buffer per client and fill input bit, as the design review's P1 asks.
 - `make handoff` depends on the flow's `final` target, and in run 22 it wrote `6_final.gds` again (the GDS merge)
   while sign-off was reading it; why the flow's make ran the merge again was not traced.

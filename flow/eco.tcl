@@ -631,6 +631,20 @@ if { $sizing || [llength $trim_chosen] > 0 } {
 
   global_route -start_incremental
   set trimmed_nets [remove_hold_buffers $trim_chosen]
+
+  # Time hold again without the trimmed buffers
+  # The trim reads each endpoint's slack less the buffer's own delay, but a hold buffer's slow
+  # output edge also slows the cell that it drives, and that delay goes with the buffer. In run
+  # 23 the trim took out hold8850, which drove scan_in[8]'s port buffer, on a reading of at
+  # least 8 ps at SS and FF. Timed again without it (trial T9, on run 23's layout before its
+  # second route) the path read 2.3 ps at FF, and after the second route 1.8 ps, under the 5 ps
+  # target with no cell on the path that a flavor could slow. So hold is read again once the
+  # buffers are out, and the resizer repairs what is under the margin before the route.
+  set hold_trimmed [worst_slack_of min]
+  puts [format "ECO sizing: worst hold %.1f ps without the trimmed buffers" $hold_trimmed]
+  if { $hold_trimmed < $hold_margin } {
+    set sizing 1
+  }
   if { $sizing } {
     set hold_cells [get_lib_cells HB*xp67_ASAP7*]
     unset_dont_use $hold_cells

@@ -5,20 +5,20 @@ shiraz_wdb,bench_release_latency_cycles,7
 shiraz_wdb,bench_snapshot_age_hclk,5.2
 shiraz_wdb,bench_workload_end_ns,3700.7
 shiraz_wdb,bench_workload_start_ns,367.5
-shiraz_wdb,cell_area_um2,7393.65
+shiraz_wdb,cell_area_um2,7346.15
 shiraz_wdb,core_area_um2,24508.4
 shiraz_wdb,die_area_um2,25231.6
 shiraz_wdb,excepted_endpoints,742
 shiraz_wdb,exceptions,14
-shiraz_wdb,hold_slack_ns,0.005633
+shiraz_wdb,hold_slack_ns,0.005918
 shiraz_wdb,max_delays_ns,0.833
 shiraz_wdb,multicycles,-1
 shiraz_wdb,period_ns,0.833
-shiraz_wdb,power_mw,77.4805
-shiraz_wdb,setup_slack_ns,0.00722
+shiraz_wdb,power_mw,77.4015
+shiraz_wdb,setup_slack_ns,0.006062
 shiraz_wdb,synth_cells,40727
 shiraz_wdb,timed_endpoints,46094
-shiraz_wdb,wire_length_um,391407
+shiraz_wdb,wire_length_um,385989
 shiraz_wdb_eco1,bench_cycles,5601
 shiraz_wdb_eco1,bench_lane_bytes_per_cycle,32
 shiraz_wdb_eco1,bench_release_latency_cycles,7

@@ -269,3 +269,15 @@ The report excerpts in ``reports/`` show the build folder of the machine that ra
      - 0 router markers after both detailed routes; 0 DRC violations in 56 windows
      - 7,345.2 of cells, 77.4 mW, SLVT 1.8%, 3,616 hold buffers (10.4% needed by neither corner)
      - ``23_ir_share_grid.rst``
+   * - 24
+     - 643d971, moved to 84877d6 (pending list only) during the clock tree (``make signoff`` in a clean clone beside
+       the lock, 14 threads); trial T9 on run 23's layout
+     - GDS and sign-off: ``SIGNOFF PASS``, 28 passed, IR 0.73% on VDD and 0.74% on VSS; own checks fail on
+       ``hold-classes`` alone; hand-off check passes
+     - +6.1 at sign-off
+     - 0 at sign-off
+     - +5.9 at sign-off
+     - 0 at global route
+     - 0 router markers after both detailed routes; 0 DRC violations in 56 windows
+     - 7,346.1 of cells, 77.4 mW, SLVT 1.9%, 3,625 hold buffers (11.0% needed by neither corner)
+     - ``24_hold_trim_reread.rst``

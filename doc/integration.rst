@@ -288,7 +288,7 @@ run 14's grid. Its signal pins on M5 and M7 stand aside from the new straps, so 
 
    * - Item
      - Release 1.2 (run 14, unchanged from run 10)
-     - Run 23 on
+     - The head (runs 23 and 24)
    * - Width
      - 0.544
      - 0.544
@@ -312,7 +312,7 @@ The requirements' limit of 2% per rail (14 mV at the kit's 0.7 V) applies at the
 block and the top, because the two drops add there. The block's share is 1.5% (10.5 mV), measured from its own M7
 pins, and your M8 and M9 get the remaining 0.5% (3.5 mV). The block's share is measured with the feed where your M8
 is assumed to cross the M7 pins. The assumption is an M8 strap of each net every 10.8 µm, VDD at y = 5.4 + 10.8·k
-and VSS 0.672 above it, which gives 340 feed points on each net over run 23's 41 straps of each net (175 over
+and VSS 0.672 above it, which gives 340 feed points on each net over the head's 41 straps of each net (175 over
 release 1.2's 21). ``flow/ir_sources.tcl`` writes these points from the floorplan into the sign-off configuration.
 
 .. list-table:: Static IR drop at the sustained workload's power, TT, from the M7 pins
@@ -327,9 +327,9 @@ release 1.2's 21). ``flow/ir_sources.tcl`` writes these points from the floorpla
      - 1.72% (12.1 mV)
      - 1.45% (10.1 mV)
      - VDD above the share, which leaves your M8 and M9 0.28% of the 2% on VDD
-   * - Run 23, the grid at the head (sign-off of run 23)
+   * - Run 24, the layout at the head (sign-off of run 24)
      - 0.73% (5.12 mV)
-     - 0.74% (5.18 mV)
+     - 0.74% (5.17 mV)
      - within the share on both rails
 
 Releases 1.1 and 1.2 measured 1.72% on VDD, above the block's share, and neither is signed off against it. Your
@@ -1016,8 +1016,8 @@ abstract and no layout. Every figure that rests on them is an estimate.
        tree*) and the hold buffers at the SRAM inputs.
    * - SRAM power, 37.0 of the 89.6 mW
      - Taken from the typical view's power tables (sign-off run 5)
-   * - Static IR drop, 1.72% and 1.45% (release 1.2), 0.73% and 0.74% (run 23)
-     - Its currents include the SRAMs' power from their typical views (sign-off run 5, sign-off of run 23)
+   * - Static IR drop, 1.72% and 1.45% (release 1.2), 0.73% and 0.74% (run 24)
+     - Its currents include the SRAMs' power from their typical views (sign-off run 5, sign-off of run 24)
    * - SRAM sizes and the row in the long leg
      - Taken from the abstracts
    * - LVS and DRC around the SRAMs

@@ -983,8 +983,9 @@ power comes from the sustained workload's activity.
 The block is fed where the top's M8 is assumed to cross its M7 straps. The assumption is an M8 strap of each net
 every 10.8 µm, with VDD at y = 5.4 + 10.8·k µm and VSS 0.672 µm above it. That gives 340 feed points on each net,
 which ``flow/ir_sources.tcl`` writes from the floorplan for the sign-off configuration to include. A coarser M8
-raises the block's drop. *Shiraz-WDB integration notes*, section *Static IR drop*, give the measured drop of each
-layout against the share.
+raises the block's drop. Run 24's layout, at the head, measured 0.73% on VDD and 0.74% on VSS in sign-off
+(estimate: the SRAMs' currents come from their typical views). *Shiraz-WDB integration notes*, section *Static IR
+drop*, give the measured drop of each layout against the share.
 
 Planned figures
 ===============

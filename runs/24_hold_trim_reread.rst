@@ -136,3 +136,30 @@ four-state check and scan flush pass, and ``HOLD CLASSES FAIL``: 400 of 3,625 ho
 neither corner at +5 ps, against 5%, which stands in ``signoff/pending`` after three attempts. ``make`` therefore
 ended with an error after sign-off. ``HANDOFF CHECK PASS: shiraz_wdb_1_3``. Power by group (``make
 power-groups``): SRAMs 37.0 mW, flops 17.0, clock network 9.7, other cells 13.8, leakage 1.34 within them.
+
+The release bars and four more DRC draws
+----------------------------------------
+
+Commit 712fa5a commits ``runs/signoff.csv`` as run 24's ``--record`` wrote it. In run 24's clone, moved to
+712fa5a, from 17:56 to about 18:38 UTC, side by side:
+
+- ``signoff run signoff/shiraz_wdb.toml --release -j 4 --out build/signoff/release_712fa5a``:
+  ``SIGNOFF PASS shiraz_wdb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with ``lock``
+  3 of 3, ``goals`` 8 of 8 and ``record`` 22 of 22 (``runs/reports/run24_release.txt``);
+- ``signoff run signoff/shiraz_wdb.toml --only drc --seed N -j 1 --out build/signoff/drc_seedN`` for N = 2, 3, 4
+  and 5: each passed in its 56 windows. ``scripts/drc_windows.py`` counts 154 different windows of the die's 276
+  over the default draw and the four seeds; 122 were checked by none (``runs/reports/run24_drc_windows.txt``).
+
+What failed or went unchecked
+-----------------------------
+
+- hold-classes: 400 of 3,625 hold buffers (11.0%) needed by neither corner, against 5%, missed after three
+  attempts (``signoff/pending``); run 23 read 10.4%. So ``make signoff`` ended with an error, after sign-off
+  had passed, and release 1.3 is not declared.
+- The trim's estimate itself is unchanged: it still leaves out a buffer's slow edge at the next cell, and the
+  reading after the trim repairs what that costs. T9's second route was not run; run 24 is the route.
+- 122 of the die's 276 DRC windows were checked by no run on run 24's layout.
+- After the second route only flavors can change; run 24's cleared every endpoint, but no step guards a path
+  that has no cell left to slow.
+- T9's probes ran in the flow's sessions with a copy of ``flow/eco.tcl`` that stops before the route; that copy is
+  not part of the project.

@@ -14,14 +14,21 @@ edge (yellow), pins in red. The southeast notch is left for the scheduler.*
 
 ## Status
 
-No release is signed off against the present locked limits. Release 1.2 was signed off (run 17) when the limit
-was 2% of static IR drop from the block's M7 pins. The limit is now the block's share of the requirements' 2%,
-1.5% from its M7 pins (0.5% is left for the top's M8 and M9), and releases 1.1 and 1.2 measured 1.72% on VDD,
-above it. Release 1.3, a new layout of the block with release 1.2's function that takes back power and area
-(*Shiraz-WDB specification*, section *Register clock gating*), is **not signed off**. Its layout at the head is run
-23 (`runs/23_ir_share_grid.rst`): one `make signoff` from a clean clone of 372b458 beside the locked limits, with
-an empty build folder and `HOME` empty, at 14 threads, 2026-12-24, 06:38 to about 09:20 UTC. Figures in this
-section are run 23's unless another run is named. The open items stand in `signoff/pending`.
+The layout at the head is run 24 (`runs/24_hold_trim_reread.rst`), and sign-off passes on it against the present
+locked limits: `SIGNOFF PASS shiraz_wdb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record`. Run 24 was one `make signoff` from a clean clone of 643d971 beside the locked limits, with an empty build
+folder and `HOME` empty, at 14 threads, 2026-12-24, 14:55 to 17:47 UTC; the clone moved to 84877d6, which only
+takes the hold goal's row out of `signoff/pending`, before its sign-off step. Release 1.3, a new layout of the
+block with release 1.2's function that takes back power and area (*Shiraz-WDB specification*, section *Register
+clock gating*), is not declared: the own check `hold-classes` misses its target (below). With run 24's figures recorded (712fa5a), `signoff run
+--release` on the same layout gave `SIGNOFF PASS shiraz_wdb: 29 passed` with `record` 22 of 22, and sign-off's DRC
+passed on seeds 2 to 5 as well: 154 of the die's 276 windows checked, 122 by none (`runs/reports/run24_release.txt`,
+`runs/reports/run24_drc_windows.txt`).
+Figures in this section are run 24's unless another run is named. The open items stand in `signoff/pending`.
+
+The locked limit of static IR drop is the block's share of the requirements' 2%, 1.5% from its M7 pins (0.5% is
+left for the top's M8 and M9). Releases 1.1 and 1.2 measured 1.72% on VDD, above that share, and are not signed off
+against it; release 1.2 was signed off (run 17) when the limit was 2% from the M7 pins.
 
 - RTL: the ERROR_CAUSE write-one-to-clear logic is part of `rtl/`, and `tb/` is release 1.2's testbench as the
   lock holds it (`signoff lock`: LOCK PASS). The ingress FIFO entries, the fill entries and the status snapshot
@@ -29,37 +36,32 @@ section are run 23's unless another run is named. The open items stand in `signo
   synthesis, against 54,290 for release 1.2's RTL).
 - Power grid (372b458, `flow/pdn.tcl`): each SRAM has M5 pairs of its own every 2.16 µm onto its M4 supply bars,
   the core's M5 pairs stand every 2.7 µm and the M7 pairs every 5.4 µm (340 feed points on each net). Trial T7
-  (`scripts/ir_trial.tcl` on a placement) found the drop in the SRAMs' bars, fed from one end by the one or two
-  core straps that crossed them, and at the row ends beside the SRAM halos.
-- Closed on run 23: static IR drop 0.73% on VDD and 0.74% on VSS (`ir` passes at 1.5%), the frozen outline
-  routed to GDS with 0 router and 0 DRC violations, power 77.40 mW at TT in the sustained workload (release 1.2:
-  89.6 mW), 7,345.2 µm² of cells (8,287), setup +6.3 ps at SS (+6.5), 32 bytes per cycle and the 7-cycle release
-  latency. 27 sign-off groups passed, lock among them. The own checks pass but one: clock report (port registers
-  within 25.7 ps of their mean at SS, 17.1 ps at FF), lane skew (at least 6.1 ps inside at SS), utilization (SLVT
-  1.8%), reset four-state check and scan flush. The hand-off check passes (`shiraz_wdb_1_3`). Power by group:
-  SRAMs 37.0 mW, flops 17.0, clock network 9.7, other cells 13.8, leakage 1.34 within them.
-- Open on run 23: `SIGNOFF FAIL` on the hold goal alone, +1.76 ps at FF against +5 ps, on `scan_in[8]` through its
-  port buffer (already RVT) into `u_ahb/data_address[5]`. The flavor steps after the second whole-block route had
-  no cell to slow, and trial T8's buffer after the fill cells stopped in its route of the two changed nets with
-  DRT-1231. `hold-classes` fails: 377 of 3,616 hold buffers (10.4%) are needed by neither corner, against 5%, after
-  three attempts. Sign-off's DRC checked its default 56 of the die's 276 windows on run 23's layout; on run 22's
-  layout five draws checked 154 windows. No `--release` run was made on run 23's layout, and `runs/signoff.csv`
-  still holds run 22's figures.
-- Run 22 (`runs/22_release13_candidate.rst`), on the earlier grid, met every goal (hold +5.6 ps) and passed
-  sign-off at d7ca3de under the 2% limit, with IR 1.72% on VDD and 1.81% on VSS, both above the 1.5% share.
-- The routed repair (`flow/eco.tcl`, since 0b0c9fe): flavor steps on the extracted wires, a trim of hold buffers
-  that no corner needs, and, where flavors leave hold or setup under 5.5 ps, the resizer's sizing and hold
-  buffers, after which the whole block is routed again from its guides and the flavor steps run once more. In
-  runs 22 and 23 the second route ended with 0 violations; routes of the changed nets alone stopped with DRT-1231
-  five times (runs 18 and 20, trials T4, T5 and T8), a cause not found.
-- Earlier release 1.3 runs, none a release: runs 18 and 19 (`runs/18_release13_first_tree.rst`,
-  `runs/19_release13_routed_trials.rst`) on a smaller outline than the frozen one, run 20
-  (`runs/20_release13_frozen_outline.rst`) stopped in the routed repair, run 21 and trial T5
-  (`runs/21_release13_route_retry.rst`), run 22.
+  (`scripts/ir_trial.tcl` on a placement, run 23's record) found the drop in the SRAMs' bars, fed from one end by
+  the one or two core straps that crossed them, and at the row ends beside the SRAM halos.
+- Routed repair (`flow/eco.tcl`): flavor steps on the extracted wires, a trim of hold buffers that no corner
+  needs, then hold read again without the trimmed buffers (643d971), and, where flavors or the trim leave a miss,
+  the resizer's sizing and hold buffers; the whole block is then routed again from its guides and the flavor steps
+  run once more. Run 23 failed the hold goal (+1.76 ps at FF on `scan_in[8]`) because the trim had taken out a
+  hold buffer on an estimate that leaves out the buffer's slow edge at the cell it drives; in run 24 the reading
+  after the trim found that path at 1.9 ps and the resizer put 3 hold buffers back before the route.
+- Sign-off on run 24: static IR drop 0.73% on VDD (5.12 mV) and 0.74% on VSS (5.17 mV) (`ir` passes at 1.5%),
+  hold +5.92 ps at FF, setup +6.06 ps at SS, power 77.40 mW at TT in the sustained workload (release 1.2: 89.6
+  mW), 7,346.1 µm² of cells (release 1.2: 8,287), the frozen outline routed to GDS with 0 router and 0 DRC violations in the
+  deck's default 56 windows, 32 bytes per cycle and the 7-cycle release latency; `goals` 8 of 8 and `lock` 3 of
+  3 among the passed checks.
+- Own checks on run 24: clock report (port registers within 26.2 ps of their mean at SS, 17.1 ps at FF), lane
+  skew (at least 6.0 ps inside at SS), utilization (SLVT 1.9%), reset four-state check and scan flush pass;
+  `hold-classes` fails: 400 of 3,625 hold buffers (11.0%) are needed by neither corner, against 5%, after three
+  attempts (`signoff/pending`), so `make signoff` ends with an error after sign-off. The hand-off check passes
+  (`shiraz_wdb_1_3`). Power by group: SRAMs 37.0 mW, flops 17.0, clock network 9.7, other cells 13.8, leakage
+  1.34 within them.
+- Earlier release 1.3 runs, none a release: runs 18 and 19 on a smaller outline than the frozen one, run 20
+  stopped in the routed repair, run 21 and trial T5, run 22 (sign-off passed at d7ca3de under the 2% limit, IR
+  1.72% and 1.81%), run 23 (the 1.5% grid, hold goal missed); their records are in `runs/`.
 
-![Final layout of run 23](doc/images/shiraz_wdb_final_run23.png)
+![Final layout of run 24](doc/images/shiraz_wdb_final_run24.png)
 
-*Run 23's final layout, at the head's grid (`flow/layout_image.py` on its `6_final.odb`): client FIFOs
+*Run 24's final layout, at the head's grid (`flow/layout_image.py` on its `6_final.odb`): client FIFOs
 along the north edge (green), pseudo-channels 1 (orange) and 0 (blue) above their lanes, fill buffer at the
 notch (cyan), AHB registers at the west edge (yellow), pins in red.*
 
@@ -123,7 +125,7 @@ The table gives release 1.1's targets (run 14, sign-off run 5) and release 1.2's
 | Outline | 224.64 × 112.32 µm box, held at RTL freeze | 25,231.6 µm² | 25,231.6 µm², ports and pins frozen | sign-off runs 5 and 11 |
 | Utilization over the L's core | 48% at the start | 54.2% routed | 54.2% | `utilization`, runs 14 and 17 |
 | SLVT share | at most 35% of cells | 26.3% | 26.3% | `utilization`, runs 14 and 17 |
-| Static IR drop, per rail | at most 1.5% per rail from the M7 pins (the block's share of 2%) | 1.72% on VDD, above the share; 1.45% on VSS (estimate: SRAM models) | 1.72% worst rail, above the share (estimate); run 23's layout at the head: 0.73% on VDD, 0.74% on VSS | sign-off runs 5 and 12, run 23 |
+| Static IR drop, per rail | at most 1.5% per rail from the M7 pins (the block's share of 2%) | 1.72% on VDD, above the share; 1.45% on VSS (estimate: SRAM models) | 1.72% worst rail, above the share (estimate); run 24's layout at the head: 0.73% on VDD, 0.74% on VSS | sign-off runs 5 and 12, run 24 |
 | Power in the sustained workload | (no limit) | 89.6 mW at TT (estimate: SRAM models) | 89.6 mW | sign-off runs 5 and 11 |
 | Cells | about 50,000 (estimate) | 54,290 synthesized; sign-off counts 49,575, buffers and ties aside | 54,406 synthesized (patched RTL); 43 cells added to the layout | sign-off runs 5 and 11 |
 
@@ -183,18 +185,18 @@ release 1.1's shipped models fail the check on 38 arcs (worst 154.4 ps, `fill_re
 Release 1.3's open items are listed in `signoff/pending`. Every own check of release 1.2 passes on its layout.
 Open, and weak where no check fails:
 
-- Release 1.3 is not signed off. Run 23's layout, with the grid for the 1.5% IR share, fails sign-off's hold goal
-  (+1.76 ps at FF on `scan_in[8]` into `u_ahb/data_address[5]`, against +5 ps) and the own `hold-classes`
-  (10.4% against 5%, missed after three attempts). A fix of the hold path belongs in the routed repair, which
-  after its second whole-block route can only change flavors; a buffer routed alone stopped with DRT-1231
-  (trial T8). A release needs a `make signoff` from a clean checkout that passes sign-off with its goals, whose
-  own checks pass or whose misses stand in `signoff/pending` after three attempts, and a `--release` run of its
-  own.
-- Run 22's clock-report miss (port registers 30.1 ps from their mean at SS) does not recur on run 23 (25.7 ps),
-  whose placement and tree differ. Its cause, the tree builder's delay buffers above the fill entries' group 4
-  gates, was not changed, so it can return on another placement.
+- Release 1.3 is not declared. Sign-off passes on run 24's layout, but `hold-classes` misses its 5% target
+  (11.0%) after three attempts: the trim keeps a buffer unless its endpoints keep 8 ps at SS and FF without it,
+  where the check counts it unneeded at 5 ps, and the trim's estimate leaves out a buffer's slow edge at the cell
+  it drives, so a lower trim limit would send more endpoints back to the resizer.
+- Run 22's clock-report miss (port registers 30.1 ps from their mean at SS) does not recur on runs 23 and 24
+  (25.7 and 26.2 ps), whose placement and tree differ. Its cause, the tree builder's delay buffers above the fill
+  entries' group 4 gates, was not changed, so it can return on another placement.
+- After the second whole-block route only flavors can change. Run 24's flavor steps found 53 endpoints under 6 ps
+  of hold on the new wires and cleared them all (+5.9 ps at FF); a path with no cell left to slow would stay
+  under the margin, as `scan_in[8]` did in run 23.
 - Trial T7's drops come from one toggle rate on every net (`scripts/ir_trial.tcl`) and only rank grids. The
-  new grid was judged on its figures and on global routing; sign-off's `ir` on run 23 is the measured figure.
+  new grid was judged on its figures and on global routing; sign-off's `ir` on runs 23 and 24 is the measured figure.
 - `scripts/timing_session.tcl` takes sign-off's SPEF for any database older than it, so an own check pointed at
   an earlier stage's database after a sign-off run reads the final layout's parasitics.
 - DRT-1231 (a pin "without access point" in a route of the changed nets alone, five times, the last on a pin that

@@ -186,9 +186,7 @@ Release 1.3's open items are listed in `signoff/pending`. Every own check of rel
 Open, and weak where no check fails:
 
 - Release 1.3 is not declared. Sign-off passes on run 24's layout, but `hold-classes` misses its 5% target
-  (11.0%) after three attempts: the trim keeps a buffer unless its endpoints keep 8 ps at SS and FF without it,
-  where the check counts it unneeded at 5 ps, and the trim's estimate leaves out a buffer's slow edge at the cell
-  it drives, so a lower trim limit would send more endpoints back to the resizer.
+  (11.0%) after three attempts; the trim's limit, below, is the main cause.
 - Run 22's clock-report miss (port registers 30.1 ps from their mean at SS) does not recur on runs 23 and 24
   (25.7 and 26.2 ps), whose placement and tree differ. Its cause, the tree builder's delay buffers above the fill
   entries' group 4 gates, was not changed, so it can return on another placement.
@@ -203,7 +201,8 @@ Open, and weak where no check fails:
   the change did not touch) is not understood; the routed repair avoids it by routing the whole block again,
   which costs a second detailed route (about 30 minutes).
 - The hold-buffer trim keeps a buffer unless its endpoints keep 8 ps at SS and FF without it, while
-  `hold-classes` counts it as unneeded at 5 ps; 406 of run 22's 432 unneeded buffers served scan inputs. Release
+  `hold-classes` counts it as unneeded at 5 ps; 406 of run 22's 432 unneeded buffers served scan inputs. The
+  trim's estimate leaves out a buffer's slow edge at the cell it drives, which a lower limit would make cost more. Release
   1.3's gated entries take about one hold buffer per client and fill input bit, as the design review's P1 asks.
 - `make handoff` depends on the flow's `final` target, and in run 22 it wrote `6_final.gds` again (the GDS merge)
   while sign-off was reading it; why the flow's make ran the merge again was not traced.

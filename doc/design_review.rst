@@ -70,7 +70,7 @@ checking*.
      - serious
      - The block's share is 1.5% from its M7 pins, which leaves 0.5% for the top's M8 and M9 (*Shiraz-WDB
        specification*, section *IR drop*). The grid was strengthened to meet it: each SRAM has M5 pairs of its own
-       every 2.16 µm, the core's M5 pairs stand every 2.7 µm and the M7 pairs every 5.4 µm. Run 24, signed off at the head, measured
+       every 2.16 µm, the core's M5 pairs stand every 2.7 µm and the M7 pairs every 5.4 µm. Run 24, the layout at the head, measured
        0.73% on VDD and 0.74% on VSS. Releases 1.1 and 1.2, on the earlier grid, measured 1.72% on VDD, above the share.
      - Sign-off checks ``ir`` (1.5%) and ``power``, integration notes
    * - R8

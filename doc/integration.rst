@@ -17,8 +17,13 @@ judged that layout in the same ``make signoff``. Run 14 has the outline, supply 
 but it keeps pins off the supply straps by the wide-metal spacing of their layer, so 207 of the 1,905 signal pins
 stand off their even spacing there (175 in run 10, section *Pins*).
 
-Release 1.2 is signed off at run 17, a ``make signoff`` from a clean clone (*Run 17: make signoff with ECO 1, from a clean clone*), and is
-the release to use. It is ECO 1 on release 1.1's routed database, and differs from release 1.1 in these points
+Release 1.2 is the latest release and the one to use. It was signed off at run 17, a ``make signoff`` from a clean
+clone (*Run 17: make signoff with ECO 1, from a clean clone*), and release 1.1 at run 14, both against the limits of
+their time, whose static IR drop limit was 2% from the M7 pins. Both releases measured 1.72% on VDD, above the
+block's present share of 1.5%, so neither is signed off against the present limits (section *Static IR drop*). The
+layout at the head of the repository, run 24, is not a release and is not signed off: its sign-off run passes, but
+the project's own check of hold buffers needed by neither corner misses its 5% target (11.0%) after three
+attempts. Release 1.2 is ECO 1 on release 1.1's routed database, and differs from release 1.1 in these points
 only. The ERROR_CAUSE bits become write-one-to-clear (*Shiraz-WDB interface*, section *Registers*), and the clears
 cross from ``hclk`` to ``core_clk`` on the snapshot loop (*Shiraz-WDB specification*, section *Crossings*). Chain
 8 grows to 149 flops and chains 1 to 4 gain one flop each (section *Scan*). The ports, pins, outline and every
@@ -59,9 +64,8 @@ The Liberty models of both releases now carry the block's OCV in their checks (s
      - SIGNOFF PASS (run 5; again in run 17, sign-off run 10)
      - SIGNOFF PASS (run 17, sign-off run 11)
 
-Apart from the points above, these notes describe release 1.1, the layout of run 14, which is signed off and which
-release 1.2 keeps. Its views were written by
-``make handoff`` at commit ecd7628 from run 14's routed database (section *Hand-off views*). Release 1.0, the
+Apart from the points above, these notes describe release 1.1, the layout of run 14, which release 1.2 keeps. Its
+views were written by ``make handoff`` at commit ecd7628 from run 14's routed database (section *Hand-off views*). Release 1.0, the
 layout of run 10 (declared at commit df71af7), was not signed off, and its figures are in these notes as they
 stand at that commit.
 
@@ -98,7 +102,8 @@ obstructs M1 to M7 over the L only.
 Sign-off status
 ---------------
 
-The block is **signed off** at run 14, with no open item. Sign-off run 5 judged run 14 in both modes (``func`` and
+Run 14 was **signed off** with no open item against the limits of that time; against the present 1.5% share of
+static IR drop it is not (section *The block*). Sign-off run 5 judged run 14 in both modes (``func`` and
 ``shift``) at SS, TT and FF and gave SIGNOFF PASS, with 28 checks passed. Six checks did not apply. Five of them
 (frozen, antenna, rebuilt, levels and faults) have nothing to judge in this block, since it freezes no file, the kit
 has no antenna rules, and the block lists no rebuilt view, hardened sub-block or known fault. The sixth, record,
@@ -332,8 +337,7 @@ release 1.2's 21). ``flow/ir_sources.tcl`` writes these points from the floorpla
      - 0.74% (5.17 mV)
      - within the share on both rails
 
-Releases 1.1 and 1.2 measured 1.72% on VDD, above the block's share, and neither is signed off against it. Your
-drop from the bumps to the feed points, on M8 and M9, must stay within 0.5%, or within whatever your own chip budget
+Your drop from the bumps to the feed points, on M8 and M9, must stay within 0.5%, or within whatever your own chip budget
 leaves after the block's figures. The block's figures hold only for the assumed feed. Your M8 must cross the block
 with a strap of each net at most every 10.8 µm, in rows near those given, and land on every M7 strap it crosses. A
 coarser M8 raises the block's share above the figures measured. The analysis was static, with ideal supplies at the

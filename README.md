@@ -14,21 +14,23 @@ edge (yellow), pins in red. The southeast notch is left for the scheduler.*
 
 ## Status
 
-The layout at the head is run 24 (`runs/24_hold_trim_reread.rst`), and sign-off passes on it against the present
-locked limits: `SIGNOFF PASS shiraz_wdb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-record`. Run 24 was one `make signoff` from a clean clone of 643d971 beside the locked limits, with an empty build
-folder and `HOME` empty, at 14 threads, 2026-12-24, 14:55 to 17:47 UTC; the clone moved to 84877d6, which only
-takes the hold goal's row out of `signoff/pending`, before its sign-off step. Release 1.3, a new layout of the
-block with release 1.2's function that takes back power and area (*Shiraz-WDB specification*, section *Register
-clock gating*), is not declared: the own check `hold-classes` misses its target (below). With run 24's figures recorded (712fa5a), `signoff run
---release` on the same layout gave `SIGNOFF PASS shiraz_wdb: 29 passed` with `record` 22 of 22, and sign-off's DRC
-passed on seeds 2 to 5 as well: 154 of the die's 276 windows checked, 122 by none (`runs/reports/run24_release.txt`,
-`runs/reports/run24_drc_windows.txt`).
-Figures in this section are run 24's unless another run is named. The open items stand in `signoff/pending`.
+The layout at the head is run 24 (`runs/24_hold_trim_reread.rst`), and it is **not signed off**: its sign-off run
+passes against the present locked limits (`SIGNOFF PASS shiraz_wdb: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`), but the project's own check `hold-classes` misses its 5% target after three
+attempts (400 of 3,625 hold buffers, 11.0%, are needed by neither corner; `signoff/pending`). Run 24 was one `make
+signoff` from a clean clone of 643d971 beside the locked limits, with an empty build folder and `HOME` empty, at 14
+threads, 2026-12-24, 14:55 to 17:47 UTC; the clone moved to 84877d6, which only takes the hold goal's row out of
+`signoff/pending`, before its sign-off step. Release 1.3, a new layout of the block with release 1.2's function that
+takes back power and area (*Shiraz-WDB specification*, section *Register clock gating*), is therefore not declared.
+With run 24's figures recorded (712fa5a), `signoff run --release` on the same layout gave `SIGNOFF PASS shiraz_wdb: 29
+passed` with `record` 22 of 22, and sign-off's DRC passed on seeds 2 to 5 as well: 154 of the die's 276 windows
+checked, 122 by none (`runs/reports/run24_release.txt`, `runs/reports/run24_drc_windows.txt`). Figures in this section
+are run 24's unless another run is named. The open items stand in `signoff/pending`.
 
 The locked limit of static IR drop is the block's share of the requirements' 2%, 1.5% from its M7 pins (0.5% is
-left for the top's M8 and M9). Releases 1.1 and 1.2 measured 1.72% on VDD, above that share, and are not signed off
-against it; release 1.2 was signed off (run 17) when the limit was 2% from the M7 pins.
+left for the top's M8 and M9). Releases 1.1 (run 14) and 1.2 (run 17) were signed off against the limit of their
+time, 2% from the M7 pins; both measured 1.72% on VDD, above the present share, and neither is signed off against
+the present limits.
 
 - RTL: the ERROR_CAUSE write-one-to-clear logic is part of `rtl/`, and `tb/` is release 1.2's testbench as the
   lock holds it (`signoff lock`: LOCK PASS). The ingress FIFO entries, the fill entries and the status snapshot
@@ -66,8 +68,8 @@ along the north edge (green), pseudo-channels 1 (orange) and 0 (blue) above thei
 notch (cyan), AHB registers at the west edge (yellow), pins in red.*
 
 Release 1.2, ECO 1 (ERROR_CAUSE write-one-to-clear) on release 1.1's routed database, was **signed off** at run 17
-(`runs/17_eco1_release.rst`) against the limits of that time, with IR drop up to 2% from the M7 pins; its 1.72% on
-VDD is above the present 1.5% share. Release 1.1 (run 14) stays signed off, and run 17 judged its layout again.
+(`runs/17_eco1_release.rst`), and release 1.1 at run 14, against the limits of that time, not against the present
+1.5% share of static IR drop (section *Status*); run 17 judged release 1.1's layout again.
 
 Run 17 was one `make signoff` at commit 103dfd6, in a clone that started clean at commit fca4e65 with an empty
 build folder and `HOME` empty, at 8 threads, on 2026-12-22. The clone first ran `make final ir-sources eco-synth`
@@ -92,7 +94,7 @@ record, none of them read by the release 1.1 stages, and ran `make signoff SIGNO
   in the same clone (sign-off run 12, 05:32 to 06:12) gave `SIGNOFF PASS shiraz_wdb_eco1: 30 passed; not
   applicable: antenna, rebuilt, levels, faults`, with `record` 22 of 22 (`runs/reports/run17_release_eco1.txt`).
 
-The pending list is empty. Release 1.2's views are those of `make handoff` in run 17: `shiraz_wdb_1_2` GDS, netlist
+At 103dfd6 the pending list was empty. Release 1.2's views are those of `make handoff` in run 17: `shiraz_wdb_1_2` GDS, netlist
 and SPEF, abstract LEF, Liberty at SS, TT and FF, the SDC of each mode and the lane table. The commits after 103dfd6
 change records and documents only. Release 1.1 still builds with `make final` and its views with `make handoff
 RELEASE=1_1`; run 14 was its `make signoff` (commit fa38806, sign-off run 5, 28 passed with an empty pending list),
@@ -185,8 +187,8 @@ release 1.1's shipped models fail the check on 38 arcs (worst 154.4 ps, `fill_re
 Release 1.3's open items are listed in `signoff/pending`. Every own check of release 1.2 passes on its layout.
 Open, and weak where no check fails:
 
-- Release 1.3 is not declared. Sign-off passes on run 24's layout, but `hold-classes` misses its 5% target
-  (11.0%) after three attempts; the trim's limit, below, is the main cause.
+- Run 24's layout is not signed off and release 1.3 is not declared: its sign-off run passes, but `hold-classes`
+  misses its 5% target (11.0%) after three attempts; the trim's limit, below, is the main cause.
 - Run 22's clock-report miss (port registers 30.1 ps from their mean at SS) does not recur on runs 23 and 24
   (25.7 and 26.2 ps), whose placement and tree differ. Its cause, the tree builder's delay buffers above the fill
   entries' group 4 gates, was not changed, so it can return on another placement.
